@@ -1,0 +1,14 @@
+SHELL := /bin/bash
+THREADS ?= 4
+export THREADS
+
+.PHONY: all ci lock bench bench-port early early-port model clean
+
+all: ci
+
+include mk/checks.mk
+-include mk/flow.mk
+-include mk/model.mk
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,36 @@
+include = "signoff/ceq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ceq/synth/ceq.v"
+odb = "build/ceq/final/ceq.odb"
+gds = "build/ceq/final/ceq.gds"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["views/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "ceq_port"
+lef = "build/ceq_port/views/ceq_port.lef"
+gds = "build/ceq_port/final/ceq_port.gds"
+lib = { slow = "build/ceq_port/views/ceq_port_SS.lib", typical = "build/ceq_port/views/ceq_port_TT.lib", fast = "build/ceq_port/views/ceq_port_FF.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ceq.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ceq.sdc"]
+vars = { MODE = "shift" }
