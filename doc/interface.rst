@@ -160,7 +160,7 @@ arrives, bytes beyond the length included. The next beat after the last data
 beat is a header.
 
 Before the update is counted, each port's 32-bit share of the mask is cut to
-the queues that exist, bits ``QUEUES`` to 31. An update is malformed when its
+the queues that exist: bits ``QUEUES`` to 31 of the share are cleared. An update is malformed when its
 length is 0 or over 64, or when no mask bit is left after the cut. A malformed
 update takes no slot, reaches no queue and adds one to the ingress error
 count. One with a length of 0 or over 64 consumes its header beat alone. One

@@ -1,0 +1,130 @@
+module ceq_write_buffer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         capture,
+  input  logic [2:0]   capture_bank,
+  input  logic [7:0]   capture_address,
+  input  logic [1:0]   capture_tag,
+  input  logic [255:0] capture_data,
+
+  input  logic [7:0]   bank_busy,
+  output logic [7:0]   write_enable,
+  output logic [7:0]   write_address,
+  output logic [255:0] write_data,
+
+  output logic [2:0]   free_entries,
+  output logic [3:0]   tag_pending
+);
+
+  localparam int ENTRIES = 4;
+
+  logic [ENTRIES-1:0] valid;
+  logic [ENTRIES-1:0] older [ENTRIES];
+  logic [ENTRIES-1:0] fill;
+  logic [ENTRIES-1:0] ready;
+  logic [ENTRIES-1:0] pick;
+  logic [ENTRIES-1:0] gated_clk;
+  logic [2:0]         entry_bank [ENTRIES];
+  logic [7:0]         entry_address [ENTRIES];
+  logic [1:0]         entry_tag [ENTRIES];
+  logic [255:0]       entry_data [ENTRIES];
+
+  // lowest free entry
+  always_comb begin
+    fill = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!valid[e]) begin
+        fill = '0;
+        fill[e] = capture;
+      end
+    end
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    ceq_clock_gate u_gate (
+      .clk(clk),
+      .enable(fill[e]),
+      .test_enable(scan_en),
+      .gated_clk(gated_clk[e])
+    );
+
+    logic [2:0]   bank;
+    logic [7:0]   address;
+    logic [1:0]   tag;
+    logic [255:0] data;
+
+    always_ff @(posedge gated_clk[e]) begin
+      bank <= capture_bank;
+      address <= capture_address;
+      tag <= capture_tag;
+      data <= capture_data;
+    end
+
+    assign entry_bank[e] = bank;
+    assign entry_address[e] = address;
+    assign entry_tag[e] = tag;
+    assign entry_data[e] = data;
+  end
+
+  // oldest writable entry
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      ready[e] = valid[e] && !bank_busy[entry_bank[e]];
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      pick[e] = ready[e];
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (j != e && ready[j] && older[j][e]) begin
+          pick[e] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    write_enable = '0;
+    write_address = '0;
+    write_data = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (pick[e]) begin
+        write_enable[entry_bank[e]] = 1'b1;
+        write_address = write_address | entry_address[e];
+        write_data = write_data | entry_data[e];
+      end
+    end
+  end
+
+  // age matrix, older[j][e] set while entry j is the older
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        older[e] <= '0;
+      end
+    end else begin
+      valid <= (valid & ~pick) | fill;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (fill[e]) begin
+          for (int j = 0; j < ENTRIES; j++) begin
+            older[j][e] <= valid[j] && !pick[j];
+            older[e][j] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    free_entries = '0;
+    tag_pending = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      free_entries = free_entries + {2'b00, !valid[e]};
+      if (valid[e]) begin
+        tag_pending[entry_tag[e]] = 1'b1;
+      end
+    end
+  end
+
+endmodule
