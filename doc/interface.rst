@@ -184,6 +184,7 @@ decided message is always sent whole, whatever ``egP_pause`` does.
 ``egP_valid`` stays high with the data unchanged until the beat is taken.
 The port's dequeue picks the next queue round robin, starting after the queue
 last picked, among the queues that hold a message and whose pause bit is low.
+After a core reset the search starts at queue 0.
 A pause bit that has been high for two cycles or more stops every later
 decision for its queue; messages decided before the bit rose can still leave
 up to 16 cycles after it rose.

@@ -17,9 +17,10 @@ module ceq_reg_port (
   input  logic [31:0] core_rdata
 );
 
-  logic request;
-  logic ack_synced;
-  logic start;
+  logic       request;
+  logic       ack_synced;
+  logic       start;
+  logic [1:0] settle;
 
   ceq_sync u_request_sync (
     .clk(clk),
@@ -33,9 +34,19 @@ module ceq_reg_port (
     .q(ack_synced)
   );
 
-  // A new request waits until the core has dropped the last acknowledge,
-  // which also keeps a stale acknowledge from a register port reset away.
-  assign start = reg_req & ~request & ~reg_ack & ~ack_synced;
+  // A new request waits until the core has dropped the last acknowledge.
+  // After a reset it also waits three cycles, so the core has seen the
+  // request fall and an acknowledge of an abandoned access, still in the
+  // synchronizer when the reset ended, is gone before the next request.
+  assign start = reg_req & ~request & ~reg_ack & ~ack_synced & settle == 2'd0;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_side_rst_n) begin
+      settle <= 2'd3;
+    end else if (settle != 2'd0) begin
+      settle <= settle - 2'd1;
+    end
+  end
 
   always_ff @(posedge reg_clk) begin
     if (!reg_side_rst_n) begin
