@@ -1,7 +1,7 @@
 package ceq_pkg;
 
   // subscriber queues per partition, set from the first synthesis
-  localparam int QUEUES = 32;
+  localparam int QUEUES = 24;
 
   localparam int PARTITIONS = 4;
   localparam int SLOTS = 1024;
