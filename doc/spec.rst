@@ -1,0 +1,860 @@
+Specification
+=============
+
+The CEQ is a four-port conflating egress queue for a market-data distribution
+switch. The switch carries six of them, each serving four 100GbE ports of slow
+subscribers. Feed updates arrive on one 256-bit ingress stream and are stored
+once in a shared message buffer, then queued by reference for up to 128
+subscribers, 32 on each egress port. A subscriber queue holds at most one
+waiting message for each instrument key. A newer update for a key that is
+still waiting replaces the older one in place. A subscriber that falls
+behind thus receives the latest update of each key and no stale one. Each
+egress port sends 128 bits a cycle.
+
+The block is built in ASAP7 at 833.3 MHz (1.2 ns) as the top level ``ceq``
+with four identical hardened partitions ``ceq_port``, one for each egress
+port. What is seen at the ports and registers is specified in *Interface*,
+and the partition's own ports in *Port partition*.
+
+Operation
+---------
+
+An update is a header beat with the instrument key, the length and a 128-bit
+subscriber mask, followed by one data beat for up to 32 bytes or two for up to
+64 bytes. The top cuts each port's 32-bit share of the mask to the queues that
+exist, pops a free slot of the message buffer, sets the slot's reference count
+to the number of mask bits left and writes the rows into the buffer. Once
+every row is written, the update (slot, key, rows and mask) is offered to each
+partition whose share is not empty.
+
+A partition expands the mask into one queue operation for each set bit, lowest
+queue first, and accepts one operation every two cycles. The operation hashes
+queue and key to a bucket of the conflation index. When a way of that bucket
+names a waiting message of the same queue and key, the operation replaces the
+message's slot in place (a hit) and releases one reference to the old slot.
+Otherwise a new entry is appended at the queue's tail and recorded in a free
+way of the bucket.
+
+Each partition's dequeue picks the next queue round robin among those that
+hold a message and are not paused, reads the message's rows from the buffer
+and sends each row as two 128-bit beats. Once the last row has returned from
+the buffer, the partition releases its reference to the slot. The slot
+manager at the top decrements the reference count, and a slot whose count
+reaches zero goes back on the free list.
+
+The subscriber queues of a partition are linked lists in one shared pool of
+entries with one free list, after the dynamically allocated multi-queue
+buffer described in section II.A of "Support for high-priority traffic in
+VLSI communication switches" (Tamir and Frazier). Here the lists link pool
+entries rather than blocks of message storage. An entry points at a slot of
+the message buffer, and one slot can sit on many lists at once, held by its
+reference count.
+
+Special cases
+-------------
+
+An update whose length is 0 or over 64, or whose mask is empty once cut to
+the existing queues, is malformed. It takes no slot, reaches no queue and is
+counted as an ingress error. The beats that it consumes are given in
+*Interface*, section *Ingress*.
+
+When every slot of the message buffer is taken, ``in_ready`` is held low until
+a slot is freed. A partition does not hold up the top for lack of pool entries.
+An operation that needs a new entry while its queue is at its entry limit, or
+while the pool has no free entry, is dropped for that queue, counted in the
+queue's drop counter, and its slot reference is released. A hit needs no
+entry and is always applied.
+
+A bucket holds three ways. An operation that misses in a bucket whose three
+ways are taken is appended without a way and cannot be replaced. The next
+update of that key appends again unless a way has been freed meanwhile.
+
+A message that has been decided for egress is no longer replaceable. The
+dequeue clears the message's way when it decides the message, and a hit that
+finds the way cleared when it writes becomes an append of a new message,
+counted as an enqueue and not as a hit. A queue is not decided while a hit on
+it is about to write the pool, so a decision that meets the hit's pool write
+comes a cycle later and sends the new payload. Two updates of one key and
+queue back to back conflate even when the second arrives before the first has
+committed. These and the other cases in which requests meet on one resource
+are listed, with their outcomes, in *Interface*, section *Where requests
+meet*.
+
+A pause bit stops new decisions for its queue only. A decided message is
+always sent whole, whatever the pause mask and ``egP_ready`` do.
+
+The number of subscriber queues in a partition is the parameter ``QUEUES`` of
+``ceq_pkg``, planned at 32 and accepted from 24 to 32. It moves the size of
+the partitions and nothing else. Throughput and latency are the same at every
+value.
+
+Structure
+---------
+
+Levels
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - contents
+   * - ``ceq``
+     - one
+     - ingress and write buffer, message buffer, read crossbar, slot manager
+       with its release queues, register port and register block, reset
+       pipeline
+   * - ``ceq_port``
+     - ``u_port0`` to ``u_port3``
+     - enqueue pipeline, conflation index, entry pool and free list, queue and
+       head registers, dequeue, egress buffer, configuration registers
+
+Every input and output of a partition is registered inside it, and no path
+crosses a partition edge without a flop at each end. The top's units are
+described in *Top level* and the partition's in *Port partition*.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - structure
+     - macro
+     - count
+     - contents
+     - mapping
+   * - message buffer
+     - ``fakeram7_256x256``
+     - 8 at the top
+     - 1,024 slots of 64 bytes, two rows of 256 bits a slot
+     - slot s, row r in bank (s + 4r) mod 8 at address {r, s[9:3]}
+   * - slot manager
+     - ``fakeregfile_128x64``
+     - 8 at the top
+     - one word a slot, with its reference count and free link
+     - slot s in bank s mod 8 at address s[9:3]
+   * - entry pool
+     - ``fakeram_256x64``
+     - 4 a partition
+     - 1,024 entries of next entry, slot, rows, bucket and index way
+     - entry e in bank e mod 4 at address e[9:2]
+   * - conflation index
+     - ``fakeram_256x128``
+     - 2 a partition
+     - 256 buckets of three ways, one bucket a 256-bit word across both
+       macros
+     - bucket b at address b
+
+That is 16 macros at the top and 6 in each partition, 40 in all. Each macro
+sits behind a wrapper in the RTL (``ceq_sram_256x256``, ``ceq_regfile_128x64``,
+``ceq_sram_256x64`` and ``ceq_sram_256x128``). SRAM contents are not cleared
+at reset. A structure that must be empty after reset is held in flops or
+handed out by a never-used counter, and the whole block is empty one cycle
+after reset ends.
+
+With the bank mapping of the message buffer, one-row messages at consecutive
+slots fall on all eight banks in turn, and the two rows of a slot lie four
+banks apart.
+
+Data flow
+~~~~~~~~~
+
+Ingress beats enter on the south edge. Rows go through a four-beat write
+buffer into the buffer banks, and the update offer goes north to the four
+partitions on ``upd_*``. A partition's read requests (``rd_req_*``) reach the
+bank arbiters at the top, and the bank data return through the read crossbar
+on the partition's 256-bit ``rd_rsp_data`` bus, in request order, into the
+egress buffer. Beats leave on ``egP_*`` at the north edge. Releases travel
+from the partitions to the slot manager on ``rel_*``, and freed slots return
+to the ingress through the free list. Register accesses enter on the west
+edge, cross into the core clock domain and reach the partitions on
+``cfg_*``.
+
+Pipelines and budgets
+---------------------
+
+Enqueue
+~~~~~~~
+
+An operation is accepted at E0, in cycles of one parity only, and commits at
+E5, five cycles later, when it becomes visible to the dequeue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - E0
+     - accept, hash, compare queue and key with every uncommitted operation
+   * - E1
+     - read the bucket
+   * - E2
+     - compare the ways, merge the pending way writes of older operations
+   * - E3
+     - new word for a hit, tail and fresh entry for an append, limit check
+   * - E4
+     - pool write and index write, way valid checked again
+   * - E5
+     - commit, release of the old slot
+
+A pool write that loses its bank to a head refill slips from E4 to E5 and
+lands with the commit. The only back-pressure is at E0, where an operation
+waits until space for the one release it can cause is reserved. The hazards
+between operations in flight, and their resolution, are given in *Port
+partition*, section *Hazards*.
+
+Dequeue
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - D0
+     - decision from the head register, pool address of the head refill
+   * - D1
+     - read request registered at the partition pins, head register reloaded
+   * - D2
+     - request registered at the top
+   * - D3
+     - bank arbitration and macro access
+   * - D4
+     - bank data through the crossbar into the top's return register
+   * - D5
+     - read return registered in the partition
+   * - D6
+     - egress buffer
+   * - D7
+     - first beat
+
+The data latency is 7 cycles and a bank can add at most 3 cycles of wait, so
+the first beat leaves within 10 cycles of its decision when nothing is ahead
+of it. The remaining 2 cycles of the 12-cycle bound are shared by the beats
+already reserved in the egress buffer and by rows still waiting for their
+request. The decision rule that holds the bound, and the egress buffer depth
+of 8 rows, are derived in *Port partition*, sections *Decision rule* and
+*Egress buffer*.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+Each buffer bank does one access a cycle, and reads come before ingress
+writes. A partition presents its read requests in order, one at a time, and
+may present one a cycle. A bank grants its requesters round robin, and every
+waiting request for the same slot and row is served by that one access and
+returned to each requester. Ingress writes use banks that are not read in
+that cycle and wait in the write buffer otherwise. The arbiters and the
+write buffer are described in *Top level*, section *Message buffer*.
+
+Clocking
+--------
+
+``clk`` enters at the southwest corner of the die. A trunk of double-width,
+double-spaced wire carries it to the centre of the top, and a two-level
+H-tree of equal branch lengths takes it from there to the four partition
+clock pins, each at the middle of its partition's south edge. The top's own
+registers hang on leaf trees from the H-tree root, balanced to the
+partitions' internal latency. ``reg_clk`` enters on the west edge with the
+register port and clocks only the register port's own side of the crossing.
+In the shift mode both clocks run at 10 ns.
+
+The insertion delay at SS is budgeted as follows, against the limit of 595 ps
+that lets the switch balance the block with its MACs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - length
+     - budget
+   * - clock pin to H-tree root (trunk)
+     - about 450 um
+     - 200 ps
+   * - root to partition clock pin (two levels)
+     - about 229 um
+     - 140 ps
+   * - partition clock pin to registers
+     - up to about 220 um inside a partition
+     - 180 ps
+   * - total
+     -
+     - 520 ps
+
+The trunk runs from the corner to the die centre, 300 um across and about
+150 um up. The first H-tree level runs about 148 um east and west to the
+middle of each pair of partitions and the second about 74 um again to each
+partition pin. The routes are laid out in *Floorplan*, section *Clock*. The
+75 ps left under the limit is the margin for the built tree. A die widened to
+about 665 um (see *Top outline*) lengthens the trunk by about 7% and the
+H-tree by about 11%, some 30 ps of the top's 340 ps, which that margin covers
+(estimate).
+
+The skew budget is 100 ps between any two core registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - budget
+   * - inside a partition, from its clock pin
+     - 40 ps
+   * - between the four partition clock pins
+     - 20 ps
+   * - between the top's leaf trees and the partitions' registers
+     - 30 ps
+   * - spare
+     - 10 ps
+   * - total
+     - 100 ps
+
+The four partition pins share the trunk and the H-tree root, and the branches
+are matched in length and load. Their spread comes from routing detours
+alone. The top's leaf trees are built to the partitions' 320 ps from root to
+register, and 30 ps is the balance that the tree builder is held to. Note
+that the 5% on-chip variation derate of the sign-off timing acts on the
+unshared part of each clock path and is not part of the skew budget.
+
+Reset
+-----
+
+Both resets are asynchronous, active-low inputs, and every flop resets
+synchronously because the ASAP7 scan flops have no asynchronous reset. Each
+reset passes a two-flop synchronizer in its own domain. The core reset then
+passes a two-stage pipeline with equal-length copies to the partitions and to
+the top's own logic. The partitions take the second stage inside, as the
+register on their ``rst_n`` pin. Each core flop of the top and of the four
+partitions thus enters and leaves reset on the same edge. ``test_mode`` holds
+both synchronized resets inactive.
+
+A reset of one domain alone leaves the other running. While the core is in
+reset no port accepts a transfer (``in_ready`` and every ``egP_valid`` are
+low) and a register request is held unacknowledged until the core leaves
+reset. A register-port reset alone abandons the handshake, and an access that
+had already crossed to the core completes there. The cycle counts and the
+state after each reset are given in *Interface*, section *Resets*.
+
+Test
+----
+
+The block has full scan, with clock gating. Every flop is a scan flop. The
+clock gates are ICG cells behind the ``ceq_clock_gate`` wrapper with their
+test enable on ``scan_en``, and gated registers shift with the rest.
+``test_mode`` is high in every test mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - path
+   * - 0 to 7
+     - ``clk``
+     - ``scan_in[i]``, top flops, then chain i mod 2 of partition i/2,
+       ``scan_out[i]``
+   * - 8
+     - ``reg_clk``
+     - ``scan_in[8]``, the register port's ``reg_clk`` flops, ``scan_out[8]``
+
+Each partition has two chains, on ``scan_in[1:0]`` and ``scan_out[1:0]`` of
+``ceq_port``. No chain ends on the first stage of a synchronizer. Shift runs
+at 100 MHz with ``scan_en`` and ``test_mode`` high.
+
+Power
+-----
+
+The static IR drop limit of 3% of the supply on each rail is shared between
+the levels, because a partition's own drop adds to the drop on the top's grid
+up to the partition's supply pins. The top gets 2.0% and each partition 1.0%.
+
+The SRAM powers used for the drop analysis are the specification's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - power each
+     - count
+     - total
+   * - ``fakeram7_256x256``
+     - 5 mW
+     - 8
+     - 40 mW
+   * - ``fakeregfile_128x64``
+     - 1 mW
+     - 8
+     - 8 mW
+   * - ``fakeram_256x128``
+     - 3 mW
+     - 2 a partition
+     - 24 mW
+   * - ``fakeram_256x64``
+     - 2 mW
+     - 4 a partition
+     - 32 mW
+
+That is 48 mW of macros at the top and 14 mW in each partition, 104 mW in
+all. The logic power comes from the sign-off power check on the activity of
+the testbench's workload run.
+
+A partition has its grid on M1 to M6, with supply pins on its M6 straps. The
+top joins those pins from its M7, M8 and M9 straps. The chip feeds the M9
+straps at bump sites, which are the sources of the top's drop analysis. The
+assumed bump pitch is given in *Integration notes*, section *Power*.
+
+Floorplan
+---------
+
+The die is a rectangle about twice as wide as tall, planned at 600 um by
+300 um. How the partition size found at the first placed run moves the width
+is shown under *Top outline* below.
+The four partitions stand in one row along the north edge, next to their
+egress pins, about 10 um apart, within the limit of 12 um for a channel.
+Each partition is near-square and sized for 52% utilization, counted as
+standard-cell plus macro area over core area on the placed partition before
+the clock tree. The buffer banks form four back-to-back pairs across the
+middle of the die with their pins facing the channels between the pairs,
+where the crossbar is placed. The ingress and the slot manager with its eight
+regfiles sit in the south centre over the ``in_`` pins, and the register
+block sits on the west edge by the ``reg_`` pins.
+
+Inside a partition the four pool banks stand in two columns on the west and
+east edges and the two index banks back to back in a centre column, all in
+the south part. Egress pins are on the north edge and every other signal pin
+on the south edge. Partitions route signals on M1 to M6, the top on M1 to M7,
+crossing the partitions on M7. M8 and M9 carry power only. Positions and
+sizes are derived in *Floorplan* for the top and in *Flow* for the
+partition.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - core clock ``clk``
+     - 833.3 MHz (1.2 ns), setup at SS (0.63 V, 100 C), hold also at FF
+   * - register port clock ``reg_clk``
+     - 125 MHz (8.0 ns), asynchronous to ``clk``
+   * - scan shift
+     - 100 MHz (10 ns) on both clocks
+   * - clock uncertainty
+     - setup 36 ps, hold 8 ps
+   * - timing derate
+     - 5% early and late on cells and nets, 10% on the typical-only SRAM views
+   * - ingress budget
+     - ``in_valid`` and ``in_data`` input delay 480 ps, ``in_ready`` output
+       delay 540 ps
+   * - egress budget
+     - ``egP_ready`` and ``egP_pause`` input delay 420 ps, other ``egP_``
+       outputs 600 ps
+   * - register port budget
+     - 3.6 ns each way on ``reg_clk``
+   * - port driver and load
+     - ``BUFx4_ASAP7_75t_R`` and 5 fF at every top port, in every mode
+   * - clock insertion delay
+     - at most 595 ps
+   * - clock skew
+     - at most 100 ps
+   * - modes
+     - functional (``func``) and scan shift (``shift``), full scan with clock
+       gating
+   * - threshold voltage
+     - SLVT at most 35% of cells, flops and clock buffers never SLVT
+   * - outline
+     - about twice as wide as tall, partitions in one row on the north edge,
+       ingress on the south edge, register port on the west
+   * - partition utilization
+     - 52%
+   * - channels between partitions
+     - at most 12 um
+   * - routing layers
+     - partitions M1 to M6, top M1 to M7, M8 and M9 for power only
+   * - static IR drop
+     - 3% a rail, 2.0% top and 1.0% partition
+   * - port throughput
+     - 128 bits a cycle on each egress port
+   * - commit rate
+     - one operation every two cycles in each partition
+   * - acceptance to commit
+     - at most 7 cycles
+   * - decision to first beat
+     - at most 12 cycles while ``egP_ready`` is high
+
+Port budgets count from the mean clock arrival at the registers and do not
+pay for the insertion delay. How each budget is used at a port is given
+in *Integration notes*.
+
+Sizes and margins
+-----------------
+
+Clock frequency
+~~~~~~~~~~~~~~~
+
+A 100 Gb/s port on a 128-bit bus needs 100 / 0.128 = 781.25 MHz with a beat
+in every cycle. Conflation can leave a port without a beat in some cycles,
+for example when a decision waits for a hit's pool write or a read waits for
+its bank. The clock is raised by 1/15 to allow for one bubble in 16 cycles.
+
+.. math::
+
+   f = 781.25\ \mathrm{MHz} \times \left(1 + \tfrac{1}{15}\right)
+     = 781.25 \times \tfrac{16}{15} = 833.3\ \mathrm{MHz}
+
+That is a period of 1.2 ns. A port that sends a beat in 15 of every 16 cycles
+still carries 100 Gb/s, and one that sends every cycle carries 106.7 Gb/s.
+
+Commit rate and ingress rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shortest message is one row, which leaves as two beats. A backlogged port
+of one-row messages therefore needs one decision every two cycles, and a port
+fed at that rate without conflation needs one commit every two cycles. Each
+partition accepts one operation every two cycles. Cycles per commit is
+therefore 2.0 at best, and the workload run must show 2.0.
+
+To keep all four ports busy with one-row messages and one subscriber a port,
+the ingress must take one update, a header and one row, every two cycles,
+which is one beat a cycle with ``in_ready`` high in every cycle (213 Gb/s of
+beats, half of them rows). An update with several subscribers in one port
+costs that partition two cycles for each, and the partitions, not the
+ingress, limit updates with wide masks. Two-row updates take three ingress
+beats against four egress cycles at each port and leave the ingress with
+margin.
+
+Message buffer
+~~~~~~~~~~~~~~
+
+1,024 slots of 64 bytes are 2,048 rows of 256 bits, the capacity of eight
+256 x 256 macros. Slot s, row r is in bank (s + 4r) mod 8 at address
+{r, s[9:3]}. For a given bank and address, r is the top address bit and
+s[2:0] = (bank - 4r) mod 8, and each row has one place.
+
+A backlogged port reads 0.5 rows a cycle, and four ports read 2 rows a cycle
+out of 8 bank cycles. Ingress writes at most one row a cycle, and 0.5 in the
+one-row workload. Reads and writes together use at most 3 of the 8 bank
+cycles on average. A partition may present one request a cycle, twice what it
+needs, and a lost grant is made up. In the worst case all four partitions ask
+one bank for different rows in the same cycle. Round robin serves them in
+four successive cycles, and because a partition presents its next request
+only after a grant, no partition waits behind more than three others. The
+wait is therefore at most 3 cycles. Requests for the same slot and row share
+one access. A message sent to all 128 subscribers costs one bank cycle a
+row, not four.
+
+Slot manager
+~~~~~~~~~~~~
+
+Eight two-port 128 x 64 regfiles hold one word for each of the 1,024 slots,
+and each bank retires at most one read-modify-write a cycle. A partition
+releases at most one reference every two cycles from enqueue (a hit or a
+drop) and one every two cycles from dequeue (one message), at most one a
+cycle in all. Four partitions release at most 4 a cycle against 8 bank
+operations a cycle.
+
+The demanding cases are those where the releases fall on one slot, and so on
+one bank. A hot key with a backlogged subscriber in every port makes four
+releases of the same old slot every two cycles. Releases of one slot in the
+same cycle are combined into one decrement of up to four, and the bank sees
+one operation every two cycles. A message sent to every subscriber is released
+128 times, at up to two releases a cycle when all four partitions dequeue it
+at full rate. A release of a slot already waiting in the bank's release queue,
+behind its head, is merged into that entry, and the bank still sees at most
+one operation a cycle. A merged decrement can reach the slot's full count of
+128. Releases of different slots that fall on one bank faster than one a cycle
+wait in that bank's release queue. When it fills, ``rel_ready`` falls and new
+operations wait at E0, which costs commit rate but does not break the 7-cycle
+bound. The release queue depth is derived in *Top level*, section *Slot
+manager*.
+
+Pool and index
+~~~~~~~~~~~~~~
+
+The pool holds 1,024 entries of 64 bits in four 256 x 64 macros, as many
+entries as the buffer has slots. ``QUEUES`` of them are the queues' initial
+empty tail entries, which leaves 992 for messages at 32 queues. The index
+has 256 buckets of three ways in two 256 x 128 macros, 768 ways in all, and
+its 768 way valid bits are flops.
+
+Operations are accepted in cycles of one parity only. The index then sees
+one read (E1) and at most one write (E4) for each operation, on opposite
+parities, and its single port has no conflict. The pool has four banks, 8
+bank cycles in every two cycles. In two cycles the enqueue uses at most two
+of them (the E4 write and a free-list pop) and the dequeue at most four (two
+head refills and two free-list pushes, when two queues are decided in
+successive cycles), 6 of 8 in all. Two accesses can still meet on one bank
+in one cycle. The head refill then wins, an E4 pool write slips to E5, and a
+pop or push waits a cycle.
+
+Cell counts
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - first synthesis
+     - flops
+   * - ``ceq_port`` (``QUEUES`` = 32)
+     - 24,000
+     - about 37,900
+     - about 8,400
+   * - ``ceq_port`` (``QUEUES`` = 24)
+     - 24,000
+     - about 32,600
+     -
+   * - ``ceq``
+     - 15,000
+     - about 20,000
+     - about 4,700
+
+The counts are standard cells without the macros and before scan insertion.
+The partition's figures are given in detail in *Flow*, section *Synthesis*.
+Both levels are over the planned size. The top's overrun comes from registers
+that the pipelines need, and its planned size is corrected rather than cut.
+``QUEUES`` is then set within 24 to 32 to bring the partition nearest its
+planned size, and even 24 leaves it well above 24,000.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area
+   * - four ``fakeram_256x64`` (16.72 x 42 um)
+     - 2,809 um2
+   * - two ``fakeram_256x128`` (16.72 x 84 um)
+     - 2,809 um2
+   * - standard cells of the placed partition at ``QUEUES`` = 32
+     - 6,429 um2
+   * - total
+     - 12,047 um2
+
+At 52% utilization the core is 12,047 / 0.52 = 23,167 um2, a square of
+152.2 um. The cell area is the placed figure, with scan flops, taps, ties and
+port and repair buffers, about 1.23 times the 5,228 um2 of the first
+synthesis. The original estimate of 4,000 um2 of cells gave 136 um. The
+rounding to rows and the margins for the pins are in *Flow*, section
+*Partition floorplan*, which gives a partition of 154.44 um square. The 48%
+of the core that is left is kept for the clock tree, hold and timing repair,
+and the sizing of the kit-update ECO.
+
+Top outline
+~~~~~~~~~~~
+
+Four partitions of side a and three channels of about 10 um make a row
+4a + 30 um wide, and the die adds about 8.5 um at each end. The planned
+partition of 136 um core (a = 138.24 um with its margins) gives a row of
+583 um and the die of 600 um. The height is the partition band (4 um and one
+partition), the bank band (a 14 um strip and the 84 um banks) and a south
+band of about 60 um for the regfiles, the ingress and the slot manager,
+300 um in all. The exact figures are derived in *Floorplan*, section *Die
+and rows*.
+
+The partition sized from the first placed run (a = 154.44 um) makes the row
+648 um and the die about 665 um wide. At ``QUEUES`` = 24 the same ratio of
+placed to synthesized area gives about 5,570 um2 of cells, a core of about
+147 um and a die of about 645 um (estimate). The die therefore widens
+beyond 600 um at any accepted ``QUEUES``, while it stays about twice as wide
+as tall. The south band shrinks from about 60 um to about 44 um, less than
+the regfiles and the rows under them take in *Floorplan*, so the height grows
+by a few micrometres as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - at a = 138.24 um
+     - at a = 154.44 um
+   * - four partitions
+     - 76,440 um2
+     - 95,407 um2
+   * - eight ``fakeram7_256x256``
+     - 22,344 um2
+     - 22,344 um2
+   * - eight ``fakeregfile_128x64``
+     - 2,247 um2
+     - 2,247 um2
+   * - top cells at the first synthesis
+     - about 2,640 um2
+     - about 2,640 um2
+   * - die
+     - 180,000 um2 (600 x 300 um)
+     - about 199,500 um2 (665 x 300 um)
+
+The width is set by the partition row and not by the top's logic, and the
+top is sparse. The free area goes to the channels that carry the four
+256-bit read-return buses north and the repeaters on them.
+
+Read path
+~~~~~~~~~
+
+The bank data are not registered at the macro, and the read-return bus has no
+register near the partition. The longest such path runs from the far bank,
+through the crossbar select, about 430 um to the register that takes the
+data. It must fit in one cycle at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - delay (estimate)
+   * - macro clock to output, 218 ps typical view with the 10% derate
+     - 240 ps
+   * - crossbar select, eight to one, and the fanout to four partitions
+     - 90 ps
+   * - 430 um of repeated wire at about 0.9 ps/um
+     - 390 ps
+   * - capture flop setup
+     - 30 ps
+   * - setup uncertainty
+     - 36 ps
+   * - skew between top and partition leaves
+     - 30 ps
+   * - total
+     - 816 ps
+
+The wire figure takes a ``BUFx4`` every 100 um at SS and the flow's average
+signal RC (32 ohm/um and 0.17 fF/um). On M6 and M7 alone it is nearer
+0.65 ps/um. About 380 ps of the 1,200 ps cycle is left. Every figure here
+rests on the SRAMs' typical-only timing view and on wire estimates. The
+path remains an estimate until the placed top gives it. A die widened to
+about 665 um stretches the path to about 480 um, which adds some 45 ps.
+
+Latency bounds
+~~~~~~~~~~~~~~
+
+Acceptance to commit is five cycles (E0 to E5), and a slipped pool write
+lands in E5 with the commit, which leaves 2 cycles under the bound of 7. No
+other stall exists after E0, because release space is reserved at
+acceptance and a drop needs no entry.
+
+Decision to first beat is 7 cycles of data latency (D0 to D7) and at most 3
+cycles of bank wait, 10 in all, which leaves 2 cycles of the 12-cycle bound
+for beats reserved ahead. A backlogged port of one-row messages decides every
+two cycles, and each message's two beats fill the two cycles before the next
+first beat. The bound costs no throughput. The rule that gates decisions on
+the reserved beats is derived in *Port partition*, section *Decision rule*.
+
+The 12-cycle bound rests on each row returning at most 3 cycles later than
+it would without a bank conflict. A port presents its requests to the banks
+one at a time, so when conflicts on one bank persist, the waits of a port's
+successive rows can add up. That case is outside the bound and open.
+
+Decisions from the protocol models
+----------------------------------
+
+The slot ownership model and the enqueue pipeline model settled the rules
+below, which the RTL follows. Each counterexample that led to a rule is kept
+as a test case of the same name. The models, their sizes and what they leave
+out are described in *Models*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - rule
+     - test case
+   * - E3 takes the tail and count that the E5 commit of the operation two
+       cycles older writes in the same cycle. The original plan had no such
+       bypass.
+     - ``back_to_back_appends_one_queue``
+   * - A hit whose way is found cleared at E4 becomes an append into the same
+       way. It needs a fresh entry and a count below the limit and is dropped
+       otherwise, and it counts as an enqueue, never as a hit.
+     - ``conversion_into_tail_under_refill``
+   * - A marked operation resolves at its E2 from the older operation's final
+       E4 result.
+     - ``marked_update_after_conversion``,
+       ``marked_update_after_converted_drop``
+   * - A head register follows every pool write to its entry in the cycle of
+       the write, including a write to the entry under refill and a slipped
+       write that lands in D1.
+     - ``append_meets_refill_of_its_entry``
+   * - No queue is decided while a hit on it is at E4 or while that hit's
+       slipped write waits at E5. The original plan held only for a write to
+       the head at E4, which sends a replaced message once a write has
+       slipped.
+     - ``decision_meets_head_hit``
+   * - No queue is decided while its refill bank holds a slipped write, so a
+       pool write slips at most once.
+     - ``decisions_back_to_back_slipped_write``
+   * - An update is offered to the ports only after every one of its rows has
+       left the write buffer.
+     - ``offer_before_rows_written``
+   * - A release issued right behind a release of the same slot takes the
+       count from the write stage and not from the regfile.
+     - ``release_back_to_back_one_slot``
+   * - A decision reserves a place for its release, as E0 does for an
+       operation.
+     -
+   * - An operation is dropped for want of an entry only when no entry is
+       free, so the fresh-entry buffer never runs dry while the free list
+       holds entries.
+     -
+   * - ``full_buckets`` counts a miss in a full bucket whether it is appended
+       or dropped.
+     -
+
+Verification
+------------
+
+The top-level testbench ``ceq_tb`` is self-checking and written from this
+specification and *Interface*. Its scoreboard checks rules wherever
+conflation depends on the cycle in which a dequeue meets an enqueue: per-key
+order in each queue, the latest update of each key delivered, no superseded
+message sent, and payload intact. Where queues are paused while they fill,
+it checks the exact sequence. Each run is selected by ``+test=NAME`` and can
+take ``+seed=N``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it drives and checks
+   * - ``test=workload``
+     - sustained traffic into backlogged queues with no pause and no
+       conflation in the measured window. Prints ``port_bits_per_cycle``,
+       the smallest over the four ports, and ``cycles_per_commit``, the
+       largest over the partitions, and gives the activity for power
+   * - ``test=banks``
+     - one-row messages at random slots, then messages to every subscriber,
+       with the port throughput of each phase
+   * - ``test=hot_key``
+     - one key at the commit rate with a subscriber in every port, with
+       cycles per commit
+   * - ``test=burst``
+     - a burst from idle against the decision-to-first-beat bound
+   * - ``test=malformed``
+     - zero mask, mask bits only above ``QUEUES``, lengths 0 and 65, then
+       more good updates than there are slots
+   * - ``test=same_key``
+     - a hit meeting a head refill, and back-to-back updates of one key
+       around a dequeue and at the entry limit
+   * - ``test=single_queue``
+     - one backlogged queue with the other 31 paused, with port throughput
+   * - ``test=limits``
+     - one queue's limit above the pool size, with drops and drop counters
+   * - ``test=order``
+     - pause and ``egP_ready`` back-pressure, full buckets, and the exact
+       order of queues paused while they fill
+   * - ``test=registers``
+     - register accesses that meet traffic on counters, limits and occupancy
+   * - ``test=core_reset``
+     - core reset alone in mid-traffic, one-cycle and long, and an access in
+       the first cycle after it ends
+   * - ``test=reg_reset``
+     - register-port reset alone in mid-traffic, one-cycle and long, and an
+       access in the first cycle after it ends
+
+The workload run must reach 128 bits a cycle on every port and 2.0 cycles
+per commit. The slot ownership protocol and the enqueue pipeline are
+model-checked before the RTL, and a Python reference model follows this
+specification at transaction level. Both are described in *Models*.
