@@ -7,6 +7,7 @@ export THREADS
 all: ci
 
 include mk/checks.mk
+include mk/tests.mk
 -include mk/flow.mk
 -include mk/model.mk
 

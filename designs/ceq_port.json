@@ -2,7 +2,9 @@
   "top": "ceq_port",
   "files": [
     "rtl/ceq_pkg.sv",
-    "rtl/ceq_[!p]*.sv",
+    "rtl/ceq_clock_gate.sv",
+    "rtl/ceq_sram_256x64.sv",
+    "rtl/ceq_sram_256x128.sv",
     "rtl/ceq_port*.sv"
   ],
   "inc": [],
@@ -21,6 +23,20 @@
   "bench": {
     "top": "ceq_tb",
     "files": [
+      "rtl/ceq_bank_schedule.sv",
+      "rtl/ceq_ingress.sv",
+      "rtl/ceq_message_buffer.sv",
+      "rtl/ceq_read_crossbar.sv",
+      "rtl/ceq_read_queue.sv",
+      "rtl/ceq_reg_block.sv",
+      "rtl/ceq_reg_port.sv",
+      "rtl/ceq_regfile_128x64.sv",
+      "rtl/ceq_release_queue.sv",
+      "rtl/ceq_reset.sv",
+      "rtl/ceq_slot_manager.sv",
+      "rtl/ceq_sram_256x256.sv",
+      "rtl/ceq_sync.sv",
+      "rtl/ceq_write_buffer.sv",
       "rtl/ceq.sv",
       "tb/ceq_tb.sv"
     ],

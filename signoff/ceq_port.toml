@@ -21,3 +21,11 @@ vars = { MODE = "func" }
 name = "shift"
 sdc = ["constraints/ceq_port.sdc"]
 vars = { MODE = "shift" }
+
+# memories of the rest of the design, which the bench simulates around the partition
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["views/fakeregfile_128x64.sv"]
