@@ -29,3 +29,49 @@ name = "fakeram7_256x256"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["views/fakeregfile_128x64.sv"]
+
+# port budgets of the partition, derived in the flow document
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rst_n", "upd_valid", "upd_slot*", "upd_key*", "upd_rows", "upd_mask*", "rel_ready", "rd_req_ready", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*"]
+input_pct = [0, 55]
+
+[[timing.port]]
+name = ["upd_ready", "rel_valid", "rel_slot*", "rd_req_valid", "rd_req_slot*", "rd_req_row", "cfg_ack", "cfg_rdata*"]
+output_pct = [0, 55]
+
+[[timing.port]]
+name = ["rd_rsp_valid", "rd_rsp_data*"]
+input_pct = [0, 60]
+
+[[timing.port]]
+name = ["eg_ready", "eg_pause*"]
+modes = ["func"]
+input_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = ["eg_valid", "eg_data*", "eg_last", "eg_queue*"]
+modes = ["func"]
+output_ns = [0.0, 0.66]
+
+[[timing.port]]
+name = ["test_mode", "scan_en", "scan_in*"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["eg_ready", "eg_pause*"]
+modes = ["shift"]
+input_ns = [0.0, 3.56]
+
+[[timing.port]]
+name = ["eg_valid", "eg_data*", "eg_last", "eg_queue*"]
+modes = ["shift"]
+output_ns = [0.0, 5.06]
