@@ -388,30 +388,34 @@ Dequeue
        read of the new head. Head pointer and count are updated and egress
        rows reserved
    * - D1
-     - read request registered at the pins, head register loaded from the
+     - read request registered at the pins and taken by the top at the end of
+       the cycle if ``rd_req_ready`` is high, head register loaded from the
        pool, way valid bit cleared and the decided entry queued for the free
        list
    * - D2
-     - request registered at the top
+     - request held at the top, bank arbitration and access, plus a wait of
+       up to 3 cycles
    * - D3
-     - bank arbitration and access, plus a wait of up to 3 cycles
+     - bank data through the crossbar into the top's return register
    * - D4
-     - bank data registered at the top, driving ``rd_rsp_*``
+     - ``rd_rsp_*`` registered at the pins
    * - D5
-     - read return registered at the pins, and the slot released when this is
-       the message's last row
+     - row written to the egress buffer, and its first half loaded into the
+       beat register when the row is next to be sent. The slot is released
+       when this is the message's last row
    * - D6
-     - row in the egress buffer
-   * - D7
      - first beat on ``eg_*``
 
 A queue is eligible in D0 when it holds a message, its head register has
 landed, its pause bit was low in the cycle before, no hit on it is at E4 or
-waits at E5, and its refill bank holds no slipped write. The decision rule,
-room in the freed queue and a reserved place in the release queue are needed
-for every decision. The round robin starts after the queue last decided, in a
-two-level search over groups of eight queues, and queue 0 is first after
-reset.
+waits at E5, and its refill bank holds no slipped write. The round robin
+starts after the queue last decided, in a two-level search over groups of
+eight queues, and queue 0 is first after reset. The decision rule, room in
+the freed queue and a reserved place in the release queue are needed for
+every decision. These conditions are registered flags that gate the round
+robin's choice, not its requests, so they stay off the path from the choice
+to the refill address, and the round robin moves on only when the decision
+is made.
 
 Head register
 ~~~~~~~~~~~~~
@@ -434,47 +438,105 @@ Decision rule
 ~~~~~~~~~~~~~
 
 The first beat must leave within 12 cycles of the decision while ``eg_ready``
-is high. A message's own first beat is ready 7 cycles after its decision, or
-10 with the longest bank wait, when its first row is requested in D1. A
-message is decided only when its worst first beat, F, is at most 12::
+is high. The rule rests on the way the top takes read requests (*Top level*,
+section *Message buffer*). The top holds one request of the port and takes
+the next one only in a cycle in which it holds none or serves the one it
+holds. A row taken by the top in cycle T is therefore served by T + 4, and
+``rd_req_ready`` is sure to be high again by T + 4. A row served in cycle S
+has its first beat on ``eg_*`` in S + 4 when it is next to be sent, so with
+no wait the first beat leaves 6 cycles after the decision.
 
-    F = max(10 + P, D + 1)
+The partition follows that state with two registers: whether the row it took
+last can still be waiting at the top, and L, the number of cycles (0 to 3)
+until ``rd_req_ready`` is sure to be high. A take sets L to 3. A cycle in
+which ``rd_req_ready`` is high and no row is taken clears the waiting row,
+and otherwise L counts down.
 
-P is the number of rows decided and not yet taken by the top, each of which
-puts the message's request back by a cycle, and D is the worst number of
-cycles until every beat already decided has left. After a decision of R rows,
-D becomes F + 2R − 1. D counts down by one in every cycle in which
-``eg_ready`` is high and no waiting row is refused, and holds otherwise.
-The rule is met when P ≤ 2 and D ≤ 11.
+A message decided in cycle t has its first row taken by some cycle T, served
+by T + 4, and its first beat by T + 8. Its own worst first beat, counted from
+the decision, is F\ :sub:`own` = T − t + 8:
 
-With backlogged one-row messages a decision every two cycles finds P = 0 and
-D = 9, so F = 10 and the port sends a beat in every cycle. Backlogged two-row
-messages are decided every four cycles, also with F = 10. From an empty egress
-buffer, two-row messages are decided in cycles 0, 2, 6 and 10 and every first
-beat leaves within 12 cycles, the later ones at 12 while the beats stay
-continuous. Since D ≤ 15 after any decision, a message decided in the cycle
-in which a pause bit rises has left 15 cycles later.
+.. list-table::
+   :header-rows: 1
 
-The rule assumes that each row's data return at most 3 cycles later than
-without a wait, counted from the cycle in which the top takes its request. A
-wait that also delays the following rows of the same port, so that the waits of
-consecutive rows add up, is not covered.
+   * - rows decided and not yet taken
+     - top
+     - F\ :sub:`own`
+   * - none
+     - no row waiting, or L ≤ 1
+     - 9
+   * - none
+     - L = 2 or 3
+     - 8 + L
+   * - one, at the pins
+     - no row waiting, or L = 0
+     - 12
+   * - any other case
+     -
+     - no decision
+
+With one row at the pins and ``rd_req_ready`` sure to be high, that row is
+taken in cycle t and the message's row by t + 4.
+
+D is the worst number of cycles until every beat already decided is on
+``eg_*``. Each row of the egress ring keeps the worst number of cycles until
+its first beat can be on the output: F\ :sub:`own` for the first row of a
+message and F\ :sub:`own` + 4 for the second row of a two-row message, whose
+request is taken at the latest four cycles after the first. The count goes
+down by one a cycle to a floor of 1. It drops to 3 when ``rd_req_ready`` shows
+that the row is served and to 1 when the row lands. D is the largest value,
+over the reserved rows, of that count plus the beats from the row to the end
+of the ring, less one.
+
+A message is decided only when its worst first beat is at most 12::
+
+    F = max(F_own, D + 1)
+
+so F\ :sub:`own` ≤ 12 and D ≤ 11. A two-row message also needs
+F\ :sub:`own` ≤ 11, because its last beat leaves by
+max(F + 3, F\ :sub:`own` + 5), which must stay within 16 cycles for the pause
+bound of the interface. While the head of any ready queue holds a two-row
+message, every decision takes the two-row limit, so the round robin never
+passes a queue over.
+
+Every term of the rule follows from the top's guarantee, which holds for any
+pattern of banks and any traffic of the other ports. The bound therefore
+also holds when all four ports read rows of one bank sequence.
+
+The rule is computed for the next cycle and registered as ``decision_open``
+and ``two_rows_open``. Each case is worked out from flops, and
+``rd_req_ready``, the move of a beat to the output and the decision only
+select the result.
+
+With backlogged one-row messages, a decision in cycle t has its row taken
+in t + 1, so F\ :sub:`own` = 11 in t + 2 and the port can decide every
+second cycle. When that row is served in t + 2, ``rd_req_ready`` shows it and the
+port can also decide in t + 3 with F\ :sub:`own` = 12. The reserved beats
+therefore grow until D holds decisions at 11. About 11 beats then wait ahead
+of each new message, so its row can arrive as late as the rule allows without
+leaving a gap on ``eg_*``. Note that the worst-case counts must be taken back
+as rows are served and land. A rule that kept them would pace decisions at the
+drain rate while the real queue of beats stayed at the few cycles built up by
+earlier gaps, and a single wait of 3 cycles could then cost a beat. Backlogged
+two-row messages are decided every four cycles, also with F ≤ 12.
 
 Egress buffer
 ~~~~~~~~~~~~~
 
 The egress buffer is a ring of 8 rows of 256 bits with one record a row
-(slot, row number, last row, queue). Rows are reserved in D0, requested in
-ring order, filled in return order and sent in ring order, so no tag travels
-with a request. A row is freed when its second beat moves to the output
-register. Every reserved beat leaves within D ≤ 15 cycles at one beat a cycle,
-so at most 15 beats, 8 rows, are reserved at once. A decision also needs two
-free rows, which the rule already ensures while the top keeps to the wait
-bound, so read requests are never held back for room.
+(slot, row number, last row, queue, worst first-beat count). Rows are
+reserved in D0, requested in ring order, filled in return order and sent in
+ring order, so no tag travels with a request. A row that lands while it is
+next to be sent gives its first half from the read return register straight
+to the beat register. A row is freed when its second beat moves to the output
+register. Since D ≤ 11 before a decision, at most 15 beats, 8 rows, are
+reserved at once. A decision also needs two free rows, which the rule
+checks, so read requests are never held back for room.
 
-The read request register loads the next row in ring order, or the decision's
-first row directly in D0 when no row waits, so the first request is at the
-pins in D1.
+The read request register loads the next row in ring order, or the
+decision's first row directly in D0 when no row waits, so the first request
+is at the pins in D1. Both candidates are prepared from flops, and
+``rd_req_ready`` only selects between them.
 
 Releases
 --------
@@ -576,8 +638,10 @@ The RTL carries immediate assertions, quiet while the inner reset is active.
      - every operation commits within 7 cycles of entering E0
    * - ``ceq_port_egress``
      - every first beat leaves within 12 cycles of its decision while
-       ``eg_ready`` has stayed high since the decision, no read returns
-       without a request, and the row counts agree with the ring pointers
+       ``eg_ready`` has stayed high since the decision, no row lands later
+       than its worst-case count, ``rd_req_ready`` is high at the latest four
+       cycles after a take, no read returns without a request, and the row
+       counts agree with the ring pointers
    * - ``ceq_port_queues``
      - no decision on an empty queue
    * - ``ceq_port_pool``
@@ -603,9 +667,9 @@ Sizes and margins
      - 5 cycles
      - 2 cycles under the specification's 7
    * - decision to first beat, nothing ahead
-     - 7 cycles, 10 with the longest bank wait
-     - 2 cycles under 12, used by rows waiting for their request or beats
-       ahead
+     - 6 cycles, 9 with the longest bank wait
+     - 3 cycles under 12, used by a row still waiting at the top, a row
+       waiting for its request or beats ahead
    * - egress buffer
      - 8 rows of 256 bits
      - at most 15 beats reserved

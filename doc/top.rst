@@ -21,9 +21,10 @@ distributes the core reset. The partitions are the four instances
    * - ``ceq_write_buffer``
      - four rows waiting for a free bank
    * - ``ceq_read_queue``
-     - request queue of one port (four instances)
+     - held read request and ``rd_req_ready`` of one port (four instances)
    * - ``ceq_bank_schedule``
-     - round-robin arbitration of the eight banks and shared accesses
+     - round-robin arbitration of the eight banks, shared accesses and the
+       forecast behind ``rd_req_ready``
    * - ``ceq_message_buffer``
      - the eight ``ceq_sram_256x256`` banks
    * - ``ceq_read_crossbar``
@@ -109,32 +110,37 @@ slots four banks away in words 128 to 255, so the 2,048 rows fill the eight
 banks exactly. One-row messages at consecutive slots use all eight banks,
 and the two rows of a slot are four banks apart.
 
-Each bank performs one access a cycle, and a read always has priority over a
-write. Each port has a request queue of four entries, registered at the top
-(``rd_req_ready`` is a register). Only the head of a queue is presented to
-the banks, so a port's requests reach the banks in order, one at a time, and
-the next is presented in the cycle after a grant. Each bank grants among the
-heads that address it round robin, starting after the port it granted last.
-The access serves the granted head and every other head that asks for the
-same slot and row, and the data are returned to each of those ports.
+Each bank performs one access a cycle, and a read always has priority over
+a write. The top holds one read request of each port, its head, registered
+from the partition's pins and presented to the banks until it is served.
+Each bank grants among the heads that address it round robin, starting after
+the port it granted last. The access serves the granted head and every other
+head that asks for the same slot and row, and the data are returned to each
+of those ports.
 
-A read waits at most three cycles. A head that is not granted is passed
-over only for other heads on the same bank, of which there are at most three,
-and after each grant the round-robin pointer moves past the granted port, so
-the waiting head is granted by the fourth cycle. Writes never delay a read.
+A head waits at most three cycles. It is passed over only for heads of other
+ports on the same bank, of which there are at most three, and after each
+grant the round-robin pointer moves past the granted port, so the waiting
+head is granted in its fourth cycle. Writes never delay a read.
 
-The queue raises ``rd_req_ready`` for the next cycle while its count plus
-the request arriving this cycle is at most three. The grant of the current
-cycle is left out to keep the arbiter off that path. A port that issues one
-request a cycle, each granted at once, holds one entry at the start of every
-cycle, so ``rd_req_ready`` stays high. A wait of two cycles or more lowers
-it for a while, which a port needing 0.5 rows a cycle makes up.
+A port's next request is taken only in a cycle in which its head is served or
+in which it has none. The request taken in cycle T is then the head in
+T + 1 and is served by T + 4, so the waits of a port's successive rows never
+add up, and the partition's decision rule relies on this (*Port partition*,
+section *Decision rule*). ``rd_req_ready`` is a register, set for the next
+cycle from the heads that the ports will have then. It is high when the
+port will have no head, when no other port will have a head on the same bank
+with a different slot or row, or when the head has already been passed over
+three times. The forecast errs only towards low, and ``rd_req_ready`` is high
+at the latest in the fourth cycle after a take. A port whose rows meet free
+banks has one request taken every cycle, which lets it make up for a row
+that had to wait.
 
 Ingress rows wait in the four-entry write buffer. A bank is written only in
-a cycle in which no queue head addresses it, and then by the oldest entry
+a cycle in which no head addresses it, and then by the oldest entry
 for that bank. The buffer writes one row a cycle over a data bus shared by
 the eight banks. The flags of the banks read in a cycle are registered from
-the next heads of the queues, so the choice of the row to write starts from
+the next heads of the ports, so the choice of the row to write starts from
 flip-flops.
 
 Read return
@@ -154,17 +160,17 @@ in one cycle at the slow corner.
    * - cycle
      - action
    * - c
-     - ``rd_req_valid`` and ``rd_req_ready`` high, request enters the queue
+     - ``rd_req_valid`` and ``rd_req_ready`` high, request taken by the top
    * - c + 1
-     - request at the queue head, arbitration, bank clocked at the end
+     - request at the head, arbitration, bank clocked at the end
    * - c + 2
      - bank data through the crossbar into the return register
    * - c + 3
      - ``rd_rsp_valid`` high with the row
 
-A request that waits w cycles for its bank, or behind earlier requests of
-the same port, returns w cycles later. Returns of one port are always in
-request order, one per cycle at most, and are never held back.
+A request that waits w cycles for its bank, at most three, returns w cycles
+later. Returns of one port are always in request order, one per cycle at
+most, and are never held back.
 
 Slot manager
 ------------

@@ -88,8 +88,12 @@ module ceq
   logic [PARTITIONS-1:0] head_row;
   logic [2:0]            head_bank [PARTITIONS];
   logic [PARTITIONS-1:0] next_head_valid;
+  logic [9:0]            next_head_slot [PARTITIONS];
+  logic [PARTITIONS-1:0] next_head_row;
   logic [2:0]            next_head_bank [PARTITIONS];
+  logic [PARTITIONS-1:0] next_head_due;
   logic [PARTITIONS-1:0] served;
+  logic [PARTITIONS-1:0] accept_next;
   logic [7:0]            read_enable;
   logic [7:0]            read_address [8];
   logic [7:0]            bank_busy;
@@ -109,6 +113,7 @@ module ceq
   logic [7:0]            allocate_references;
   logic [9:0]            spare_slot;
   logic                  spare_available_next;
+  logic                  last_slot_next;
   logic [10:0]           free_slots;
   logic                  update_event;
   logic                  error_event;
@@ -160,6 +165,7 @@ module ceq
     .allocate_references(allocate_references),
     .spare_slot(spare_slot),
     .spare_available_next(spare_available_next),
+    .last_slot_next(last_slot_next),
     .update_event(update_event),
     .error_event(error_event),
     .upd_valid(upd_valid),
@@ -196,12 +202,16 @@ module ceq
       .rd_req_slot(rd_req_slot[p]),
       .rd_req_row(rd_req_row[p]),
       .served(served[p]),
+      .accept_next(accept_next[p]),
       .head_valid(head_valid[p]),
       .head_slot(head_slot[p]),
       .head_row(head_row[p]),
       .head_bank(head_bank[p]),
       .next_head_valid(next_head_valid[p]),
-      .next_head_bank(next_head_bank[p])
+      .next_head_slot(next_head_slot[p]),
+      .next_head_row(next_head_row[p]),
+      .next_head_bank(next_head_bank[p]),
+      .next_head_due(next_head_due[p])
     );
   end
 
@@ -213,8 +223,12 @@ module ceq
     .head_row(head_row),
     .head_bank(head_bank),
     .next_head_valid(next_head_valid),
+    .next_head_slot(next_head_slot),
+    .next_head_row(next_head_row),
     .next_head_bank(next_head_bank),
+    .next_head_due(next_head_due),
     .served(served),
+    .accept_next(accept_next),
     .read_enable(read_enable),
     .read_address(read_address),
     .bank_busy(bank_busy)
@@ -251,6 +265,7 @@ module ceq
     .allocate_references(allocate_references),
     .spare_slot(spare_slot),
     .spare_available_next(spare_available_next),
+    .last_slot_next(last_slot_next),
     .free_slots(free_slots)
   );
 

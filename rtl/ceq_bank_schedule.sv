@@ -9,9 +9,13 @@ module ceq_bank_schedule
   input  logic [PARTITIONS-1:0] head_row,
   input  logic [2:0]            head_bank [PARTITIONS],
   input  logic [PARTITIONS-1:0] next_head_valid,
+  input  logic [9:0]            next_head_slot [PARTITIONS],
+  input  logic [PARTITIONS-1:0] next_head_row,
   input  logic [2:0]            next_head_bank [PARTITIONS],
+  input  logic [PARTITIONS-1:0] next_head_due,
 
   output logic [PARTITIONS-1:0] served,
+  output logic [PARTITIONS-1:0] accept_next,
   output logic [7:0]            read_enable,
   output logic [7:0]            read_address [8],
   output logic [7:0]            bank_busy
@@ -109,6 +113,24 @@ module ceq_bank_schedule
       bank_busy <= '0;
     end else begin
       bank_busy <= busy_next;
+    end
+  end
+
+  // A port takes its next request only when its head of the next cycle is sure to be served then,
+  // so a taken request waits for its bank alone and the waits of successive rows never add up.
+  // That head has no rival on its bank, or has been passed over three times already.
+  logic [PARTITIONS-1:0] contested;
+
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      contested[p] = 1'b0;
+      for (int q = 0; q < PARTITIONS; q++) begin
+        if (q != p && next_head_valid[q] && next_head_bank[q] == next_head_bank[p]
+            && !(next_head_slot[q] == next_head_slot[p] && next_head_row[q] == next_head_row[p])) begin
+          contested[p] = 1'b1;
+        end
+      end
+      accept_next[p] = !next_head_valid[p] || next_head_due[p] || !contested[p];
     end
   end
 

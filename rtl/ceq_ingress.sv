@@ -23,6 +23,7 @@ module ceq_ingress
   output logic [7:0]   allocate_references,
   input  logic [9:0]   spare_slot,
   input  logic         spare_available_next,
+  input  logic         last_slot_next,
 
   output logic         update_event,
   output logic         error_event,
@@ -312,7 +313,9 @@ module ceq_ingress
     end else if (!rst_n) begin
       in_ready <= 1'b1;
     end else begin
-      in_ready <= spare_available_next & entries_ok & records_ok;
+      // a header taken now takes its slot in the next cycle; when that is
+      // the last free slot no beat may follow, its own data included
+      in_ready <= spare_available_next & !(header_capture & last_slot_next) & entries_ok & records_ok;
     end
   end
 

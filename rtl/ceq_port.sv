@@ -186,6 +186,7 @@ module ceq_port
 
   // queue registers and the D0 decision
   logic decision_open;
+  logic two_rows_open;
   logic dequeue_space;
 
   ceq_port_queues u_queues (
@@ -194,6 +195,7 @@ module ceq_port
     .scan_en(scan_en),
     .eg_pause(eg_pause),
     .dequeue_open(decision_open && freed_space && dequeue_space),
+    .two_rows_open(two_rows_open),
     .block_valid(block_valid),
     .block_queue(block_queue),
     .slip_valid(slip_valid),
@@ -239,6 +241,7 @@ module ceq_port
     .decision_slot(decision_slot),
     .decision_rows(decision_rows),
     .decision_open(decision_open),
+    .two_rows_open(two_rows_open),
     .rd_req_valid(rd_req_valid),
     .rd_req_ready(rd_req_ready),
     .rd_req_slot(rd_req_slot),

@@ -11,6 +11,7 @@ module ceq_port_egress
   input  logic [9:0]   decision_slot,
   input  logic         decision_rows,
   output logic         decision_open,
+  output logic         two_rows_open,
 
   output logic         rd_req_valid,
   input  logic         rd_req_ready,
@@ -43,73 +44,163 @@ module ceq_port_egress
   logic [ROWS-1:0]        row_last;
   logic [ROWS-1:0][4:0]   row_queue;
   logic [ROWS-1:0][255:0] row_data;
+  logic [ROWS-1:0][3:0]   row_ready;
 
   logic [3:0]   rows_waiting;
   logic [3:0]   rows_used;
-  logic [3:0]   drain;
+  logic         request_taken;
+  logic         beat_load;
+  logic         return_valid;
+  logic [255:0] return_data;
 
+  assign rows_waiting = allocate_pointer - request_pointer;
+  assign rows_used = allocate_pointer - send_pointer;
+  assign request_taken = rd_req_valid && rd_req_ready;
 
-  // decision rule: the first beat must leave within 12 cycles, so a message may be decided only
-  // when its own worst latency (10 cycles plus one for each row still waiting for its request) and
-  // the worst drain time of the beats already reserved both allow it
-  logic [3:0] own_latency;
-  logic [3:0] first_beat;
-  logic [3:0] last_beat;
-  logic       stall;
-  logic       request_taken;
-  logic       row_sent;
+  // The top takes a request only in a cycle in which it serves or holds none of this port's,
+  // so rd_req_ready is high at the latest four cycles after a take. top_left counts down to it.
+  logic       top_pending;
+  logic [1:0] top_left;
 
-  // both terms are only used when the rule is open, so four bits are enough
-  assign own_latency = 4'd10 + {2'd0, rows_waiting[1:0]};
-  assign first_beat = (drain >= own_latency) ? drain + 4'd1 : own_latency;
-  assign last_beat = decision_rows ? first_beat + 4'd3 : first_beat + 4'd1;
-  assign stall = !eg_ready || (rows_waiting != '0 && !request_taken);
-
-  // the counts take their decision-free value first, so the decision only selects
-  logic [3:0] waiting_kept;
-  logic [3:0] used_kept;
-  logic [3:0] drain_kept;
-  logic [3:0] waiting_next;
-  logic [3:0] used_next;
-  logic [3:0] drain_next;
-
-  assign waiting_kept = rows_waiting - 4'(request_taken);
-  assign used_kept = rows_used - 4'(row_sent);
-  assign drain_kept = (!stall && drain != '0) ? drain - 4'd1 : drain;
-
-  always_comb begin
-    if (decision_valid) begin
-      drain_next = stall ? last_beat : last_beat - 4'd1;
-      waiting_next = decision_rows ? waiting_kept + 4'd2 : waiting_kept + 4'd1;
-      used_next = decision_rows ? used_kept + 4'd2 : used_kept + 4'd1;
-    end else begin
-      drain_next = drain_kept;
-      waiting_next = waiting_kept;
-      used_next = used_kept;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      top_pending <= 1'b0;
+      top_left <= '0;
+    end else if (rd_req_ready) begin
+      top_pending <= rd_req_valid;
+      top_left <= rd_req_valid ? 2'd3 : 2'd0;
+    end else if (top_left != '0) begin
+      top_left <= top_left - 2'd1;
     end
   end
 
-  // the rule is evaluated on the next counts and registered, so D0 starts from a flop
+  // Worst first beat of a message decided now, or 31 when none may be decided. Its row is taken
+  // by cycle T, served by T + 4 and on the output by T + 8.
+  function automatic logic [4:0] own_latency(input logic [3:0] waiting, input logic pending, input logic [1:0] left);
+    if (waiting == 4'd0) begin
+      return (pending && left > 2'd1) ? 5'd8 + 5'(left) : 5'd9;
+    end else if (waiting == 4'd1 && (!pending || left == 2'd0)) begin
+      return 5'd12;
+    end else begin
+      return 5'd31;
+    end
+  endfunction
+
+  logic [4:0] own_now;
+
+  assign own_now = own_latency(rows_waiting, top_pending, top_left);
+
+  // Worst drain time of the reserved beats in the next cycle, plus one: for each row its worst
+  // first beat plus the beats from that row to the end of the ring. The send row is kept apart
+  // because a beat that moves now shortens only its own term.
+  logic [ROWS-1:0][5:0] row_term;
+  logic [ROWS-1:0][5:0] other_term;
+  logic [5:0] send_term;
+  logic [5:0] other_drain;
+  logic       sent;
+
+  assign sent = beat_load;
+
+  always_comb begin
+    logic [2:0] offset;
+    logic [2:0] distance;
+    logic [3:0] ready_next;
+    for (int row = 0; row < ROWS; row++) begin
+      offset = 3'(row) - send_pointer[2:0];
+      distance = allocate_pointer[2:0] - 3'(row);
+      ready_next = (row_ready[row] > 4'd1) ? row_ready[row] - 4'd1 : 4'd1;
+      row_term[row] = '0;
+      if (4'(offset) < rows_used) begin
+        row_term[row] = 6'(ready_next) + {1'b0, distance == '0, distance, 1'b0} - ((offset == '0) ? 6'(send_half) : 6'd0);
+      end
+      other_term[row] = (offset == '0) ? 6'd0 : row_term[row];
+    end
+  end
+
+  assign send_term = row_term[send_pointer[2:0]];
+
+  // balanced tree, so the rule stays a few gates deep
+  logic [3:0][5:0] other_pairs;
+  logic [1:0][5:0] other_quads;
+
+  always_comb begin
+    for (int pair = 0; pair < 4; pair++) begin
+      other_pairs[pair] = (other_term[2 * pair] > other_term[2 * pair + 1]) ? other_term[2 * pair] : other_term[2 * pair + 1];
+    end
+    for (int quad = 0; quad < 2; quad++) begin
+      other_quads[quad] = (other_pairs[2 * quad] > other_pairs[2 * quad + 1]) ? other_pairs[2 * quad] : other_pairs[2 * quad + 1];
+    end
+  end
+
+  assign other_drain = (other_quads[0] > other_quads[1]) ? other_quads[0] : other_quads[1];
+
+  // Each case of the next cycle's rule is worked out from flops, and rd_req_ready, the beat move
+  // and the decision, which all arrive late, only select the result. A two-row message needs an
+  // own latency of at most 11 so that its second row still leaves within 16 cycles.
+  logic [3:0] new_rows;
+  logic       freed;
+  logic [1:0] left_held;
+  logic [4:0] own_idle_taken;
+  logic [4:0] own_idle_held;
+  logic [4:0] own_decided_taken;
+  logic [4:0] own_decided_held;
+  logic       drain_idle_ok;
+  logic       drain_decided_ok;
+  logic       used_idle_ok;
+  logic       used_decided_ok;
+  logic       room_idle;
+  logic       room_decided;
+
+  assign new_rows = decision_valid ? (decision_rows ? 4'd2 : 4'd1) : 4'd0;
+  assign freed = sent && send_half;
+  assign left_held = (top_left != '0) ? top_left - 2'd1 : 2'd0;
+
+  assign own_idle_taken = own_latency(rows_waiting - 4'(rd_req_valid), rd_req_valid, rd_req_valid ? 2'd3 : 2'd0);
+  assign own_idle_held = own_latency(rows_waiting, top_pending, left_held);
+  assign own_decided_taken = own_latency(rows_waiting + 4'd1 - 4'(rd_req_valid), rd_req_valid, rd_req_valid ? 2'd3 : 2'd0);
+  assign own_decided_held = own_latency(rows_waiting + 4'd1, top_pending, left_held);
+
+  // a one-row decision adds two beats to every term and its own row's term of own_now + 1
+  assign drain_idle_ok = other_drain <= 6'd12 && (sent ? send_term <= 6'd13 : send_term <= 6'd12);
+  assign drain_decided_ok = own_now <= 5'd11 && other_drain <= 6'd10 && (sent ? send_term <= 6'd11 : send_term <= 6'd10);
+  assign used_idle_ok = freed ? rows_used <= 4'(ROWS - 1) : rows_used <= 4'(ROWS - 2);
+  assign used_decided_ok = freed ? rows_used <= 4'(ROWS - 2) : rows_used <= 4'(ROWS - 3);
+  assign room_idle = drain_idle_ok && used_idle_ok;
+
+  // a two-row decision leaves two rows waiting, so the next cycle is closed
+  assign room_decided = drain_decided_ok && used_decided_ok && !decision_rows;
+
+  // one flag for each case of the next cycle
+  logic [3:0] open_case;
+  logic [3:0] two_rows_case;
+
+  assign open_case[0] = room_idle && own_idle_held <= 5'd12;
+  assign open_case[1] = room_idle && own_idle_taken <= 5'd12;
+  assign open_case[2] = room_decided && own_decided_held <= 5'd12;
+  assign open_case[3] = room_decided && own_decided_taken <= 5'd12;
+  assign two_rows_case[0] = room_idle && own_idle_held <= 5'd11;
+  assign two_rows_case[1] = room_idle && own_idle_taken <= 5'd11;
+  assign two_rows_case[2] = room_decided && own_decided_held <= 5'd11;
+  assign two_rows_case[3] = room_decided && own_decided_taken <= 5'd11;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      drain <= '0;
-      rows_waiting <= '0;
-      rows_used <= '0;
       decision_open <= 1'b1;
+      two_rows_open <= 1'b1;
     end else begin
-      drain <= drain_next;
-      rows_waiting <= waiting_next;
-      rows_used <= used_next;
-      decision_open <= waiting_next <= 4'd2 && drain_next <= 4'd11 && used_next <= 4'(ROWS - 2);
+      decision_open <= open_case[{decision_valid, rd_req_ready}];
+      two_rows_open <= two_rows_case[{decision_valid, rd_req_ready}];
     end
   end
 
   // row records written at the decision
   logic [3:0] allocate_next;
   logic [2:0] second_index;
+  logic [2:0] last_taken;
 
-  assign allocate_next = decision_valid ? allocate_pointer + 4'd1 + 4'(decision_rows) : allocate_pointer;
+  assign allocate_next = allocate_pointer + new_rows;
   assign second_index = allocate_pointer[2:0] + 3'd1;
+  assign last_taken = request_pointer[2:0] - 3'd1;
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < ROWS; row++) begin
@@ -127,13 +218,39 @@ module ceq_port_egress
     end
   end
 
-  // D1 read request, one row a cycle in ring order
-  logic [3:0] request_next;
-  logic       request_load;
+  // worst first beat of each row, counted down and cut short once the row is served or lands
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < ROWS; row++) begin
+      if (decision_valid && allocate_pointer[2:0] == 3'(row)) begin
+        row_ready[row] <= 4'(own_now - 5'd1);
+      end else if (decision_valid && decision_rows && second_index == 3'(row)) begin
+        row_ready[row] <= 4'(own_now + 5'd3);
+      end else if (return_valid && land_pointer[2:0] == 3'(row)) begin
+        row_ready[row] <= 4'd1;
+      end else if (rd_req_ready && top_pending && last_taken == 3'(row) && row_ready[row] > 4'd4) begin
+        row_ready[row] <= 4'd3;
+      end else if (row_ready[row] > 4'd1) begin
+        row_ready[row] <= row_ready[row] - 4'd1;
+      end
+    end
+  end
 
-  assign request_taken = rd_req_valid && rd_req_ready;
-  assign request_next = request_pointer + 4'(request_taken);
-  assign request_load = !rd_req_valid || request_taken;
+  // D1 read request, one row a cycle in ring order; rd_req_ready only selects the next value
+  logic [3:0] after_index;
+  logic       after_valid;
+  logic [9:0] after_slot;
+  logic       after_row;
+  logic       first_valid;
+  logic [9:0] first_slot;
+  logic       first_row;
+
+  assign after_index = request_pointer + 4'd1;
+  assign after_valid = after_index != allocate_pointer || decision_valid;
+  assign after_slot = (after_index != allocate_pointer) ? row_slot[after_index[2:0]] : decision_slot;
+  assign after_row = (after_index != allocate_pointer) && row_second[after_index[2:0]];
+  assign first_valid = request_pointer != allocate_pointer || decision_valid;
+  assign first_slot = (request_pointer != allocate_pointer) ? row_slot[request_pointer[2:0]] : decision_slot;
+  assign first_row = (request_pointer != allocate_pointer) && row_second[request_pointer[2:0]];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -144,23 +261,22 @@ module ceq_port_egress
       rd_req_row <= 1'b0;
     end else begin
       allocate_pointer <= allocate_next;
-      request_pointer <= request_next;
-      if (request_load) begin
-        rd_req_valid <= request_next != allocate_next;
-        if (request_next == allocate_pointer) begin
-          rd_req_slot <= decision_slot;
-          rd_req_row <= 1'b0;
-        end else begin
-          rd_req_slot <= row_slot[request_next[2:0]];
-          rd_req_row <= row_second[request_next[2:0]];
-        end
+      if (request_taken) begin
+        request_pointer <= after_index;
+      end
+      if (!rd_req_valid) begin
+        rd_req_valid <= first_valid;
+        rd_req_slot <= first_slot;
+        rd_req_row <= first_row;
+      end else if (rd_req_ready) begin
+        rd_req_valid <= after_valid;
+        rd_req_slot <= after_slot;
+        rd_req_row <= after_row;
       end
     end
   end
 
   // D5 read return registered at the pins
-  logic         return_valid;
-  logic [255:0] return_data;
   logic         return_clock;
 
   ceq_clock_gate u_return_gate (
@@ -210,16 +326,28 @@ module ceq_port_egress
   assign release_valid = return_valid && row_last[land_pointer[2:0]];
   assign release_slot = row_slot[land_pointer[2:0]];
 
-  // D7 egress beat
-  logic         beat_load;
+  // Egress beat. A row that returns while it is next to be sent gives its first half straight
+  // from the return register, which saves the cycle through the egress buffer.
+  logic         landed_ahead;
+  logic         bypass;
   logic [127:0] beat_data;
   logic [255:0] send_row;
   logic         beat_clock;
 
-  assign beat_load = (!eg_valid || eg_ready) && land_pointer != send_pointer;
-  assign row_sent = beat_load && send_half;
+  assign landed_ahead = land_pointer != send_pointer;
+  assign bypass = !landed_ahead && return_valid;
+  assign beat_load = (!eg_valid || eg_ready) && (landed_ahead || return_valid);
   assign send_row = row_data[send_pointer[2:0]];
-  assign beat_data = send_half ? send_row[255:128] : send_row[127:0];
+
+  always_comb begin
+    if (bypass) begin
+      beat_data = return_data[127:0];
+    end else if (send_half) begin
+      beat_data = send_row[255:128];
+    end else begin
+      beat_data = send_row[127:0];
+    end
+  end
 
   ceq_clock_gate u_beat_gate (
     .clk(clk),
@@ -296,7 +424,11 @@ module ceq_port_egress
         assert (!(first_waiting[row] && !first_excused[row] && first_age[row] > 4'd12)) else $error("first beat later than 12 cycles after the decision");
       end
       assert (!(rd_rsp_valid && request_pointer - land_pointer == 4'(return_valid))) else $error("read return without a request");
-      assert (rows_waiting == allocate_pointer - request_pointer && rows_used == allocate_pointer - send_pointer) else $error("egress row counts out of step");
+      assert (!(top_pending && top_left == '0 && !rd_req_ready)) else $error("read request not taken four cycles after the previous one");
+      assert (rows_waiting <= rows_used && rows_used <= 4'(ROWS)) else $error("egress row counts out of step");
+      for (int row = 0; row < ROWS; row++) begin
+        assert (!(4'(3'(row) - land_pointer[2:0]) < allocate_pointer - land_pointer && !(return_valid && land_pointer[2:0] == 3'(row)) && row_ready[row] <= 4'd1)) else $error("egress row later than its worst case");
+      end
     end
   end
 

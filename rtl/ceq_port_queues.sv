@@ -8,6 +8,7 @@ module ceq_port_queues
   // decision conditions
   input  logic [31:0]             eg_pause,
   input  logic                    dequeue_open,
+  input  logic                    two_rows_open,
   input  logic                    block_valid,
   input  logic [4:0]              block_queue,
   input  logic                    slip_valid,
@@ -69,7 +70,7 @@ module ceq_port_queues
 
   // D0 eligibility and round robin
   logic [31:0]       request;
-  logic [31:0]       grant;
+  logic [QUEUES-1:0] grant;
   logic              grant_valid;
   logic [4:0]        grant_index;
 
@@ -77,30 +78,51 @@ module ceq_port_queues
     assign request[31:QUEUES] = '0;
   end
 
+  // The decision rule gates only the round robin's result, which keeps decision_open off the
+  // path to the refill address. A two-row message needs the stricter rule, and the choice is
+  // held back whenever any ready queue has one, so the round robin never passes a queue over.
+  logic [31:0]       grant_candidate;
+  logic              candidate_valid;
+  logic [QUEUES-1:0] two_rows;
+  logic              allowed;
+
   ceq_port_round_robin u_round_robin (
     .clk(clk),
     .reset(reset),
     .request(request),
-    .grant_valid(grant_valid),
-    .grant(grant),
+    .enable(allowed),
+    .grant_valid(candidate_valid),
+    .grant(grant_candidate),
     .grant_index(grant_index)
   );
+
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : g_rows
+    assign two_rows[queue] = head_words[queue][ROWS_BIT];
+  end
+
+  assign allowed = dequeue_open && (two_rows_open || (ready & two_rows) == '0);
+  assign grant_valid = candidate_valid && allowed;
+  assign grant = allowed ? grant_candidate[QUEUES-1:0] : '0;
 
   logic [31:0] chosen_word;
   logic [9:0]  chosen_entry;
   logic [QUEUES-1:0][3:0] next_banks;
 
   // the refill bank is decoded per queue before the choice, so the pool sees it as early as the address
+  logic [3:0] candidate_bank;
+
   always_comb begin
     chosen_word = '0;
     chosen_entry = '0;
-    decision_bank = '0;
+    candidate_bank = '0;
     for (int queue = 0; queue < QUEUES; queue++) begin
-      chosen_word = chosen_word | ({32{grant[queue]}} & head_words[queue]);
-      chosen_entry = chosen_entry | ({10{grant[queue]}} & head_entries[queue]);
-      decision_bank = decision_bank | ({4{grant[queue]}} & next_banks[queue]);
+      chosen_word = chosen_word | ({32{grant_candidate[queue]}} & head_words[queue]);
+      chosen_entry = chosen_entry | ({10{grant_candidate[queue]}} & head_entries[queue]);
+      candidate_bank = candidate_bank | ({4{grant_candidate[queue]}} & next_banks[queue]);
     end
   end
+
+  assign decision_bank = allowed ? candidate_bank : '0;
 
   assign decision_valid = grant_valid;
   assign decision_queue = grant_index;
@@ -153,7 +175,7 @@ module ceq_port_queues
     logic [31:0] head_word;
 
     // a queue waits while a hit on it is at E4 or slipped to E5, and while its refill bank is taken
-    assign request[queue] = dequeue_open && ready[queue] && !held[queue] && !(slip_valid && slip_hit && slip_queue == 5'(queue)) && !(slip_valid && head_word[NEXT_LSB +: 2] == slip_bank);
+    assign request[queue] = ready[queue] && !held[queue] && !(slip_valid && slip_hit && slip_queue == 5'(queue)) && !(slip_valid && head_word[NEXT_LSB +: 2] == slip_bank);
     assign granted = grant[queue];
     assign landing = d1_valid && d1_queue == 5'(queue);
     assign written = head_write_match && head_write_queue == 5'(queue);

@@ -2,6 +2,7 @@ module ceq_port_round_robin (
   input  logic        clk,
   input  logic        reset,
   input  logic [31:0] request,
+  input  logic        enable,
   output logic        grant_valid,
   output logic [31:0] grant,
   output logic [4:0]  grant_index
@@ -59,7 +60,7 @@ module ceq_port_round_robin (
   always_ff @(posedge clk) begin
     if (reset) begin
       last_index <= 5'd31;
-    end else if (grant_valid) begin
+    end else if (grant_valid && enable) begin
       last_index <= grant_index;
     end
   end
