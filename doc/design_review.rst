@@ -140,16 +140,156 @@ Faults found by the models
 --------------------------
 
 The protocol models, written after the review, found two more faults that the
-plan's own rules produce. Two appends to one queue in successive enqueue
-slots wrote the same tail entry, because E3 read the queue's tail before the
-older operation's E5 commit had written it. A decision held back only by a
-write to the head at E4 sent a replaced message once that write had slipped
-behind a head refill. Both fixes, and the test cases that keep them, are
+plan's own rules produce. Both are fixed, and the test cases that keep them are
 listed in *Specification*, section *Decisions from the protocol models*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M-1
+     - high
+     - Two appends to one queue in successive enqueue slots wrote the same
+       tail entry, because E3 of the second read the queue's tail before the
+       E5 commit of the first had written it.
+     - E3 takes the tail and count that the E5 commit of the operation two
+       cycles older writes in the same cycle.
+     - enqueue pipeline model, ``back_to_back_appends_one_queue``
+   * - M-2
+     - high
+     - A decision held back only by a write to the head at E4 sent a
+       replaced message once that write had slipped behind a head refill.
+     - No queue is decided while a hit on it is at E4 or while that hit's
+       slipped write waits at E5, and no queue is decided while its refill
+       bank holds a slipped write.
+     - enqueue pipeline model, ``decision_meets_head_hit``,
+       ``decisions_back_to_back_slipped_write``
 
 Later reviews
 -------------
 
 A change that alters the architecture is reviewed in the same way before it is
-built. Its findings are added to this table, numbered on from DR-11, with
-the test or run that covers each.
+built, and its findings are numbered on from DR-11.
+
+The second review covered four changes: the read schedule and decision rule
+(*Top level*, sections *Message buffer* and *Read return*, and *Port
+partition*, sections *Dequeue*, *Decision rule* and *Egress buffer*), the
+enqueue hazards added from the pipeline model (*Port partition*, section
+*Hazards*), the larger partition and the wider die (*Flow*, *Floorplan* and
+*Specification*), and ``in_ready`` after a header takes the last slot
+(*Interface*, section *Ingress*). The documents were read as they stand, and
+the RTL was consulted only to confirm them.
+
+Several claims were worked through and hold. A request taken in cycle T is
+served by T + 4, because each pass over it grants a port that lies strictly
+between the bank's pointer and it, so the waits of one port's rows never add
+up. A cycle model of the documented rule kept every first beat within 12
+cycles and every last beat within 16, with all four ports on one bank as
+well, and the testbench's bound assertion stayed quiet in every run below.
+The enqueue hazards were stepped through for appends, hits, conversions and
+slipped writes two cycles apart, and only DR-15 came out of them. The partition row
+(four partitions of 147.96 um and three channels of 10.008 um, 621.86 um),
+the bank columns of 74.78 um, the regfile pairs (102.96 um about x = 320 um)
+and the band heights (309.72 um) add up. The partition's south edge carries
+221 and 220 pins at 0.096 um (21.2 um) against channels of 39.5 um, and its
+north edge 168 pins at 0.384 um (64.5 um). The longest read path, from bank
+7 to a return register in the first channel, is about 470 um, or about
+850 ps of the 1,200 ps cycle with the figures of *Specification*, section
+*Read path*. A return register in any channel reaches any partition's pins
+within about 490 um, inside the read return's outside budget of 720 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-11
+     - high
+     - Four backlogged ports at random slots, with two-row messages mixed in.
+       The random-slot phase of ``test=banks`` was run with 10% and 30% of
+       the messages two rows long (a local variant of the run, which itself
+       sends one-row messages only). The slowest port sent 123.1 bits a cycle
+       at 10%, 118.6 at 30% (98.8 Gb/s, below 100 Gb/s) and 123.6 with every
+       message two rows long, against 128.000 with one row. In the documented
+       rule, every decision takes the two-row limit F\ :sub:`own` ≤ 11 while
+       any ready head holds two rows, which forbids the decisions at
+       F\ :sub:`own` = 12 that build the reserve of beats. Decisions then only
+       keep pace with the drain, and each bank wait costs a beat. A cycle
+       model of the documented rule gives 126.1 bits a cycle at 30%, and
+       128.0 when the limit applies only to a two-row decision. The RTL
+       loses more than that model, even with two-row messages alone, so part
+       of the cause lies in the RTL.
+     - Apply the two-row limit only to a decision of a two-row message, with
+       the round robin's choice registered a cycle ahead so that its row
+       count is known from flops. Then find the remaining loss with all
+       messages two rows long, and add mixed-length phases to ``test=banks``
+       and ``test=workload``.
+     - none yet
+   * - DR-12
+     - high
+     - Port 0 queue 0 holds 1,000 waiting one-row messages of keys 0 to 999
+       and port 1 queue 0 holds 23 more, all paused, so one slot is free. An
+       update of key 5 for port 0 queue 0 arrives. Its header takes the last
+       slot and ``in_ready`` falls, so its data beat is never taken and the
+       whole ingress stops until a pause lifts. With its data taken, the
+       update would hit, release the slot of the older key 5 message and
+       leave one slot free again, and a feed of conflating updates would flow
+       on. *Interface*, section *Ingress*, requires the stop ("whatever the
+       next beat is").
+     - Hold ``in_ready`` low for a header while no slot is spare, and let the
+       data beats of an update that already holds its slot pass. The ingress
+       knows the next beat's type from its parse state, so ``in_ready``
+       stays a register. The interface text changes with it.
+     - none yet
+   * - DR-13
+     - medium
+     - The top does not route. Each bank's 256 read outputs reach the return
+       registers in all three bank channels, so 2,048 read wires, the
+       256-bit write bus and about 300 partition signals cross each of the
+       two middle bank pairs. Over a bank only M6 runs horizontally, about
+       1,150 tracks over its 84 um after the straps, and the 24 um strip adds
+       at most about 1,500. *Floorplan*, section *Message buffer banks*,
+       records about 6,000 global routing overflows with that strip, in the
+       bank band around the centre.
+     - Build the crossbar by pairs. Each channel combines the two banks
+       facing it with the partial result from the channel before, one
+       256-bit partial for each port, so at most 4 x 256 read wires and the
+       write bus cross a pair. The read path keeps its length and gains one
+       OR level.
+     - none yet (global route of the placed top)
+   * - DR-14
+     - low
+     - *Specification* still gives the replaced figures. Its *Dequeue* table
+       and *Latency bounds* state D0 to D7, a data latency of 7 cycles and 2
+       spare cycles, and that waits can add up as an open case, where *Port
+       partition* gives D0 to D6, 6 cycles and 3 spare. Its *Partition
+       outline*, *Top outline* and *Clocking* give a 154.44 um partition, a
+       die of 600 by 300 um or about 665 um wide, and a trunk and branch of
+       450 and 229 um, where *Flow* and *Floorplan* give 147.96 um, 640 by
+       310 um, 460 and 249 um. A testbench written from the specification
+       would check the wrong latencies.
+     - Bring those sections in line with *Port partition*, *Flow* and
+       *Floorplan*, and keep each figure in one place.
+     - none (document)
+   * - DR-15
+     - low
+     - Queue q has limit 4 and holds 4 messages. A decision on q in cycle c
+       lowers its count at the end of c, and an update for q whose E2 falls
+       in c reads the count 4 and is dropped at E3 while q holds 3.
+       *Interface*, section *Queues and conflation*, drops an update only
+       while the queue holds as many messages as its limit, and its table of
+       requests that meet gives no outcome for an update and a decision at
+       the limit.
+     - Add that case to *Interface*, section *Where requests meet*: an update
+       checked within two cycles after a decision on its queue may be
+       dropped as if the decided message were still waiting.
+     - none yet

@@ -166,11 +166,14 @@ update takes no slot, reaches no queue and adds one to the ingress error
 count. One with a length of 0 or over 64 consumes its header beat alone. One
 with a valid length and an empty mask consumes its header and its data beats.
 
-``in_ready`` is low while the core is in reset and while no message buffer
-slot is free, whatever the next beat is. It can also fall for internal
-back-pressure (write buffer full, an update still being offered to the ports)
-at any beat. A well-formed update takes one slot, which holds its rows until
-every queue that received it has sent or dropped it.
+``in_ready`` is low while the core is in reset. A well-formed update takes
+its slot with its first data beat, so ``in_ready`` is low for the beat after a
+header while no message buffer slot is free. The header itself, and every
+later data beat of an update that holds a slot, never wait for a slot.
+``in_ready`` can also fall at any beat for internal back-pressure (write
+buffer full, updates still being offered to the ports). A well-formed update
+takes one slot, which holds its rows until every queue that received it has
+sent or dropped it.
 
 Egress
 ------

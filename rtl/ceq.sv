@@ -113,7 +113,6 @@ module ceq
   logic [7:0]            allocate_references;
   logic [9:0]            spare_slot;
   logic                  spare_available_next;
-  logic                  last_slot_next;
   logic [10:0]           free_slots;
   logic                  update_event;
   logic                  error_event;
@@ -165,7 +164,6 @@ module ceq
     .allocate_references(allocate_references),
     .spare_slot(spare_slot),
     .spare_available_next(spare_available_next),
-    .last_slot_next(last_slot_next),
     .update_event(update_event),
     .error_event(error_event),
     .upd_valid(upd_valid),
@@ -265,7 +263,6 @@ module ceq
     .allocate_references(allocate_references),
     .spare_slot(spare_slot),
     .spare_available_next(spare_available_next),
-    .last_slot_next(last_slot_next),
     .free_slots(free_slots)
   );
 

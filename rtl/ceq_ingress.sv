@@ -23,7 +23,6 @@ module ceq_ingress
   output logic [7:0]   allocate_references,
   input  logic [9:0]   spare_slot,
   input  logic         spare_available_next,
-  input  logic         last_slot_next,
 
   output logic         update_event,
   output logic         error_event,
@@ -46,6 +45,9 @@ module ceq_ingress
   logic         header_pending;
 
   logic [1:0]   beats_left;
+  logic [1:0]   beats_left_next;
+  logic         next_is_data;
+  logic         in_length_ok;
   logic         discard;
   logic [9:0]   current_slot;
   logic         current_rows;
@@ -164,6 +166,21 @@ module ceq_ingress
   assign capture_bank = {beat_slot[2] ^ beat_row, beat_slot[1:0]};
   assign capture_tag = header_pending ? next_tag : current_tag;
 
+  always_comb begin
+    if (header_pending && length_ok) begin
+      beats_left_next = {1'b0, two_rows} + 2'd1 - {1'b0, data_accept};
+    end else if (header_pending) begin
+      beats_left_next = '0;
+    end else begin
+      beats_left_next = beats_left - {1'b0, data_accept};
+    end
+  end
+
+  // the next beat is data when a header with a valid length was taken now or
+  // data beats of the current update remain
+  assign in_length_ok = in_length != 8'd0 && in_length <= 8'd64;
+  assign next_is_data = header_capture ? in_length_ok : beats_left_next != 2'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_pending <= 1'b0;
@@ -172,15 +189,9 @@ module ceq_ingress
       next_tag <= '0;
     end else begin
       header_pending <= header_capture;
+      beats_left <= beats_left_next;
       if (header_pending) begin
-        if (length_ok) begin
-          beats_left <= {1'b0, two_rows} + 2'd1 - {1'b0, data_accept};
-        end else begin
-          beats_left <= '0;
-        end
         discard <= port_used == '0;
-      end else begin
-        beats_left <= beats_left - {1'b0, data_accept};
       end
       if (allocate) begin
         next_tag <= next_tag + 2'd1;
@@ -313,9 +324,9 @@ module ceq_ingress
     end else if (!rst_n) begin
       in_ready <= 1'b1;
     end else begin
-      // a header taken now takes its slot in the next cycle; when that is
-      // the last free slot no beat may follow, its own data included
-      in_ready <= spare_available_next & !(header_capture & last_slot_next) & entries_ok & records_ok;
+      // only a header needs a spare slot, taken in the cycle after it, so the
+      // data beats of an update that holds a slot are never held for one
+      in_ready <= (spare_available_next | next_is_data) & entries_ok & records_ok;
     end
   end
 

@@ -12,7 +12,6 @@ module ceq_slot_manager
   input  logic [7:0] allocate_references,
   output logic [9:0] spare_slot,
   output logic       spare_available_next,
-  output logic       last_slot_next,
 
   output logic [10:0] free_slots
 );
@@ -210,7 +209,6 @@ module ceq_slot_manager
 
   assign spare_slot = spare[0];
   assign spare_available_next = spare_count - {1'b0, allocate} + {1'b0, refill} != 2'd0;
-  assign last_slot_next = free_slots - {10'd0, allocate} == 11'd1;
 
   // reference count write
   always_ff @(posedge clk) begin
