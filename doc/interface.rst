@@ -167,9 +167,10 @@ count. One with a length of 0 or over 64 consumes its header beat alone. One
 with a valid length and an empty mask consumes its header and its data beats.
 
 ``in_ready`` is low while the core is in reset. A well-formed update takes
-its slot with its first data beat, so ``in_ready`` is low for the beat after a
-header while no message buffer slot is free. The header itself, and every
-later data beat of an update that holds a slot, never wait for a slot.
+its slot in the cycle after its header, so ``in_ready`` is low for a header
+beat while no message buffer slot is free. The data beats of an update never
+wait for a slot: with every slot taken, the last update completes and the
+next header is not taken.
 ``in_ready`` can also fall at any beat for internal back-pressure (write
 buffer full, updates still being offered to the ports). A well-formed update
 takes one slot, which holds its rows until every queue that received it has
@@ -190,7 +191,10 @@ last picked, among the queues that hold a message and whose pause bit is low.
 After a core reset the search starts at queue 0.
 A pause bit that has been high for two cycles or more stops every later
 decision for its queue; messages decided before the bit rose can still leave
-up to 16 cycles after it rose.
+up to 16 cycles after it rose. After a pause bit falls, a waiting message of
+that queue can be decided two cycles later, and its first beat leaves within
+16 cycles of the fall while ``egP_ready`` is high and no other queue is
+ahead of it.
 
 With ``egP_ready`` high, the first beat of a message leaves at most 12 cycles
 after its decision.
@@ -199,7 +203,8 @@ Queues and conflation
 ---------------------
 
 Each port holds ``QUEUES`` subscriber queues in a pool of 1,024 entries with
-one free list. A queue holds at most one waiting message per key while the
+one free list. Each queue keeps one empty entry at its tail, so at most
+1,024 - ``QUEUES`` messages wait in a port at once. A queue holds at most one waiting message per key while the
 key's index bucket has room. An update to queue q with key k, while a message
 with key k waits in q and has not yet been decided for egress, replaces that
 message's payload in place: the queue position stays and the old payload is
@@ -360,7 +365,9 @@ until the core leaves reset and carries it out. In the first cycle after the
 core leaves reset every port is ready for traffic.
 
 A register port reset alone lowers ``reg_ack`` and abandons the handshake.
-The master must hold ``reg_req`` low while ``reg_rst_n`` is low. An access
+The master must hold ``reg_req`` low while ``reg_rst_n`` is low, and, as in
+every access, raise it again only once ``reg_ack`` is low: the reset reaches
+the port's flops two ``reg_clk`` cycles after ``reg_rst_n`` falls. An access
 that had already crossed to the core completes there, and its acknowledge is
 dropped. A request made in the first ``reg_clk`` cycle after the reset ends
 is carried out normally.

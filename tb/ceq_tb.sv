@@ -1,0 +1,2115 @@
+module ceq_tb;
+
+  import ceq_pkg::*;
+
+  localparam int PORTS = 4;
+  localparam int MAX_UPDATES = 16384;
+
+  localparam int PENDING = 0;
+  localparam int SENT = 1;
+  localparam int SUPERSEDED = 2;
+  localparam int DROPPED = 3;
+
+  localparam int LIMIT = 'h000;
+  localparam int DROPS = 'h020;
+  localparam int OCCUPANCY = 'h040;
+  localparam int ENQUEUES = 'h060;
+  localparam int HITS = 'h061;
+  localparam int FULL_BUCKETS = 'h062;
+  localparam int DEQUEUES = 'h063;
+  localparam int QUEUE_COUNT = 'h064;
+  localparam logic [11:0] INGRESS_ERRORS = 12'h300;
+  localparam logic [11:0] FREE_SLOTS = 12'h301;
+  localparam logic [11:0] UPDATES = 12'h302;
+
+  // clocks
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  real period_ns = 1.2;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.2;
+    forever #(period_ns * 0.5ns) clk = ~clk;
+  end
+
+  // register clock starts at an odd phase so that no edge meets a core edge
+  initial begin
+    #3.3ns;
+    forever #4.0ns reg_clk = ~reg_clk;
+  end
+
+  // design
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic in_valid = 1'b0;
+  logic in_ready;
+  logic [255:0] in_data = '0;
+  logic [3:0] eg_valid;
+  logic [3:0] eg_ready = 4'b0;
+  logic [127:0] eg_data [PORTS];
+  logic [3:0] eg_last;
+  logic [4:0] eg_queue [PORTS];
+  logic [31:0] eg_pause [PORTS] = '{default: '0};
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic [8:0] scan_out;
+
+  ceq dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .eg0_valid(eg_valid[0]),
+    .eg0_ready(eg_ready[0]),
+    .eg0_data(eg_data[0]),
+    .eg0_last(eg_last[0]),
+    .eg0_queue(eg_queue[0]),
+    .eg0_pause(eg_pause[0]),
+    .eg1_valid(eg_valid[1]),
+    .eg1_ready(eg_ready[1]),
+    .eg1_data(eg_data[1]),
+    .eg1_last(eg_last[1]),
+    .eg1_queue(eg_queue[1]),
+    .eg1_pause(eg_pause[1]),
+    .eg2_valid(eg_valid[2]),
+    .eg2_ready(eg_ready[2]),
+    .eg2_data(eg_data[2]),
+    .eg2_last(eg_last[2]),
+    .eg2_queue(eg_queue[2]),
+    .eg2_pause(eg_pause[2]),
+    .eg3_valid(eg_valid[3]),
+    .eg3_ready(eg_ready[3]),
+    .eg3_data(eg_data[3]),
+    .eg3_last(eg_last[3]),
+    .eg3_queue(eg_queue[3]),
+    .eg3_pause(eg_pause[3]),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(9'b0),
+    .scan_out(scan_out)
+  );
+
+  // run control
+  string test_name = "workload";
+  int seed = 1;
+  int unsigned cycle = 0;
+  int unsigned cycle_limit = 60000;
+  bit failed = 1'b0;
+  bit checks_on = 1'b0;
+  bit reg_checks_on = 1'b0;
+
+  function automatic void fail(string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s: %s (cycle %0d)", test_name, reason, cycle);
+      $error("%s", reason);
+    end
+    $finish;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle >= cycle_limit) fail($sformatf("watchdog: no verdict within %0d cycles", cycle_limit));
+  end
+
+  function automatic int unsigned random_below(int unsigned bound);
+    if (bound == 0) return 0;
+    return $urandom % bound;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // updates and their payload
+  logic [31:0] update_key [MAX_UPDATES];
+  logic [1:0] update_rows [MAX_UPDATES];
+  logic [127:0] update_mask [MAX_UPDATES];
+  bit update_accepted [MAX_UPDATES];
+  int next_id = 0;
+  int epoch_first_id = 0;
+  logic [31:0] data_salt;
+  logic [7:0] key_salt;
+  int unique_count = 0;
+
+  function automatic logic [255:0] row_data(int id, int row);
+    logic [255:0] data;
+    logic [31:0] state;
+    state = data_salt ^ (id * 32'h9e3779b1) ^ (row * 32'h85ebca6b) ^ 32'h1;
+    for (int word = 0; word < 8; word++) begin
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      data[32 * word +: 32] = state;
+    end
+    data[31:0] = {8'ha0 + 8'(row), 24'(id)};
+    return data;
+  endfunction
+
+  localparam logic [31:0] QUEUE_MASK = 32'((64'd1 << QUEUES) - 1);
+
+  function automatic logic [127:0] cut_mask(logic [127:0] mask);
+    return mask & {4{QUEUE_MASK}};
+  endfunction
+
+  function automatic logic [127:0] queue_bit(int p, int q);
+    return 128'(1) << (32 * p + q);
+  endfunction
+
+  function automatic logic [127:0] every_port(int q);
+    return queue_bit(0, q) | queue_bit(1, q) | queue_bit(2, q) | queue_bit(3, q);
+  endfunction
+
+  // keys of the small set fold to multiples of 32 with at most three keys a
+  // fold value, so no index bucket of any queue can ever fill up
+  function automatic logic [31:0] set_key(int number);
+    logic [31:0] key;
+    key[31:24] = 8'h10 + 8'(number);
+    key[23:16] = key_salt;
+    key[15:8] = 8'(number * 37);
+    key[7:0] = 8'((number % 8) * 32) ^ key[31:24] ^ key[23:16] ^ key[15:8];
+    return key;
+  endfunction
+
+  function automatic logic [31:0] unique_key(int number);
+    return {1'b1, 23'(number), key_salt};
+  endfunction
+
+  function automatic logic [31:0] bucket_key(int q, int bucket, int number);
+    logic [31:0] key;
+    key[31:8] = {1'b1, 23'(number + 'h400000)};
+    key[7:0] = 8'(bucket) ^ 8'(q) ^ key[31:24] ^ key[23:16] ^ key[15:8];
+    return key;
+  endfunction
+
+  function automatic logic [11:0] port_register(int p, int offset);
+    return 12'(p * 'h400 + offset);
+  endfunction
+
+  // scoreboard
+  typedef struct packed {
+    logic [31:0] id;
+    logic [1:0] state;
+  } pending_t;
+
+  typedef struct packed {
+    logic [31:0] id;
+    logic way;
+  } entry_t;
+
+  typedef struct packed {
+    logic [4:0] queue;
+    logic [31:0] key;
+  } way_t;
+
+  pending_t pending [PORTS][32][$];
+  entry_t model_queue [PORTS][32][$];
+  way_t model_ways [PORTS][256][$];
+
+  bit exact [PORTS][32];
+  bit drops_allowed [PORTS][32];
+  bit round_robin_check [PORTS];
+  int round_robin_last [PORTS];
+  int model_free_entries [PORTS];
+  int limit_mirror [PORTS][32];
+
+  int operations [PORTS];
+  int messages [PORTS];
+  int superseded [PORTS][32];
+  int inferred_drops [PORTS][32];
+  int model_hits [PORTS];
+  int model_full [PORTS];
+  int model_drops [PORTS][32];
+  int settled_operations [PORTS];
+  int pending_total = 0;
+  int model_total = 0;
+  int updates_count = 0;
+  int errors_count = 0;
+  bit full_buckets_unknown = 1'b0;
+  bit hits_written [PORTS];
+  bit updates_written = 1'b0;
+  logic [31:0] used_queues [PORTS];
+  int unsigned last_activity = 0;
+
+  // flat loops over ports and queues, because Verilator unrolls short nested
+  // loops into every caller of a task
+  function automatic void reset_scoreboard();
+    for (int index = 0; index < PORTS * 32; index++) begin
+      pending[index / 32][index % 32].delete();
+      model_queue[index / 32][index % 32].delete();
+      limit_mirror[index / 32][index % 32] = 1024;
+      superseded[index / 32][index % 32] = 0;
+      inferred_drops[index / 32][index % 32] = 0;
+      model_drops[index / 32][index % 32] = 0;
+    end
+    for (int index = 0; index < PORTS * 256; index++) model_ways[index / 256][index % 256].delete();
+    for (int p = 0; p < PORTS; p++) begin
+      round_robin_last[p] = -1;
+      model_free_entries[p] = ENTRIES - QUEUES;
+      operations[p] = 0;
+      messages[p] = 0;
+      model_hits[p] = 0;
+      model_full[p] = 0;
+      settled_operations[p] = 0;
+      hits_written[p] = 1'b0;
+      used_queues[p] = '0;
+      message_open[p] = 1'b0;
+    end
+    pending_total = 0;
+    model_total = 0;
+    updates_count = 0;
+    errors_count = 0;
+    updates_written = 1'b0;
+    epoch_first_id = next_id;
+  endfunction
+
+  function automatic void set_exact(bit value);
+    for (int index = 0; index < PORTS * 32; index++) exact[index / 32][index % 32] = value;
+    for (int p = 0; p < PORTS; p++) round_robin_check[p] = value;
+  endfunction
+
+  // paused queues: the outcome of every operation is known
+  function automatic void model_enqueue(int p, int q, int id);
+    logic [31:0] key;
+    int bucket;
+    key = update_key[id];
+    bucket = int'(bucket_of(5'(q), key));
+    for (int way = 0; way < model_ways[p][bucket].size(); way++) begin
+      if (model_ways[p][bucket][way].queue == 5'(q) && model_ways[p][bucket][way].key == key) begin
+        for (int entry = 0; entry < model_queue[p][q].size(); entry++) begin
+          if (model_queue[p][q][entry].way && update_key[model_queue[p][q][entry].id] == key) begin
+            model_queue[p][q][entry].id = id;
+            model_hits[p]++;
+            return;
+          end
+        end
+        fail("bench model lost the entry of an index way");
+      end
+    end
+    if (model_queue[p][q].size() >= limit_mirror[p][q] || model_free_entries[p] == 0) begin
+      model_drops[p][q]++;
+      if (model_ways[p][bucket].size() >= 3) model_full[p]++;
+      return;
+    end
+    if (model_ways[p][bucket].size() < 3) begin
+      model_ways[p][bucket].push_back('{queue: 5'(q), key: key});
+      model_queue[p][q].push_back('{id: id, way: 1'b1});
+    end else begin
+      model_full[p]++;
+      model_queue[p][q].push_back('{id: id, way: 1'b0});
+    end
+    model_free_entries[p]--;
+    model_total++;
+  endfunction
+
+  function automatic void check_round_robin(int p, int q);
+    int expected;
+    int candidate;
+    if (round_robin_last[p] < 0) return;
+    expected = -1;
+    for (int step = 1; step <= 32; step++) begin
+      candidate = (round_robin_last[p] + step) % 32;
+      if (candidate < QUEUES && model_queue[p][candidate].size() != 0) begin
+        expected = candidate;
+        break;
+      end
+    end
+    if (expected != q) begin
+      fail($sformatf("port %0d chose queue %0d after queue %0d, round robin gives queue %0d", p, q, round_robin_last[p], expected));
+    end
+  endfunction
+
+  function automatic void model_dequeue(int p, int q, int id);
+    entry_t head;
+    int bucket;
+    if (round_robin_check[p]) check_round_robin(p, q);
+    if (model_queue[p][q].size() == 0) begin
+      fail($sformatf("port %0d queue %0d sent update %0d but holds no message", p, q, id));
+    end
+    head = model_queue[p][q].pop_front();
+    model_total--;
+    model_free_entries[p]++;
+    if (head.id != 32'(id)) begin
+      fail($sformatf("port %0d queue %0d sent update %0d, expected update %0d", p, q, id, head.id));
+    end
+    if (head.way) begin
+      bucket = int'(bucket_of(5'(q), update_key[id]));
+      for (int way = 0; way < model_ways[p][bucket].size(); way++) begin
+        if (model_ways[p][bucket][way].queue == 5'(q) && model_ways[p][bucket][way].key == update_key[id]) begin
+          model_ways[p][bucket].delete(way);
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // free-running queues: check the rules, since a dequeue may meet an update
+  // in any cycle
+  function automatic void rule_dequeue(int p, int q, int id);
+    int index;
+    int start;
+    logic [31:0] key;
+    key = update_key[id];
+    index = -1;
+    start = -1;
+    for (int i = 0; i < pending[p][q].size(); i++) begin
+      if (pending[p][q][i].id == 32'(id)) begin
+        index = i;
+        break;
+      end
+    end
+    if (index < 0 || pending[p][q][index].state != 2'(PENDING)) begin
+      fail($sformatf("port %0d queue %0d sent update %0d (key %h), which was already sent or superseded", p, q, id, key));
+    end
+    for (int i = 0; i < index; i++) begin
+      if (pending[p][q][i].state == 2'(PENDING) && update_key[pending[p][q][i].id] == key) begin
+        if (start < 0) start = i;
+        pending[p][q][i].state = 2'(SUPERSEDED);
+        superseded[p][q]++;
+        pending_total--;
+      end
+    end
+    if (start < 0) start = index;
+    pending[p][q][index].state = 2'(SENT);
+    pending_total--;
+    for (int i = 0; i < start; i++) begin
+      if (pending[p][q][i].state == 2'(PENDING)) begin
+        if (!drops_allowed[p][q]) begin
+          fail($sformatf("port %0d queue %0d sent update %0d (key %h) ahead of update %0d (key %h), queued earlier", p, q, id, key, pending[p][q][i].id, update_key[pending[p][q][i].id]));
+        end
+        pending[p][q][i].state = 2'(DROPPED);
+        inferred_drops[p][q]++;
+        pending_total--;
+      end
+    end
+    while (pending[p][q].size() != 0 && pending[p][q][0].state != 2'(PENDING)) void'(pending[p][q].pop_front());
+  endfunction
+
+  function automatic void message_done(int p, int q, int id);
+    messages[p]++;
+    if (exact[p][q]) model_dequeue(p, q, id);
+    else rule_dequeue(p, q, id);
+    round_robin_last[p] = q;
+  endfunction
+
+  function automatic void enqueue_operation(int p, int q, int id);
+    operations[p]++;
+    used_queues[p][q] = 1'b1;
+    if (exact[p][q]) begin
+      model_enqueue(p, q, id);
+    end else begin
+      pending[p][q].push_back('{id: 32'(id), state: 2'(PENDING)});
+      pending_total++;
+    end
+  endfunction
+
+  // ingress
+  typedef struct packed {
+    logic [31:0] id;
+    logic [31:0] key;
+    logic [7:0] length;
+    logic [127:0] mask;
+    logic [6:0] gap;
+  } update_t;
+
+  update_t ingress_fifo [$];
+  bit ingress_busy = 1'b0;
+  bit ingress_abort = 1'b0;
+  int unsigned window_start = 0;
+  int unsigned window_end = 0;
+  int window_in_beats = 0;
+  int unsigned header_cycle = 0;
+
+  function automatic int data_beats(logic [7:0] length);
+    if (length == 0 || length > 64) return 0;
+    return (length > 32) ? 2 : 1;
+  endfunction
+
+  function automatic logic [255:0] beat_of(update_t update, int beat);
+    logic [255:0] data;
+    for (int word = 0; word < 8; word++) data[32 * word +: 32] = $urandom;
+    if (beat == 0) begin
+      data[31:0] = update.key;
+      data[39:32] = update.length;
+      data[191:64] = update.mask;
+    end else if (update.id != '1) begin
+      data = row_data(int'(update.id), beat - 1);
+    end
+    return data;
+  endfunction
+
+  // generated traffic leaves room in the queue, so that directed updates
+  // are never starved by it
+  task automatic send(logic [31:0] key, logic [7:0] length, logic [127:0] mask, int gap, int depth = 8);
+    update_t update;
+    bit good;
+    good = (length != 0) && (length <= 64) && (cut_mask(mask) != '0);
+    if (ingress_abort) return;
+    while (ingress_fifo.size() >= depth) begin
+      @(posedge clk);
+      if (ingress_abort) return;
+    end
+    update.id = good ? 32'(next_id) : '1;
+    update.key = key;
+    update.length = length;
+    update.mask = mask;
+    update.gap = 7'(gap);
+    if (good) begin
+      if (next_id >= MAX_UPDATES) fail("bench update store is full");
+      update_key[next_id] = key;
+      update_rows[next_id] = (length > 32) ? 2'd2 : 2'd1;
+      update_mask[next_id] = cut_mask(mask);
+      update_accepted[next_id] = 1'b0;
+      next_id++;
+    end
+    ingress_fifo.push_back(update);
+  endtask
+
+  function automatic void accept_update(update_t update);
+    int id;
+    if (update.id == '1) begin
+      errors_count++;
+      return;
+    end
+    id = int'(update.id);
+    updates_count++;
+    update_accepted[id] = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        if (update_mask[id][32 * p + q]) enqueue_operation(p, q, id);
+      end
+    end
+  endfunction
+
+  // the driver samples in_ready as the design does, at the rising edge, and
+  // starts each update in the cycle after the last beat of the one before
+  update_t ingress_update;
+  int ingress_beat = 0;
+  int ingress_beats = 0;
+
+  always @(posedge clk) begin
+    if (in_valid && in_ready && ingress_busy) begin
+      last_activity = cycle;
+      if (cycle >= window_start && cycle < window_end) window_in_beats++;
+      if (ingress_beat == 0) header_cycle = cycle;
+      ingress_beat++;
+      if (ingress_beat == ingress_beats) begin
+        accept_update(ingress_update);
+        ingress_busy = 1'b0;
+      end
+    end
+    if (ingress_abort) ingress_busy = 1'b0;
+    if (!ingress_busy && ingress_fifo.size() != 0 && !ingress_abort) begin
+      ingress_update = ingress_fifo.pop_front();
+      ingress_beat = 0;
+      ingress_beats = 1 + data_beats(ingress_update.length);
+      ingress_busy = 1'b1;
+    end
+    if (!ingress_busy) begin
+      in_valid <= 1'b0;
+    end else if (!in_valid || in_ready) begin
+      if (ingress_update.gap != 0 && chance(int'(ingress_update.gap))) begin
+        in_valid <= 1'b0;
+      end else begin
+        in_valid <= 1'b1;
+        in_data <= beat_of(ingress_update, ingress_beat);
+      end
+    end
+  end
+
+  task automatic wait_ingress_idle();
+    while (ingress_fifo.size() != 0 || ingress_busy) @(posedge clk);
+  endtask
+
+  // traffic profiles
+  localparam int RANDOM_QUEUES = 0;
+  localparam int ROTATING_QUEUE = 1;
+  localparam int RANDOM_QUEUE = 2;
+  localparam int FIXED_MASK = 3;
+  localparam int UNIQUE_KEYS = 0;
+  localparam int SET_KEYS = 1;
+  localparam int FIXED_KEY = 2;
+
+  int profile_pattern = RANDOM_QUEUES;
+  int profile_key_mode = UNIQUE_KEYS;
+  int profile_keys = 12;
+  logic [31:0] profile_key = '0;
+  logic [127:0] profile_mask = '0;
+  int profile_two_rows = 30;
+  int profile_gap = 0;
+  int profile_port_chance = 60;
+  int profile_bits = 2;
+  logic [31:0] profile_queues [PORTS];
+  int profile_count = 0;
+
+  function automatic int random_queue(int p);
+    int q;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      q = int'(random_below(QUEUES));
+      if (profile_queues[p][q]) return q;
+    end
+    for (q = 0; q < QUEUES; q++) begin
+      if (profile_queues[p][q]) return q;
+    end
+    return 0;
+  endfunction
+
+  task automatic next_update();
+    logic [127:0] mask;
+    logic [31:0] key;
+    logic [7:0] length;
+    int p;
+    mask = '0;
+    case (profile_pattern)
+      RANDOM_QUEUES: begin
+        for (p = 0; p < PORTS; p++) begin
+          if (chance(profile_port_chance)) begin
+            repeat (1 + random_below(profile_bits)) mask |= queue_bit(p, random_queue(p));
+          end
+        end
+        if (mask == '0) begin
+          p = int'(random_below(PORTS));
+          mask = queue_bit(p, random_queue(p));
+        end
+      end
+      ROTATING_QUEUE: begin
+        for (p = 0; p < PORTS; p++) mask |= queue_bit(p, (profile_count + 11 * p) % QUEUES);
+      end
+      RANDOM_QUEUE: begin
+        for (p = 0; p < PORTS; p++) mask |= queue_bit(p, random_queue(p));
+      end
+      default: mask = profile_mask;
+    endcase
+    case (profile_key_mode)
+      UNIQUE_KEYS: key = unique_key(unique_count++);
+      SET_KEYS: key = set_key(int'(random_below(profile_keys)));
+      default: key = profile_key;
+    endcase
+    length = chance(profile_two_rows) ? 8'(33 + random_below(32)) : 8'(1 + random_below(32));
+    profile_count++;
+    send(key, length, mask, profile_gap, 4);
+  endtask
+
+  function automatic void profile_all_queues();
+    for (int p = 0; p < PORTS; p++) profile_queues[p] = '1;
+  endfunction
+
+  // one process makes every update of a profile, for a count or until stopped
+  bit background_on = 1'b0;
+  bit generator_busy = 1'b0;
+  int generate_count = 0;
+
+  initial begin : generator
+    forever begin
+      wait (generate_count > 0 || background_on);
+      if (ingress_abort) begin
+        generate_count = 0;
+        @(posedge clk);
+      end else begin
+        generator_busy = 1'b1;
+        next_update();
+        generator_busy = 1'b0;
+        if (generate_count > 0) generate_count--;
+      end
+    end
+  end
+
+  task automatic generate_updates(int count);
+    generate_count += count;
+    wait (generate_count == 0);
+  endtask
+
+  task automatic start_background();
+    background_on = 1'b1;
+  endtask
+
+  task automatic stop_background();
+    background_on = 1'b0;
+    while (generator_busy) @(posedge clk);
+  endtask
+
+  // egress
+  int ready_percent [PORTS];
+  logic [31:0] pause_next [PORTS];
+  int unsigned pause_since [PORTS][32];
+  bit pause_bound_on = 1'b0;
+  int unsigned pause_release = 0;
+
+  always @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) eg_ready[p] <= (ready_percent[p] >= 100) || chance(ready_percent[p]);
+  end
+
+  // pause changes are applied on the falling edge, so a change made at one
+  // rising edge is seen by the design from the next
+  always @(negedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int q = 0; q < 32; q++) begin
+        if (pause_next[p][q] && !eg_pause[p][q]) pause_since[p][q] = cycle;
+        if (!pause_next[p][q] && eg_pause[p][q]) pause_release = cycle;
+      end
+      eg_pause[p] <= pause_next[p];
+    end
+  end
+
+  function automatic void set_ready(int percent);
+    for (int p = 0; p < PORTS; p++) ready_percent[p] = percent;
+  endfunction
+
+  function automatic void pause_all(bit value);
+    for (int p = 0; p < PORTS; p++) pause_next[p] = value ? '1 : '0;
+  endfunction
+
+  bit message_open [PORTS];
+  int message_id [PORTS];
+  int message_beat [PORTS];
+  logic [4:0] message_queue [PORTS];
+  int window_beats [PORTS];
+  int window_idle [PORTS];
+  int unsigned window_first_idle [PORTS];
+  int unsigned started_cycle [PORTS][$];
+
+  function automatic void egress_beat(int p);
+    logic [255:0] row;
+    logic [127:0] expected;
+    int id;
+    int q;
+    last_activity = cycle;
+    if (cycle >= window_start && cycle < window_end) window_beats[p]++;
+    if (!message_open[p]) begin
+      id = int'(eg_data[p][23:0]);
+      if (eg_data[p][31:24] != 8'ha0 || id >= next_id || !update_accepted[id]) begin
+        fail($sformatf("port %0d sent a first beat that starts no accepted update (%h)", p, eg_data[p][31:0]));
+      end
+      if (id < epoch_first_id) fail($sformatf("port %0d sent update %0d, accepted before the core reset", p, id));
+      message_open[p] = 1'b1;
+      message_id[p] = id;
+      message_beat[p] = 0;
+      message_queue[p] = eg_queue[p];
+      started_cycle[p].push_back(cycle);
+      if (int'(eg_queue[p]) >= QUEUES || !update_mask[id][32 * p + int'(eg_queue[p])]) begin
+        fail($sformatf("port %0d sent update %0d on queue %0d, which it was not sent to", p, id, eg_queue[p]));
+      end
+    end
+    id = message_id[p];
+    q = int'(message_queue[p]);
+    row = row_data(id, message_beat[p] / 2);
+    expected = (message_beat[p] % 2 == 0) ? row[127:0] : row[255:128];
+    if (eg_data[p] != expected) begin
+      fail($sformatf("port %0d beat %0d of update %0d: data %h, expected %h", p, message_beat[p], id, eg_data[p], expected));
+    end
+    if (eg_queue[p] != message_queue[p]) fail($sformatf("port %0d egP_queue changed within update %0d", p, id));
+    if (eg_last[p] != (message_beat[p] == 2 * int'(update_rows[id]) - 1)) begin
+      fail($sformatf("port %0d egP_last is %0d on beat %0d of update %0d with %0d rows", p, eg_last[p], message_beat[p], id, update_rows[id]));
+    end
+    if (pause_bound_on && eg_pause[p][q] && cycle > pause_since[p][q] + 17) begin
+      fail($sformatf("port %0d queue %0d sent a beat %0d cycles after its pause bit rose", p, q, cycle - pause_since[p][q]));
+    end
+    message_beat[p]++;
+    if (eg_last[p]) begin
+      message_open[p] = 1'b0;
+      message_done(p, q, id);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (checks_on && eg_valid[p] && eg_ready[p]) egress_beat(p);
+      if (cycle >= window_start && cycle < window_end && !(eg_valid[p] && eg_ready[p])) begin
+        if (window_idle[p] == 0) window_first_idle[p] = cycle;
+        window_idle[p]++;
+      end
+    end
+  end
+
+  // port protocol
+  logic [7:0] reset_history = 8'hff;
+  logic [3:0] previous_valid = '0;
+  logic [3:0] previous_ready = '0;
+  logic [3:0] previous_last = '0;
+  logic [127:0] previous_data [PORTS];
+  logic [4:0] previous_queue [PORTS];
+
+  always @(posedge clk) begin
+    if (reset_history[5:3] == 3'b000) begin
+      assert (!in_ready) else fail("in_ready high while the core is in reset");
+      assert (eg_valid == 4'b0) else fail("egress valid while the core is in reset");
+    end
+    if (checks_on && rst_n && reset_history == 8'hff) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (previous_valid[p] && !previous_ready[p]) begin
+          assert (eg_valid[p] && eg_data[p] == previous_data[p] && eg_last[p] == previous_last[p] && eg_queue[p] == previous_queue[p])
+            else fail($sformatf("port %0d changed a beat that was not taken", p));
+        end
+      end
+    end
+    reset_history <= {reset_history[6:0], rst_n};
+    previous_valid <= eg_valid;
+    previous_ready <= eg_ready;
+    previous_last <= eg_last;
+    for (int p = 0; p < PORTS; p++) begin
+      previous_data[p] <= eg_data[p];
+      previous_queue[p] <= eg_queue[p];
+    end
+  end
+
+  logic [7:0] reg_reset_history = 8'hff;
+  logic previous_ack = 1'b0;
+  logic [31:0] previous_rdata = '0;
+  bit access_write = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (reg_reset_history[3:1] == 3'b000) begin
+      assert (!reg_ack) else fail("reg_ack high while the register port is in reset");
+    end
+    if (reg_checks_on) begin
+      if (reg_ack && !previous_ack && reg_rst_n && reg_reset_history[1:0] == 2'b11) begin
+        assert (reg_req) else fail("reg_ack rose with no request");
+      end
+      if (!reg_ack && previous_ack && reg_rst_n && reg_reset_history == 8'hff) begin
+        assert (!reg_req) else fail("reg_ack fell while reg_req was held");
+      end
+      if (reg_ack && previous_ack) begin
+        assert (reg_rdata == previous_rdata) else fail("reg_rdata changed while reg_ack was high");
+      end
+      if (reg_ack && access_write) begin
+        assert (reg_rdata == '0) else fail($sformatf("reg_rdata is %h after a write", reg_rdata));
+      end
+    end
+    reg_reset_history <= {reg_reset_history[6:0], reg_rst_n};
+    previous_ack <= reg_ack;
+    previous_rdata <= reg_rdata;
+  end
+
+  // register port: one process makes every access and samples reg_ack at
+  // the rising edge; an access may carry a register port reset that
+  // abandons it after a given number of cycles
+  typedef struct packed {
+    logic write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic reset;
+    logic [7:0] reset_after;
+    logic [7:0] reset_length;
+  } request_t;
+
+  request_t request_queue [$];
+  logic [31:0] result_queue [$];
+  request_t request;
+  int master_state = 0;
+  int master_count = 0;
+  int since_request = 0;
+  bit abandoned_acknowledged = 1'b0;
+  int unsigned acknowledge_cycle = 0;
+
+  always @(posedge reg_clk) begin
+    if (master_state != 0 && master_state != 3) begin
+      since_request++;
+      if (request.reset && since_request >= int'(request.reset_after)) begin
+        reg_rst_n <= 1'b0;
+        reg_req <= 1'b0;
+        reg_we <= 1'b0;
+        master_count = 0;
+        master_state = 3;
+      end
+    end
+    case (master_state)
+      1: begin
+        master_count++;
+        if (reg_ack) begin
+          if (request.reset) abandoned_acknowledged = 1'b1;
+          else result_queue.push_back(reg_rdata);
+          acknowledge_cycle = cycle;
+          reg_req <= 1'b0;
+          reg_we <= 1'b0;
+          reg_wdata <= '0;
+          master_count = 0;
+          master_state = 2;
+        end else if (master_count > 300) begin
+          fail($sformatf("register access to %h not acknowledged", request.address));
+        end
+      end
+      2: begin
+        master_count++;
+        if (!reg_ack) begin
+          access_write = 1'b0;
+          master_state = request.reset ? 4 : 0;
+        end else if (master_count > 300) begin
+          fail($sformatf("reg_ack did not fall after the access to %h", request.address));
+        end
+      end
+      3: begin
+        master_count++;
+        access_write = 1'b0;
+        if (master_count >= int'(request.reset_length)) begin
+          reg_rst_n <= 1'b1;
+          master_state = 0;
+        end
+      end
+      default: ;
+    endcase
+
+    // a new access starts once reg_ack is low, at the latest in the cycle
+    // after a register port reset ends
+    if (master_state == 0 && request_queue.size() != 0 && !reg_ack) begin
+      request = request_queue.pop_front();
+      reg_req <= 1'b1;
+      reg_we <= request.write;
+      reg_addr <= request.address;
+      reg_wdata <= request.write ? request.data : $urandom;
+      access_write = request.write;
+      if (request.reset) abandoned_acknowledged = 1'b0;
+      since_request = 0;
+      master_count = 0;
+      master_state = 1;
+    end
+  end
+
+  task automatic reg_access(bit write, logic [11:0] address, logic [31:0] data, output logic [31:0] result);
+    request_queue.push_back('{write: write, address: address, data: data, reset: 1'b0, reset_after: '0, reset_length: '0});
+    wait (result_queue.size() != 0);
+    result = result_queue.pop_front();
+    if (write && address[9:5] == 5'd0 && int'(address[4:0]) < QUEUES) limit_mirror[address[11:10]][address[4:0]] = int'(data[10:0]);
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    reg_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] result);
+    reg_access(1'b0, address, '0, result);
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value != expected) fail($sformatf("%s (register %h) reads %0d, expected %0d", name, address, value, expected));
+  endtask
+
+  // resets
+  task automatic initial_reset();
+    fork
+      begin
+        repeat (3) @(posedge reg_clk);
+        reg_rst_n <= 1'b1;
+      end
+      begin
+        repeat (16) @(posedge clk);
+        rst_n <= 1'b1;
+      end
+    join
+    wait_cycles(10);
+    checks_on = 1'b1;
+    reg_checks_on = 1'b1;
+  endtask
+
+  // core reset pulses are timed here, in step with the other samplers
+  int reset_length = 0;
+  int reset_count = 0;
+  int reset_pulses = 0;
+  bit reset_active = 1'b0;
+  int unsigned reset_rise = 0;
+
+  always @(posedge clk) begin
+    if (reset_active) begin
+      reset_count++;
+      if (reset_count >= reset_length) begin
+        rst_n <= 1'b1;
+        reset_rise = cycle;
+        reset_active = 1'b0;
+        reset_length = 0;
+        reset_pulses++;
+      end
+    end else if (reset_length != 0) begin
+      rst_n <= 1'b0;
+      reset_count = 0;
+      reset_active = 1'b1;
+    end
+  end
+
+  // rst_n low for the given cycles in mid-traffic, then an update offered
+  // so that the core can take it in its first cycle out of reset
+  task automatic core_reset(int low_cycles);
+    int target;
+    target = reset_pulses + 1;
+    reset_length = low_cycles;
+    wait (reset_active || reset_pulses == target);
+    wait_cycles(2);
+    background_on = 1'b0;
+    ingress_abort = 1'b1;
+    wait (reset_pulses == target);
+    while (cycle < reset_rise + 5) @(posedge clk);
+    if (generator_busy || ingress_busy) fail("bench traffic did not stop for the core reset");
+    ingress_fifo.delete();
+    reset_scoreboard();
+    ingress_abort = 1'b0;
+    send(set_key(0), 8'd40, every_port(1), 0);
+    while (ingress_fifo.size() != 0 || ingress_busy) begin
+      @(posedge clk);
+      if (cycle > reset_rise + 40) fail("ingress took no update after the core reset");
+    end
+    $display("core reset of %0d cycles: first header taken %0d cycles after rst_n rose", low_cycles, header_cycle - reset_rise);
+    if (header_cycle > reset_rise + 7) fail($sformatf("first header taken %0d cycles after rst_n rose, later than the first cycle out of reset", header_cycle - reset_rise));
+  endtask
+
+  // checks
+  task automatic settle();
+    wait_ingress_idle();
+    settle_operations();
+  endtask
+
+  // the enqueues counter counts operations as the partition takes them, and
+  // each commits within seven cycles
+  task automatic settle_operations();
+    int target [PORTS];
+    logic [31:0] value;
+    int polls;
+    for (int p = 0; p < PORTS; p++) target[p] = operations[p];
+    for (int p = 0; p < PORTS; p++) begin
+      if (target[p] != settled_operations[p]) begin
+        polls = 0;
+        do begin
+          reg_read(port_register(p, ENQUEUES), value);
+          polls++;
+          if (polls > 40) fail($sformatf("port %0d took %0d of %0d operations", p, value, target[p]));
+        end while (int'(value) < target[p]);
+        settled_operations[p] = target[p];
+      end
+    end
+    wait_cycles(12);
+  endtask
+
+  task automatic wait_messages(int limit);
+    int unsigned start;
+    start = cycle;
+    while (model_total != 0 || pending_total != 0) begin
+      @(posedge clk);
+      if (cycle > start + 32'(limit)) fail($sformatf("%0d messages still waiting after %0d cycles", model_total + pending_total, limit));
+    end
+  endtask
+
+  function automatic bit any_message_open();
+    return message_open[0] || message_open[1] || message_open[2] || message_open[3];
+  endfunction
+
+  // drops leave updates that are never resolved, so quiet also ends a wait
+  task automatic wait_quiet(int limit);
+    int unsigned start;
+    start = cycle;
+    forever begin
+      @(posedge clk);
+      if (ingress_fifo.size() == 0 && !ingress_busy && pending_total == 0 && model_total == 0 && !any_message_open()) break;
+      if (ingress_fifo.size() == 0 && !ingress_busy && cycle > last_activity + 100) break;
+      if (cycle > start + 32'(limit)) fail($sformatf("traffic did not drain within %0d cycles", limit));
+    end
+  endtask
+
+  task automatic drain(int limit);
+    int unsigned start;
+    start = cycle;
+    pause_all(1'b0);
+    forever begin
+      @(posedge clk);
+      if (ingress_fifo.size() == 0 && !ingress_busy && pending_total == 0 && model_total == 0 && !any_message_open()) break;
+      if (ingress_fifo.size() == 0 && !ingress_busy && cycle > last_activity + 300) break;
+      if (cycle > start + 32'(limit)) fail($sformatf("traffic did not drain within %0d cycles", limit));
+    end
+    wait_cycles(20);
+  endtask
+
+  function automatic int held_slots();
+    bit held [int];
+    int p;
+    int q;
+    for (int index = 0; index < PORTS * 32; index++) begin
+      p = index / 32;
+      q = index % 32;
+      for (int i = 0; i < model_queue[p][q].size(); i++) held[int'(model_queue[p][q][i].id)] = 1'b1;
+      for (int i = 0; i < pending[p][q].size(); i++) begin
+        if (pending[p][q][i].state == 2'(PENDING)) held[int'(pending[p][q][i].id)] = 1'b1;
+      end
+    end
+    return held.num();
+  endfunction
+
+  task automatic expect_free_slots(int expected);
+    logic [31:0] value;
+    for (int poll = 0; poll < 10; poll++) begin
+      reg_read(FREE_SLOTS, value);
+      if (int'(value) == expected) return;
+      wait_cycles(30);
+    end
+    fail($sformatf("free_slots reads %0d, expected %0d", value, expected));
+  endtask
+
+  function automatic void resolve_leftovers();
+    int p;
+    int q;
+    for (int index = 0; index < PORTS * 32; index++) begin
+      p = index / 32;
+      q = index % 32;
+      for (int i = 0; i < pending[p][q].size(); i++) begin
+        if (pending[p][q][i].state == 2'(PENDING)) begin
+          if (!drops_allowed[p][q]) begin
+            fail($sformatf("update %0d (key %h) for port %0d queue %0d was never sent", pending[p][q][i].id, update_key[pending[p][q][i].id], p, q));
+          end
+          pending[p][q][i].state = 2'(DROPPED);
+          inferred_drops[p][q]++;
+          pending_total--;
+        end
+      end
+      if (model_queue[p][q].size() != 0) fail($sformatf("port %0d queue %0d kept %0d messages", p, q, model_queue[p][q].size()));
+    end
+    if (any_message_open()) fail("egress stopped within a message");
+  endfunction
+
+  // after traffic has drained, every count is known or bounded
+  task automatic end_checks();
+    logic [31:0] value;
+    logic [31:0] hits;
+    int p;
+    int q;
+    int sum;
+    int drop_queues;
+    int samples;
+    int superseded_sum;
+    int lowest;
+    int highest;
+    resolve_leftovers();
+    expect_free_slots(SLOTS);
+    if (!updates_written) reg_expect(UPDATES, 32'(updates_count), "updates");
+    reg_expect(INGRESS_ERRORS, 32'(errors_count), "ingress_errors");
+    for (int index = 0; index < PORTS * 32; index++) begin
+      p = index / 32;
+      q = index % 32;
+      if (q == 0) begin
+        reg_expect(port_register(p, ENQUEUES), 32'(operations[p]), $sformatf("port %0d enqueues", p));
+        reg_expect(port_register(p, DEQUEUES), 32'(messages[p]), $sformatf("port %0d dequeues", p));
+        reg_read(port_register(p, FULL_BUCKETS), value);
+        if (!full_buckets_unknown && int'(value) != model_full[p]) begin
+          fail($sformatf("port %0d full_buckets reads %0d, expected %0d", p, value, model_full[p]));
+        end
+        sum = 0;
+        drop_queues = 0;
+        samples = 0;
+        superseded_sum = 0;
+      end
+      if (q < QUEUES) begin
+        superseded_sum += superseded[p][q];
+        if (drops_allowed[p][q] || model_drops[p][q] != 0) begin
+          reg_read(port_register(p, DROPS + q), value);
+          lowest = model_drops[p][q] + inferred_drops[p][q];
+          highest = lowest + superseded[p][q];
+          if (int'(value) < lowest || int'(value) > highest) begin
+            fail($sformatf("port %0d drops[%0d] reads %0d, expected %0d to %0d", p, q, value, lowest, highest));
+          end
+          sum += int'(value);
+          drop_queues++;
+        end else if (used_queues[p][q] && samples < 2) begin
+          reg_expect(port_register(p, DROPS + q), 0, $sformatf("port %0d drops[%0d]", p, q));
+          reg_expect(port_register(p, OCCUPANCY + q), 0, $sformatf("port %0d occupancy[%0d]", p, q));
+          samples++;
+        end
+      end
+      if (q == 31 && !hits_written[p]) begin
+        reg_read(port_register(p, HITS), hits);
+        if (drop_queues == 0) begin
+          if (int'(hits) != model_hits[p] + superseded_sum) begin
+            fail($sformatf("port %0d hits reads %0d, expected %0d", p, hits, model_hits[p] + superseded_sum));
+          end
+        end else begin
+          if (int'(hits) + sum != operations[p] - messages[p]) begin
+            fail($sformatf("port %0d hits %0d and drops %0d do not add up to %0d operations less %0d messages", p, hits, sum, operations[p], messages[p]));
+          end
+          if (int'(hits) < model_hits[p] || int'(hits) > model_hits[p] + superseded_sum) begin
+            fail($sformatf("port %0d hits reads %0d, expected %0d to %0d", p, hits, model_hits[p], model_hits[p] + superseded_sum));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("run %s: %0d cycles, %0d updates, %0d messages on port 0, %0d ns", test_name, cycle, next_id, messages[0], $rtoi($realtime));
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // throughput window
+  task automatic measure_window(int length);
+    @(posedge clk);
+    window_start = cycle + 1;
+    window_end = window_start + 32'(length);
+    window_in_beats = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      window_beats[p] = 0;
+      window_idle[p] = 0;
+    end
+    while (cycle <= window_end) @(posedge clk);
+  endtask
+
+  function automatic real window_bits(int p, int length);
+    return window_beats[p] * 128.0 / length;
+  endfunction
+
+  function automatic real lowest_port_bits(string label, int length);
+    real lowest;
+    lowest = 1.0e9;
+    for (int p = 0; p < PORTS; p++) begin
+      $display("%s: port %0d sent %0d beats in %0d cycles, %0.3f bits per cycle", label, p, window_beats[p], length, window_bits(p, length));
+      if (window_idle[p] != 0) $display("%s: port %0d idle in %0d cycles of the window from cycle %0d, first in cycle %0d", label, p, window_idle[p], window_start, window_first_idle[p]);
+      if (window_bits(p, length) < lowest) lowest = window_bits(p, length);
+    end
+    return lowest;
+  endfunction
+
+  // runs
+  task automatic run_workload();
+    int length;
+    real lowest_bits;
+    real commit_cycles;
+    real start_ns;
+    real end_ns;
+    length = 4000;
+    cycle_limit = 30000;
+    full_buckets_unknown = 1'b1;
+    set_ready(100);
+    profile_all_queues();
+    profile_pattern = ROTATING_QUEUE;
+    profile_key_mode = UNIQUE_KEYS;
+    profile_two_rows = 0;
+    profile_gap = 0;
+
+    // backlog
+    pause_all(1'b1);
+    generate_updates(8 * QUEUES);
+    wait_ingress_idle();
+    wait_cycles(40);
+
+    // steady state with the ingress saturated
+    start_background();
+    pause_all(1'b0);
+    wait_cycles(200);
+    start_ns = $realtime;
+    measure_window(length);
+    end_ns = $realtime;
+    stop_background();
+    lowest_bits = lowest_port_bits("workload", length);
+
+    // every update is two beats with one operation for each port, and the top
+    // holds the ingress while any partition is behind, so ingress beats give
+    // the commit rate of the slowest partition
+    commit_cycles = (window_in_beats == 0) ? 1.0e9 : length / (window_in_beats / 2.0);
+    $display("workload: ingress took %0d beats in %0d cycles", window_in_beats, length);
+    $display("FIGURE port_bits_per_cycle %0.3f", lowest_bits);
+    $display("FIGURE cycles_per_commit %0.3f", commit_cycles);
+    $display("FIGURE window_start_ns %0.1f", start_ns);
+    $display("FIGURE window_end_ns %0.1f", end_ns);
+  endtask
+
+  task automatic check_throughput(string label, string figure, int length);
+    real lowest;
+    lowest = lowest_port_bits(label, length);
+    $display("FIGURE %s %0.3f", figure, lowest);
+    if (lowest < 128.0) fail($sformatf("%s: a port sent %0.3f bits per cycle, below 128", label, lowest));
+  endtask
+
+  task automatic run_banks();
+    logic [127:0] mask;
+    logic [31:0] value;
+    int polls;
+    cycle_limit = 40000;
+    full_buckets_unknown = 1'b1;
+    profile_all_queues();
+    profile_key_mode = UNIQUE_KEYS;
+
+    // scatter the free slots
+    set_ready(80);
+    profile_pattern = RANDOM_QUEUES;
+    profile_two_rows = 30;
+    profile_port_chance = 70;
+    profile_bits = 3;
+    profile_gap = 10;
+    generate_updates(250);
+    drain(20000);
+
+    // one-row messages at random slots
+    set_ready(100);
+    profile_pattern = RANDOM_QUEUE;
+    profile_two_rows = 0;
+    profile_gap = 0;
+    pause_all(1'b1);
+    generate_updates(4 * QUEUES);
+    wait_ingress_idle();
+    wait_cycles(40);
+    start_background();
+    pause_all(1'b0);
+    wait_cycles(100);
+    measure_window(1500);
+    stop_background();
+    check_throughput("random slots", "random_slot_bits_per_cycle", 1500);
+    drain(20000);
+
+    // messages to every subscriber
+    profile_pattern = FIXED_MASK;
+    profile_mask = '0;
+    for (int q = 0; q < QUEUES; q++) profile_mask |= every_port(q);
+    pause_all(1'b1);
+    generate_updates(16);
+    wait_ingress_idle();
+    polls = 0;
+    do begin
+      reg_read(port_register(3, OCCUPANCY + QUEUES - 1), value);
+      polls++;
+      if (polls > 60) fail("broadcast updates were not committed");
+    end while (value != 16);
+    start_background();
+    pause_all(1'b0);
+    wait_cycles(100);
+    measure_window(1000);
+    stop_background();
+    check_throughput("every subscriber", "broadcast_bits_per_cycle", 1000);
+    drain(20000);
+
+    // one-row updates to an idle queue while the other ports read two-row
+    // messages sent to every subscriber, so rows wait in the write buffer
+    mask = '0;
+    for (int q = 0; q < QUEUES; q++) mask |= queue_bit(1, q) | queue_bit(2, q) | queue_bit(3, q);
+    pause_all(1'b1);
+    for (int p = 0; p < PORTS; p++) pause_next[p] = (p == 0) ? 32'h0 : '1;
+    repeat (8) send(unique_key(unique_count++), 8'(33 + random_below(32)), mask, 0);
+    settle();
+    pause_all(1'b0);
+    for (int i = 0; i < 40; i++) begin
+      send(unique_key(unique_count++), 8'(1 + random_below(32)), queue_bit(0, 0), 0);
+      wait_cycles(int'(random_below(20)));
+    end
+  endtask
+
+  task automatic run_hot_key();
+    int hot [PORTS];
+    int length;
+    real commit_cycles;
+    cycle_limit = 30000;
+    set_ready(100);
+    profile_pattern = FIXED_MASK;
+    profile_key_mode = FIXED_KEY;
+    profile_key = set_key(5);
+    profile_two_rows = 0;
+    profile_gap = 0;
+    profile_mask = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      hot[p] = (3 + 7 * p) % QUEUES;
+      profile_mask |= queue_bit(p, hot[p]);
+    end
+
+    // the waiting message is replaced at the commit rate
+    set_exact(1'b1);
+    pause_all(1'b1);
+    length = 1000;
+    start_background();
+    wait_cycles(60);
+    measure_window(length);
+    stop_background();
+    commit_cycles = (window_in_beats == 0) ? 1.0e9 : length / (window_in_beats / 2.0);
+    $display("hot key, paused: %0d ingress beats in %0d cycles, %0.3f cycles per commit", window_in_beats, length, commit_cycles);
+    $display("FIGURE hot_key_cycles_per_commit %0.3f", commit_cycles);
+    if (commit_cycles > 2.0) fail($sformatf("hot key commits every %0.3f cycles, more than 2", commit_cycles));
+    settle();
+    for (int p = 0; p < PORTS; p++) begin
+      reg_expect(port_register(p, HITS), 32'(model_hits[p]), $sformatf("port %0d hits", p));
+      reg_expect(port_register(p, OCCUPANCY + hot[p]), 1, $sformatf("port %0d occupancy[%0d]", p, hot[p]));
+    end
+    expect_free_slots(SLOTS - held_slots());
+    pause_all(1'b0);
+    wait_messages(200);
+    set_exact(1'b0);
+
+    // the same key with every port dequeuing it
+    length = 600;
+    start_background();
+    wait_cycles(60);
+    measure_window(length);
+    stop_background();
+    commit_cycles = (window_in_beats == 0) ? 1.0e9 : length / (window_in_beats / 2.0);
+    $display("hot key, flowing: %0d ingress beats in %0d cycles, %0.3f cycles per commit", window_in_beats, length, commit_cycles);
+    if (commit_cycles > 2.0) fail($sformatf("hot key with dequeues commits every %0.3f cycles, more than 2", commit_cycles));
+  endtask
+
+  task automatic release_burst(string label, int bound);
+    int unsigned released;
+    int unsigned latency;
+    int unsigned worst;
+    for (int p = 0; p < PORTS; p++) started_cycle[p].delete();
+    @(posedge clk);
+    pause_all(1'b0);
+    wait_cycles(2);
+    released = pause_release;
+    wait_messages(2000);
+    worst = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (started_cycle[p].size() == 0) fail($sformatf("%s: port %0d sent nothing", label, p));
+      latency = started_cycle[p][0] - released;
+      if (latency > worst) worst = latency;
+      if (latency > 32'(bound)) fail($sformatf("%s: port %0d sent its first beat %0d cycles after the pause fell", label, p, latency));
+    end
+    $display("%s: first beat %0d cycles after the pause fell, %0d messages on port 0 ended %0d cycles after it", label, worst, started_cycle[0].size(), last_activity - released);
+  endtask
+
+  task automatic run_burst();
+    int target;
+    int count;
+    int two_rows;
+    int q;
+    logic [127:0] mask;
+    cycle_limit = 30000;
+    profile_all_queues();
+
+    // bursts into an idle egress from paused queues, one message a queue
+    for (int round = 0; round < 6; round++) begin
+      count = (round == 1) ? 8 : (round == 4) ? 12 : 4;
+      two_rows = (round == 1) ? 0 : (round == 2 || round == 4) ? 50 : 100;
+      set_ready((round == 3) ? 60 : 100);
+      set_exact(1'b1);
+      pause_all(1'b1);
+      for (int i = 0; i < count; i++) begin
+        mask = '0;
+        for (int p = 0; p < PORTS; p++) begin
+          q = (5 * i + 3 * p + round) % QUEUES;
+          mask |= queue_bit(p, q);
+        end
+        send(unique_key(unique_count++), chance(two_rows) ? 8'(33 + random_below(32)) : 8'(1 + random_below(32)), mask, 0);
+      end
+      settle();
+      release_burst($sformatf("burst %0d of %0d messages", round, count), (round == 3) ? 1000 : 16);
+    end
+
+    // pause raised on a flowing port
+    set_ready(100);
+    pause_all(1'b1);
+    for (int i = 0; i < 24; i++) begin
+      mask = '0;
+      for (int p = 0; p < PORTS; p++) mask |= queue_bit(p, (i + 2 * p) % 8);
+      send(unique_key(unique_count++), 8'(1 + random_below(64)), mask, 0);
+    end
+    settle();
+    target = messages[0] + 8;
+    pause_all(1'b0);
+    while (messages[0] < target) @(posedge clk);
+    pause_bound_on = 1'b1;
+    pause_all(1'b1);
+    wait_cycles(60);
+    pause_bound_on = 1'b0;
+    $display("pause raised: %0d messages left waiting on port 0", model_queue_count(0));
+    pause_all(1'b0);
+    wait_messages(2000);
+    set_exact(1'b0);
+
+    // free-running bursts from idle
+    profile_pattern = RANDOM_QUEUES;
+    profile_key_mode = SET_KEYS;
+    profile_keys = 12;
+    profile_two_rows = 50;
+    profile_gap = 0;
+    profile_port_chance = 80;
+    profile_bits = 3;
+    for (int round = 0; round < 5; round++) begin
+      generate_updates(16);
+      drain(5000);
+      wait_cycles(100);
+    end
+  endtask
+
+  function automatic int model_queue_count(int p);
+    int total;
+    total = 0;
+    for (int index = 0; index < 128; index++) begin
+      if (index < QUEUES) total += model_queue[p][index].size();
+    end
+    return total;
+  endfunction
+
+  task automatic send_malformed(int kind);
+    logic [127:0] mask;
+    mask = queue_bit(int'(random_below(PORTS)), int'(random_below(QUEUES)));
+    case (kind)
+      0: send(unique_key(unique_count++), 8'd10, '0, 0);
+      1: send(unique_key(unique_count++), 8'd40, '0, 0);
+      2: send(unique_key(unique_count++), 8'd0, mask, 0);
+      3: send(unique_key(unique_count++), 8'd65, mask, 0);
+      4: send(unique_key(unique_count++), 8'd255, mask, 0);
+      default: begin
+        if (QUEUES < 32) send(unique_key(unique_count++), 8'd50, queue_bit(1, 31) | queue_bit(3, QUEUES), 0);
+        else send(unique_key(unique_count++), 8'd50, '0, 0);
+      end
+    endcase
+  endtask
+
+  task automatic send_single_bits(int count);
+    for (int i = 0; i < count; i++) send(unique_key(unique_count++), 8'(1 + random_below(32)), queue_bit(i % PORTS, (i / PORTS) % QUEUES), 0);
+  endtask
+
+  task automatic run_malformed();
+    int base;
+    cycle_limit = 30000;
+    full_buckets_unknown = 1'b1;
+    set_ready(90);
+    profile_all_queues();
+    profile_pattern = RANDOM_QUEUES;
+    profile_key_mode = UNIQUE_KEYS;
+    profile_two_rows = 30;
+    profile_port_chance = 50;
+    profile_bits = 2;
+    profile_gap = 20;
+
+    // each kind between good updates, then back to back
+    for (int kind = 0; kind < 6; kind++) begin
+      generate_updates(1);
+      send_malformed(kind);
+    end
+    generate_updates(1);
+    if (QUEUES < 32) send(unique_key(unique_count++), 8'd20, queue_bit(0, QUEUES - 1) | queue_bit(0, 31), 0);
+    send_malformed(2);
+    send_malformed(3);
+    send_malformed(0);
+    send_malformed(1);
+    generate_updates(1);
+    drain(5000);
+    reg_expect(INGRESS_ERRORS, 32'(errors_count), "ingress_errors");
+    reg_expect(UPDATES, 32'(updates_count), "updates");
+
+    // every slot taken while the queues are paused: an update takes its slot
+    // with its first data beat, so the next header is taken and its data beat
+    // waits until a slot is released
+    set_ready(100);
+    set_exact(1'b1);
+    expect_free_slots(SLOTS);
+    pause_all(1'b1);
+    base = updates_count;
+    fork
+      send_single_bits(SLOTS + 12);
+    join_none
+    wait_cycles(50);
+    while (cycle < last_activity + 300) @(posedge clk);
+    if (updates_count != base + SLOTS || !ingress_busy || ingress_beat != 1) begin
+      fail($sformatf("with every slot taken the ingress completed %0d updates and took %0d beats of the next, expected %0d and the header alone", updates_count - base, ingress_beat, SLOTS));
+    end
+    reg_expect(FREE_SLOTS, 0, "free_slots with every slot taken");
+    pause_all(1'b0);
+    while (updates_count < base + SLOTS + 12) @(posedge clk);
+    wait_messages(8000);
+    set_exact(1'b0);
+
+    // more good updates than there are slots
+    set_ready(100);
+    profile_port_chance = 30;
+    profile_bits = 1;
+    profile_gap = 0;
+    for (int i = 0; i < SLOTS + 80; i++) begin
+      generate_updates(1);
+      if (i % 100 == 50) send_malformed(int'(random_below(6)));
+    end
+  endtask
+
+  // pause released and an update sent with the given offset between them
+  task automatic release_against(int offset, int updates, logic [31:0] key, logic [127:0] mask);
+    if (offset < 0) begin
+      pause_all(1'b0);
+      wait_cycles(-offset);
+      repeat (updates) send(key, 8'(1 + random_below(64)), mask, 0);
+    end else begin
+      repeat (updates) send(key, 8'(1 + random_below(64)), mask, 0);
+      wait_cycles(offset);
+      pause_all(1'b0);
+    end
+    wait_ingress_idle();
+    wait_quiet(600);
+    wait_cycles(4);
+    resolve_drops();
+  endtask
+
+  // once a queue that may drop has drained, what it never sent was dropped
+  function automatic void resolve_drops();
+    int p;
+    int q;
+    for (int index = 0; index < PORTS * 32; index++) begin
+      p = index / 32;
+      q = index % 32;
+      if (drops_allowed[p][q]) begin
+        for (int i = 0; i < pending[p][q].size(); i++) begin
+          if (pending[p][q][i].state == 2'(PENDING)) begin
+            pending[p][q][i].state = 2'(DROPPED);
+            inferred_drops[p][q]++;
+            pending_total--;
+          end
+        end
+        while (pending[p][q].size() != 0 && pending[p][q][0].state != 2'(PENDING)) void'(pending[p][q].pop_front());
+      end
+    end
+  endfunction
+
+  int reported_messages = 0;
+  int reported_superseded = 0;
+  int reported_drops = 0;
+
+  function automatic void report_conflation(string label);
+    int sent;
+    int replaced;
+    int dropped;
+    sent = 0;
+    replaced = 0;
+    dropped = 0;
+    for (int index = 0; index < PORTS * 32; index++) begin
+      replaced += superseded[index / 32][index % 32];
+      dropped += inferred_drops[index / 32][index % 32];
+    end
+    for (int p = 0; p < PORTS; p++) sent += messages[p];
+    $display("%s: %0d messages sent, %0d updates replaced, %0d dropped", label, sent - reported_messages, replaced - reported_superseded, dropped - reported_drops);
+    reported_messages = sent;
+    reported_superseded = replaced;
+    reported_drops = dropped;
+  endfunction
+
+  task automatic run_same_key();
+    int q;
+    logic [127:0] mask;
+    cycle_limit = 40000;
+    set_ready(100);
+
+    // a hit on the second entry while it becomes the head
+    q = 2;
+    mask = every_port(q);
+    for (int offset = -4; offset <= 20; offset++) begin
+      pause_all(1'b1);
+      send(set_key(0), 8'd20, mask, 0);
+      send(set_key(1), 8'(1 + random_below(64)), mask, 0);
+      wait_ingress_idle();
+      wait_cycles(30);
+      release_against(offset, 1, set_key(1), mask);
+    end
+    report_conflation("hit meeting a head refill");
+
+    // two updates of the head's key around its dequeue
+    q = 9 % QUEUES;
+    mask = every_port(q);
+    for (int offset = -4; offset <= 20; offset++) begin
+      pause_all(1'b1);
+      send(set_key(2), 8'(1 + random_below(64)), mask, 0);
+      wait_ingress_idle();
+      wait_cycles(30);
+      release_against(offset, 2, set_key(2), mask);
+    end
+    report_conflation("two updates around a dequeue");
+
+    // the same at an entry limit of zero, so a converted append is dropped
+    q = 17 % QUEUES;
+    mask = queue_bit(0, q);
+    drops_allowed[0][q] = 1'b1;
+    for (int offset = 0; offset <= 20; offset += 2) begin
+      reg_write(port_register(0, LIMIT + q), 1);
+      @(posedge clk);
+      pause_all(1'b1);
+      send(set_key(3), 8'(1 + random_below(64)), mask, 0);
+      wait_ingress_idle();
+      wait_cycles(20);
+      reg_write(port_register(0, LIMIT + q), 0);
+      @(posedge clk);
+      release_against(offset, 2, set_key(3), mask);
+    end
+    reg_write(port_register(0, LIMIT + q), 1024);
+    @(posedge clk);
+    report_conflation("two updates at a limit of zero");
+
+    // an append to a queue of one message while that message is decided, so
+    // the head refill reads the entry that the append writes
+    q = 4;
+    mask = every_port(q);
+    for (int offset = 0; offset <= 12; offset++) begin
+      pause_all(1'b1);
+      send(set_key(4), 8'd8, mask, 0);
+      wait_ingress_idle();
+      wait_cycles(30);
+      release_against(offset, 1, set_key(5), mask);
+    end
+    report_conflation("an append meeting the refill of its entry");
+
+    // a hit on the head message decided in the cycle of its pool write, with
+    // another queue decided in the cycle before so that the write slips
+    for (int offset = 0; offset <= 12; offset++) begin
+      pause_all(1'b1);
+      send(set_key(6), 8'd8, every_port(7), 0);
+      wait_ingress_idle();
+      wait_cycles(30);
+      send(set_key(7), 8'd8, every_port(6), 0);
+      send(set_key(7), 8'd40, every_port(6), 0);
+      wait_ingress_idle();
+      wait_cycles(offset);
+      release_pair(7, 6);
+      wait_quiet(600);
+    end
+    report_conflation("a hit on the head meeting its decision");
+
+    // one queue of one message and one of two, decided in consecutive cycles
+    // around an update that turns from a hit on the second queue's head into
+    // an append
+    for (int offset = 0; offset <= 12; offset++) begin
+      pause_all(1'b1);
+      send(set_key(8), 8'd8, every_port(10), 0);
+      send(set_key(9), 8'd8, every_port(11), 0);
+      send(set_key(10), 8'd8, every_port(11), 0);
+      wait_ingress_idle();
+      wait_cycles(30);
+      send(set_key(9), 8'd20, every_port(11), 0);
+      wait_cycles(offset);
+      release_pair(10, 11);
+      wait_quiet(600);
+    end
+    report_conflation("decisions back to back around a converted hit");
+  endtask
+
+  // pause bit first falls for one queue and in the next cycle for another
+  task automatic release_pair(int first, int second);
+    for (int p = 0; p < PORTS; p++) pause_next[p][first] = 1'b0;
+    @(posedge clk);
+    pause_all(1'b0);
+  endtask
+
+  task automatic run_single_queue();
+    int single [PORTS];
+    cycle_limit = 30000;
+    full_buckets_unknown = 1'b1;
+    set_ready(100);
+    profile_key_mode = UNIQUE_KEYS;
+    profile_two_rows = 0;
+    profile_gap = 0;
+    profile_mask = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      single[p] = (5 + 7 * p) % QUEUES;
+      profile_queues[p] = '1;
+      profile_queues[p][single[p]] = 1'b0;
+      profile_mask |= queue_bit(p, single[p]);
+    end
+
+    // the other queues hold messages but stay paused
+    pause_all(1'b1);
+    profile_pattern = RANDOM_QUEUE;
+    generate_updates(48);
+    profile_pattern = FIXED_MASK;
+    generate_updates(96);
+    wait_ingress_idle();
+    wait_cycles(40);
+    start_background();
+    @(posedge clk);
+    for (int p = 0; p < PORTS; p++) pause_next[p][single[p]] = 1'b0;
+    wait_cycles(100);
+    measure_window(1500);
+    stop_background();
+    check_throughput("single queue", "single_queue_bits_per_cycle", 1500);
+  endtask
+
+  task automatic run_limits();
+    int deep;
+    int starved;
+    int capped;
+    int room;
+    int number;
+    cycle_limit = 40000;
+    deep = 4;
+    starved = 11;
+    capped = 20 % QUEUES;
+    set_ready(100);
+    set_exact(1'b1);
+    pause_all(1'b1);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_write(port_register(p, LIMIT + deep), 2000);
+      reg_write(port_register(p, LIMIT + capped), 3);
+    end
+    @(posedge clk);
+
+    // a limit of three
+    for (int i = 0; i < 8; i++) send(bucket_key(capped, 240 + i, i), 8'(1 + random_below(32)), every_port(capped), 0);
+    send(bucket_key(capped, 240, 0), 8'd30, every_port(capped), 0);
+
+    // a limit above the pool: the pool runs out first
+    room = ENTRIES - QUEUES - 3;
+    number = 100;
+    for (int i = 0; i < room + 5; i++) begin
+      send(bucket_key(deep, (i < room) ? i % 200 : 200 + i - room, number), 8'(1 + random_below(32)), every_port(deep), 0);
+      number++;
+    end
+
+    // a miss on another queue finds no entry, a hit needs none, and a key
+    // whose entry holds no way cannot be replaced
+    send(bucket_key(starved, 210, 50), 8'd12, every_port(starved), 0);
+    send(bucket_key(deep, 0, 100), 8'd12, every_port(deep), 0);
+    send(bucket_key(deep, 0, 100 + 600), 8'd12, every_port(deep), 0);
+    settle();
+    for (int p = 0; p < PORTS; p++) begin
+      reg_expect(port_register(p, OCCUPANCY + deep), 32'(model_queue[p][deep].size()), $sformatf("port %0d occupancy[%0d]", p, deep));
+      reg_expect(port_register(p, DROPS + starved), 32'(model_drops[p][starved]), $sformatf("port %0d drops[%0d]", p, starved));
+    end
+    reg_expect(port_register(0, OCCUPANCY + capped), 32'(model_queue[0][capped].size()), "port 0 capped queue occupancy");
+    reg_expect(port_register(0, DROPS + capped), 32'(model_drops[0][capped]), "port 0 capped queue drops");
+    reg_expect(port_register(0, DROPS + deep), 32'(model_drops[0][deep]), "port 0 deep queue drops");
+    reg_expect(port_register(0, HITS), 32'(model_hits[0]), "port 0 hits");
+    expect_free_slots(SLOTS - held_slots());
+    $display("limits: %0d messages waiting on port 0, %0d dropped, %0d free slots", model_queue_count(0), model_drops[0][deep] + model_drops[0][capped] + model_drops[0][starved], SLOTS - held_slots());
+    pause_all(1'b0);
+    wait_messages(8000);
+
+    // entries taken again from the long free list that the drain left
+    pause_all(1'b1);
+    for (int i = 0; i < 64; i++) send(unique_key(unique_count++), 8'(1 + random_below(64)), every_port((deep + i) % QUEUES), 0);
+    settle();
+    pause_all(1'b0);
+    wait_messages(2000);
+
+    // two releases of one slot a few cycles apart: port 1 drops the update at
+    // a limit of zero while port 0 sends it, then both ports send it
+    reg_write(port_register(1, LIMIT + starved), 0);
+    @(posedge clk);
+    for (int round = 0; round < 2; round++) begin
+      for (int offset = 0; offset <= 16; offset++) begin
+        pause_all(1'b1);
+        send(unique_key(unique_count++), 8'(1 + random_below(64)), queue_bit(0, starved) | queue_bit(1, starved), 0);
+        if (round == 0) begin
+          wait_cycles(offset);
+          pause_all(1'b0);
+        end else begin
+          settle();
+          pause_next[0][starved] = 1'b0;
+          wait_cycles(offset % 4);
+          pause_all(1'b0);
+        end
+        wait_messages(400);
+        wait_cycles(8);
+      end
+      reg_write(port_register(1, LIMIT + starved), 1024);
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic run_order();
+    int target;
+    int queues [6];
+    int base;
+    int pool;
+    int number;
+    logic [127:0] mask;
+    logic [31:0] key;
+    cycle_limit = 40000;
+    profile_all_queues();
+    for (int round = 0; round < 4; round++) begin
+      set_exact(1'b1);
+      pause_all(1'b1);
+      base = (4 * round + 4) % QUEUES & ~3;
+      for (int i = 0; i < 4; i++) queues[i] = base + i;
+      queues[4] = (base + 9) % QUEUES;
+      queues[5] = (base + 14) % QUEUES;
+      pool = 64 + 4 * round;
+
+      // keys that crowd four buckets shared by four queues
+      for (int i = 0; i < 50; i++) begin
+        mask = '0;
+        for (int p = 0; p < PORTS; p++) begin
+          repeat (1 + random_below(3)) mask |= queue_bit(p, queues[random_below(6)]);
+        end
+        number = int'(random_below(10));
+        if (chance(70)) key = bucket_key(0, pool + number % 4, 'h1000 + 16 * round + number);
+        else key = unique_key(unique_count++);
+        send(key, chance(40) ? 8'(33 + random_below(32)) : 8'(1 + random_below(32)), mask, int'(random_below(30)));
+      end
+      settle();
+      expect_free_slots(SLOTS - held_slots());
+      reg_expect(port_register(0, OCCUPANCY + queues[0]), 32'(model_queue[0][queues[0]].size()), "port 0 occupancy");
+      case (round)
+        1: set_ready(60);
+        3: set_ready(30);
+        default: set_ready(100);
+      endcase
+      @(posedge clk);
+      pause_all(1'b0);
+      if (round == 2) begin
+        target = messages[1] + 10;
+        while (messages[1] < target) @(posedge clk);
+        pause_bound_on = 1'b1;
+        pause_all(1'b1);
+        wait_cycles(50);
+        pause_bound_on = 1'b0;
+        pause_all(1'b0);
+      end
+      wait_messages(4000);
+    end
+    $display("order: %0d operations on port 0, %0d replaced a waiting message, %0d missed in a full bucket", operations[0], model_hits[0], model_full[0]);
+  endtask
+
+  task automatic run_registers();
+    int last;
+    logic [31:0] value;
+    logic [31:0] previous [4];
+    int waiting;
+    int q;
+    cycle_limit = 60000;
+
+    // reset values
+    reg_expect(port_register(0, LIMIT), 1024, "limit[0]");
+    reg_expect(port_register(0, LIMIT + QUEUES - 1), 1024, "last limit");
+    reg_expect(port_register(0, DROPS), 0, "drops[0]");
+    reg_expect(port_register(0, OCCUPANCY + QUEUES - 1), 0, "last occupancy");
+    for (int offset = ENQUEUES; offset <= DEQUEUES; offset++) reg_expect(port_register(0, offset), 0, "port 0 counter");
+    for (int p = 0; p < PORTS; p++) reg_expect(port_register(p, QUEUE_COUNT), 32'(QUEUES), $sformatf("port %0d queues", p));
+    reg_expect(port_register(2, LIMIT + 5), 1024, "port 2 limit[5]");
+    reg_expect(port_register(3, DEQUEUES), 0, "port 3 dequeues");
+    reg_expect(INGRESS_ERRORS, 0, "ingress_errors");
+    reg_expect(FREE_SLOTS, 1024, "free_slots");
+    reg_expect(UPDATES, 0, "updates");
+
+    // widths, read-only registers and unused addresses
+    reg_write(port_register(1, LIMIT + 3), 32'hffff_ffff);
+    reg_expect(port_register(1, LIMIT + 3), 32'h7ff, "limit upper bits");
+    reg_write(port_register(1, LIMIT + 3), 42);
+    reg_expect(port_register(1, LIMIT + 3), 42, "limit");
+    reg_write(port_register(1, LIMIT + 3), 1024);
+    reg_write(port_register(1, DROPS + 3), 32'h1234_5678);
+    reg_expect(port_register(1, DROPS + 3), 32'h1234_5678, "drops written");
+    reg_write(port_register(1, DROPS + 3), 0);
+    reg_write(port_register(2, HITS), 32'hdead_beef);
+    reg_expect(port_register(2, HITS), 32'hdead_beef, "hits written");
+    reg_write(port_register(2, HITS), 0);
+    reg_write(port_register(1, OCCUPANCY + 3), 5);
+    reg_expect(port_register(1, OCCUPANCY + 3), 0, "occupancy is read-only");
+    reg_write(port_register(3, QUEUE_COUNT), 7);
+    reg_expect(port_register(3, QUEUE_COUNT), 32'(QUEUES), "queues is read-only");
+    reg_write(FREE_SLOTS, 3);
+    reg_expect(FREE_SLOTS, 1024, "free_slots is read-only");
+    reg_write(UPDATES, 32'h55);
+    reg_expect(UPDATES, 32'h55, "updates written");
+    reg_write(UPDATES, 0);
+    reg_write(12'h700, 32'hffff);
+    reg_expect(12'h700, 0, "address 700");
+    reg_expect(INGRESS_ERRORS, 0, "ingress_errors after a write to 700");
+    reg_write(port_register(0, 'h065), 32'h77);
+    reg_expect(port_register(0, 'h065), 0, "address 065");
+    reg_expect(12'h0ff, 0, "address 0ff");
+    reg_expect(12'h100, 0, "address 100");
+    reg_expect(12'h303, 0, "address 303");
+    reg_expect(12'hb01, 0, "address b01");
+    reg_expect(12'hf02, 0, "address f02");
+    if (QUEUES < 32) begin
+      reg_write(port_register(2, LIMIT + 31), 9);
+      reg_expect(port_register(2, LIMIT + 31), 0, "limit of a missing queue");
+      reg_expect(port_register(2, OCCUPANCY + 31), 0, "occupancy of a missing queue");
+    end
+
+    // a limit written below the messages already waiting
+    q = 6;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < 32; i++) exact[p][i] = 1'b0;
+      profile_queues[p] = '1;
+    end
+    exact[3][q] = 1'b1;
+    profile_queues[3][q] = 1'b0;
+    set_ready(80);
+    profile_pattern = RANDOM_QUEUES;
+    profile_key_mode = SET_KEYS;
+    profile_keys = 12;
+    profile_two_rows = 30;
+    profile_port_chance = 60;
+    profile_bits = 2;
+    profile_gap = 10;
+    pause_next[3][q] = 1'b1;
+    start_background();
+    for (int i = 12; i < 18; i++) send(set_key(i), 8'(1 + random_below(64)), queue_bit(3, q), 0);
+    last = next_id - 1;
+    while (!update_accepted[last]) @(posedge clk);
+    settle_operations();
+    reg_expect(port_register(3, OCCUPANCY + q), 6, "occupancy of a paused queue");
+    reg_write(port_register(3, LIMIT + q), 2);
+    reg_expect(port_register(3, OCCUPANCY + q), 6, "occupancy after a lower limit");
+    for (int i = 18; i < 21; i++) send(set_key(i), 8'(1 + random_below(64)), queue_bit(3, q), 0);
+    send(set_key(13), 8'(1 + random_below(64)), queue_bit(3, q), 0);
+    last = next_id - 1;
+    while (!update_accepted[last]) @(posedge clk);
+    settle_operations();
+    reg_expect(port_register(3, DROPS + q), 3, "drops above the limit");
+    reg_expect(port_register(3, OCCUPANCY + q), 6, "occupancy at the limit");
+
+    // counters read while traffic runs
+    for (int i = 0; i < 4; i++) previous[i] = '0;
+    for (int round = 0; round < 6; round++) begin
+      reg_read(port_register(0, ENQUEUES), value);
+      if (value < previous[0] || int'(value) > operations[0]) fail($sformatf("port 0 enqueues reads %0d, previous %0d, at most %0d", value, previous[0], operations[0]));
+      previous[0] = value;
+      waiting = messages[1];
+      reg_read(port_register(1, DEQUEUES), value);
+      if (value < previous[1] || int'(value) < waiting) fail($sformatf("port 1 dequeues reads %0d, previous %0d, at least %0d", value, previous[1], waiting));
+      previous[1] = value;
+      reg_read(UPDATES, value);
+      if (value < previous[2] || int'(value) > updates_count) fail($sformatf("updates reads %0d, previous %0d, at most %0d", value, previous[2], updates_count));
+      previous[2] = value;
+      reg_read(FREE_SLOTS, value);
+      if (value > 1024) fail($sformatf("free_slots reads %0d", value));
+    end
+
+    // counters written while traffic runs
+    reg_write(port_register(2, HITS), 32'h4000_0000);
+    hits_written[2] = 1'b1;
+    reg_write(UPDATES, 32'h1000);
+    updates_written = 1'b1;
+    wait_cycles(600);
+    stop_background();
+    pause_next[3][q] = 1'b0;
+    drain(20000);
+    reg_write(port_register(3, LIMIT + q), 1024);
+    reg_read(port_register(2, HITS), value);
+    waiting = 0;
+    for (int i = 0; i < QUEUES; i++) waiting += superseded[2][i];
+    if (value < 32'h4000_0000 || value > 32'h4000_0000 + 32'(waiting)) fail($sformatf("port 2 hits reads %h after a write of 40000000 and %0d hits", value, waiting));
+    reg_read(UPDATES, value);
+    if (value < 32'h1000 || value > 32'h1000 + 32'(updates_count)) fail($sformatf("updates reads %h after a write of 1000 and %0d updates", value, updates_count));
+  endtask
+
+  task automatic random_traffic_profile();
+    profile_all_queues();
+    profile_pattern = RANDOM_QUEUES;
+    profile_key_mode = SET_KEYS;
+    profile_keys = 12;
+    profile_two_rows = 30;
+    profile_port_chance = 60;
+    profile_bits = 2;
+    profile_gap = 10;
+  endtask
+
+  task automatic run_core_reset();
+    bit held_done;
+    cycle_limit = 40000;
+    random_traffic_profile();
+    profile_queues[1][7] = 1'b0;
+    set_ready(85);
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      start_background();
+      wait_cycles(300);
+      reg_write(port_register(1, LIMIT + 7), 5);
+      wait_cycles(100);
+      held_done = 1'b0;
+
+      // the long pulse meets a register write made while the core is in reset
+      if (pulse == 1) begin
+        fork
+          begin
+            wait_cycles(12);
+            reg_write(port_register(1, LIMIT + 7), 9);
+            held_done = 1'b1;
+          end
+        join_none
+      end
+      core_reset((pulse == 0) ? 1 : 60);
+      if (pulse == 1) begin
+        while (!held_done) @(posedge clk);
+        $display("register write made during the core reset acknowledged %0d cycles after rst_n rose", acknowledge_cycle - reset_rise);
+        if (acknowledge_cycle < reset_rise + 4) fail("a register write was acknowledged while the core was in reset");
+        reg_expect(port_register(1, LIMIT + 7), 9, "limit written during core reset");
+      end else begin
+        reg_expect(port_register(1, LIMIT + 7), 1024, "limit after core reset");
+      end
+      reg_write(port_register(1, LIMIT + 7), 1024);
+      start_background();
+      wait_cycles(500);
+      stop_background();
+      drain(10000);
+      end_checks();
+    end
+  endtask
+
+  task automatic run_reg_reset();
+    logic [31:0] value;
+    int low;
+    int idle;
+    cycle_limit = 40000;
+    random_traffic_profile();
+    set_ready(85);
+    start_background();
+    wait_cycles(200);
+
+    // ingress_errors is free to write here, since the run sends no malformed
+    // update; the read after each reset starts in its first cycle or, every
+    // other time, some cycles later, so that an acknowledge that was not
+    // dropped shows on an idle port, and a second read shows that the
+    // abandoned write did not land later
+    for (int step = 0; step < 32; step++) begin
+      low = (step % 2 == 0) ? 1 : 12;
+      idle = (step % 4 < 2) ? 0 : 80;
+      request_queue.push_back('{write: 1'b1, address: INGRESS_ERRORS, data: 32'h77, reset: 1'b1, reset_after: 8'(1 + step / 4), reset_length: 8'(low)});
+      wait_cycles(idle);
+      reg_read(INGRESS_ERRORS, value);
+      if (value != 32'h77 && value != 32'h0) fail($sformatf("ingress_errors reads %h after an abandoned write of 77", value));
+      reg_expect(INGRESS_ERRORS, value, "ingress_errors read again");
+      $display("register reset of %0d cycles, %0d cycles into a write (acknowledged %0d), read %0d cycles later: the write %s", low, 1 + step / 4, abandoned_acknowledged, idle, (value == 32'h77) ? "took effect" : "was lost");
+      reg_write(INGRESS_ERRORS, 0);
+      wait_cycles(int'(random_below(40)));
+    end
+    stop_background();
+  endtask
+
+  // main
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    data_salt = $urandom;
+    key_salt = 8'($urandom);
+    for (int p = 0; p < PORTS; p++) begin
+      ready_percent[p] = 100;
+      pause_next[p] = '0;
+      eg_pause[p] = '0;
+      profile_queues[p] = '1;
+      message_open[p] = 1'b0;
+      round_robin_check[p] = 1'b0;
+      window_idle[p] = 0;
+      for (int q = 0; q < 32; q++) begin
+        exact[p][q] = 1'b0;
+        drops_allowed[p][q] = 1'b0;
+      end
+    end
+    reset_scoreboard();
+    initial_reset();
+    $display("run %s, seed %0d, clk period %0.3f ns, QUEUES %0d", test_name, seed, period_ns, QUEUES);
+    case (test_name)
+      "workload": run_workload();
+      "banks": run_banks();
+      "hot_key": run_hot_key();
+      "burst": run_burst();
+      "malformed": run_malformed();
+      "same_key": run_same_key();
+      "single_queue": run_single_queue();
+      "limits": run_limits();
+      "order": run_order();
+      "registers": run_registers();
+      "core_reset": run_core_reset();
+      "reg_reset": run_reg_reset();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    drain(20000);
+    end_checks();
+    finish_run();
+  end
+
+endmodule
