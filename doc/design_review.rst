@@ -248,8 +248,10 @@ within about 490 um, inside the read return's outside budget of 720 ps.
      - Hold ``in_ready`` low for a header while no slot is spare, and let the
        data beats of an update that already holds its slot pass. The ingress
        knows the next beat's type from its parse state, so ``in_ready``
-       stays a register. The interface text changes with it.
-     - none yet
+       stays a register. The interface text changes with it. Done: a
+       header waits for a spare slot, and data beats never do.
+     - ``test=malformed`` (every slot taken: the last update completes and
+       the next header is held)
    * - DR-13
      - medium
      - The top does not route. Each bank's 256 read outputs reach the return
@@ -291,5 +293,6 @@ within about 490 um, inside the read return's outside budget of 720 ps.
        the limit.
      - Add that case to *Interface*, section *Where requests meet*: an update
        checked within two cycles after a decision on its queue may be
-       dropped as if the decided message were still waiting.
+       dropped as if the decided message were still waiting. Done in
+       *Interface*.
      - none yet

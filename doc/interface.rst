@@ -342,6 +342,10 @@ Where requests meet
      - served by one bank access and returned to each port
    * - two updates of one key and queue back to back
      - the second replaces the first, even before the first has committed
+   * - an update for a queue at its limit, and a decision on that queue,
+       within two cycles of each other
+     - the update may be dropped as if the decided message were still
+       waiting; an update checked later sees the lower count
    * - limit written while updates for the queue are in flight
      - operations checked after the write use the new limit; no waiting
        message is removed
