@@ -237,10 +237,13 @@ module ceq_port_enqueue
   assign index_write = (hit_final || append_final) && indexed4;
   assign set_valid = index_write;
 
+  // Each way is picked at a constant offset. Yosys turns a write at offset WAY_BITS*way4 into
+  // a part-select with a negative base, which Verilator reads wrongly in the flattened netlist.
   always_comb begin
     index_write_word = '0;
-    index_write_word[WORD_BITS-1:0] = word4;
-    index_write_word[WAY_BITS*way4 +: WAY_BITS] = way_final;
+    for (int way = 0; way < 3; way++) begin
+      index_write_word[WAY_BITS*way +: WAY_BITS] = way4 == 2'(way) ? way_final : word4[WAY_BITS*way +: WAY_BITS];
+    end
   end
 
   // E2 way compare, merged with the write of the operation at E4
