@@ -10,6 +10,9 @@ include mk/checks.mk
 include mk/tests.mk
 -include mk/flow.mk
 -include mk/model.mk
+-include mk/scan.mk
+-include mk/backend.mk
+-include mk/measure.mk
 
 clean:
 	rm -rf build/*

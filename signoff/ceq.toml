@@ -34,3 +34,9 @@ vars = { MODE = "func" }
 name = "shift"
 sdc = ["constraints/ceq.sdc"]
 vars = { MODE = "shift" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL leaves scan_in unread and ties scan_out low"

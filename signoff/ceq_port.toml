@@ -75,3 +75,9 @@ input_ns = [0.0, 3.56]
 name = ["eg_valid", "eg_data*", "eg_last", "eg_queue*"]
 modes = ["shift"]
 output_ns = [0.0, 5.06]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL leaves scan_in unread and ties scan_out low"
