@@ -417,6 +417,15 @@ robin's choice, not its requests, so they stay off the path from the choice
 to the refill address, and the round robin moves on only when the decision
 is made.
 
+The rule gives one flag for a one-row message (``decision_open``) and one for
+a two-row message (``two_rows_open``). Each queue picks the flag for its own
+head from the rows bit of its head register, before the choice, so the row
+count of the chosen message never passes through the choice multiplexer.
+When the queue that the round robin picks may not be decided, no queue is
+decided in that cycle. The pool is told of a possible decision whenever a
+queue is eligible and a one-row message could be decided, and a push waits
+in every such cycle.
+
 Head register
 ~~~~~~~~~~~~~
 
@@ -483,8 +492,10 @@ D is the worst number of cycles until every beat already decided is on
 its first beat can be on the output: F\ :sub:`own` for the first row of a
 message and F\ :sub:`own` + 4 for the second row of a two-row message, whose
 request is taken at the latest four cycles after the first. The count goes
-down by one a cycle to a floor of 1. It drops to 3 when ``rd_req_ready`` shows
-that the row is served and to 1 when the row lands. D is the largest value,
+down by one a cycle to a floor of 1. It drops to 7 when the row's request is
+taken, because the row is then served within 4 cycles and its first beat can
+leave 4 cycles later. It drops to 3 when ``rd_req_ready`` shows that the row
+is served and to 1 when the row lands. D is the largest value,
 over the reserved rows, of that count plus the beats from the row to the end
 of the ring, less one.
 
@@ -495,9 +506,12 @@ A message is decided only when its worst first beat is at most 12::
 so F\ :sub:`own` ≤ 12 and D ≤ 11. A two-row message also needs
 F\ :sub:`own` ≤ 11, because its last beat leaves by
 max(F + 3, F\ :sub:`own` + 5), which must stay within 16 cycles for the pause
-bound of the interface. While the head of any ready queue holds a two-row
-message, every decision takes the two-row limit, so the round robin never
-passes a queue over.
+bound of the interface. That limit applies to the decision of a two-row
+message only. A one-row message may still be decided at
+F\ :sub:`own` = 12, and those decisions are what builds the reserve of beats
+described below. Holding every decision to F\ :sub:`own` ≤ 11 while a
+two-row message waits at some head would keep that reserve from building,
+and the port would fall short of 128 bits a cycle in mixed traffic.
 
 Every term of the rule follows from the top's guarantee, which holds for any
 pattern of banks and any traffic of the other ports. The bound therefore
@@ -506,7 +520,11 @@ also holds when all four ports read rows of one bank sequence.
 The rule is computed for the next cycle and registered as ``decision_open``
 and ``two_rows_open``. Each case is worked out from flops, and
 ``rd_req_ready``, the move of a beat to the output and the decision only
-select the result.
+select the result. Every count enters D with the value that it will hold in
+the next cycle, so a row landing now counts as 1, and in the cases with
+``rd_req_ready`` high the drops to 7 and 3 are already applied. Counts taken
+from the current cycle would make the rule lag the rows by one cycle, and
+the port would then fall short of 128 bits a cycle.
 
 With backlogged one-row messages, a decision in cycle t has its row taken
 in t + 1, so F\ :sub:`own` = 11 in t + 2 and the port can decide every
@@ -515,10 +533,21 @@ port can also decide in t + 3 with F\ :sub:`own` = 12. The reserved beats
 therefore grow until D holds decisions at 11. About 11 beats then wait ahead
 of each new message, so its row can arrive as late as the rule allows without
 leaving a gap on ``eg_*``. Note that the worst-case counts must be taken back
-as rows are served and land. A rule that kept them would pace decisions at the
-drain rate while the real queue of beats stayed at the few cycles built up by
-earlier gaps, and a single wait of 3 cycles could then cost a beat. Backlogged
-two-row messages are decided every four cycles, also with F ≤ 12.
+as rows are taken, served and land. A rule that kept them would pace
+decisions at the drain rate while the real queue of beats stayed at the few
+cycles built up by earlier gaps, and a single wait of 3 cycles could then
+cost a beat.
+
+Backlogged two-row messages are decided every four cycles. A decision in
+cycle t with F\ :sub:`own` = 9 has its rows taken in t + 1 and t + 2, and
+by t + 4 both counts have dropped far enough that the next decision is made
+at D = 11. About 11 beats therefore wait ahead of each message here as well.
+Without the drop to 7 at the take, the second row would keep
+F\ :sub:`own` + 4 until it is served, D would stay at 12 for a cycle or two
+after each two-row decision, and the reserve would shrink until a bank wait
+left a gap. In mixed traffic a two-row message picked by the round robin
+waits only for a cycle with F\ :sub:`own` ≤ 11, which comes once the row
+ahead of it has been taken.
 
 Egress buffer
 ~~~~~~~~~~~~~

@@ -150,6 +150,7 @@ module ceq_port
   logic        decision_rows;
   logic [7:0]  decision_address;
   logic [3:0]  decision_bank;
+  logic        decision_possible;
   logic [31:0] refill_word;
   logic        slip_valid;
   logic [4:0]  slip_queue;
@@ -161,7 +162,7 @@ module ceq_port
   ceq_port_pool u_pool (
     .clk(clk),
     .reset(reset),
-    .refill_valid(decision_valid),
+    .refill_valid(decision_possible),
     .refill_address(decision_address),
     .refill_bank_now(decision_bank),
     .refill_bank(d1_bank),
@@ -218,6 +219,7 @@ module ceq_port
     .decision_rows(decision_rows),
     .decision_address(decision_address),
     .decision_bank(decision_bank),
+    .decision_possible(decision_possible),
     .d1_valid(d1_valid),
     .d1_entry(d1_entry),
     .d1_bank(d1_bank),

@@ -92,47 +92,67 @@ module ceq_port_egress
 
   // Worst drain time of the reserved beats in the next cycle, plus one: for each row its worst
   // first beat plus the beats from that row to the end of the ring. The send row is kept apart
-  // because a beat that moves now shortens only its own term.
-  logic [ROWS-1:0][5:0] row_term;
-  logic [ROWS-1:0][5:0] other_term;
-  logic [5:0] send_term;
-  logic [5:0] other_drain;
+  // because a beat that moves now shortens only its own term. Each count is the value that the
+  // row will hold in the next cycle, so a landing, a take or a served row counts at once and the
+  // rule does not lag the rows by a cycle.
+  logic [2:0] last_taken;
+  logic [ROWS-1:0][3:0] ready_held;
+  logic [ROWS-1:0][3:0] ready_served;
+  logic [1:0][ROWS-1:0][5:0] row_term;
+  logic [1:0][ROWS-1:0][5:0] other_term;
+  logic [1:0][5:0] send_term;
+  logic [1:0][5:0] other_drain;
   logic       sent;
 
   assign sent = beat_load;
+  assign last_taken = request_pointer[2:0] - 3'd1;
 
   always_comb begin
     logic [2:0] offset;
     logic [2:0] distance;
-    logic [3:0] ready_next;
+    logic [5:0] beats_after;
     for (int row = 0; row < ROWS; row++) begin
       offset = 3'(row) - send_pointer[2:0];
       distance = allocate_pointer[2:0] - 3'(row);
-      ready_next = (row_ready[row] > 4'd1) ? row_ready[row] - 4'd1 : 4'd1;
-      row_term[row] = '0;
-      if (4'(offset) < rows_used) begin
-        row_term[row] = 6'(ready_next) + {1'b0, distance == '0, distance, 1'b0} - ((offset == '0) ? 6'(send_half) : 6'd0);
+      ready_held[row] = (row_ready[row] > 4'd1) ? row_ready[row] - 4'd1 : 4'd1;
+      ready_served[row] = ready_held[row];
+      if (return_valid && land_pointer[2:0] == 3'(row)) begin
+        ready_held[row] = 4'd1;
+        ready_served[row] = 4'd1;
+      end else if (top_pending && last_taken == 3'(row) && row_ready[row] > 4'd4) begin
+        ready_served[row] = 4'd3;
+      end else if (rd_req_valid && request_pointer[2:0] == 3'(row) && row_ready[row] > 4'd8) begin
+        ready_served[row] = 4'd7;
       end
-      other_term[row] = (offset == '0) ? 6'd0 : row_term[row];
+      beats_after = {1'b0, distance == '0, distance, 1'b0} - ((offset == '0) ? 6'(send_half) : 6'd0);
+      row_term[0][row] = '0;
+      row_term[1][row] = '0;
+      if (4'(offset) < rows_used) begin
+        row_term[0][row] = 6'(ready_held[row]) + beats_after;
+        row_term[1][row] = 6'(ready_served[row]) + beats_after;
+      end
+      other_term[0][row] = (offset == '0) ? 6'd0 : row_term[0][row];
+      other_term[1][row] = (offset == '0) ? 6'd0 : row_term[1][row];
     end
   end
 
-  assign send_term = row_term[send_pointer[2:0]];
+  // balanced trees, one for each value of rd_req_ready, so the rule stays a few gates deep
+  for (genvar served = 0; served < 2; served++) begin : g_drain
+    logic [3:0][5:0] other_pairs;
+    logic [1:0][5:0] other_quads;
 
-  // balanced tree, so the rule stays a few gates deep
-  logic [3:0][5:0] other_pairs;
-  logic [1:0][5:0] other_quads;
+    always_comb begin
+      for (int pair = 0; pair < 4; pair++) begin
+        other_pairs[pair] = (other_term[served][2 * pair] > other_term[served][2 * pair + 1]) ? other_term[served][2 * pair] : other_term[served][2 * pair + 1];
+      end
+      for (int quad = 0; quad < 2; quad++) begin
+        other_quads[quad] = (other_pairs[2 * quad] > other_pairs[2 * quad + 1]) ? other_pairs[2 * quad] : other_pairs[2 * quad + 1];
+      end
+    end
 
-  always_comb begin
-    for (int pair = 0; pair < 4; pair++) begin
-      other_pairs[pair] = (other_term[2 * pair] > other_term[2 * pair + 1]) ? other_term[2 * pair] : other_term[2 * pair + 1];
-    end
-    for (int quad = 0; quad < 2; quad++) begin
-      other_quads[quad] = (other_pairs[2 * quad] > other_pairs[2 * quad + 1]) ? other_pairs[2 * quad] : other_pairs[2 * quad + 1];
-    end
+    assign other_drain[served] = (other_quads[0] > other_quads[1]) ? other_quads[0] : other_quads[1];
+    assign send_term[served] = row_term[served][send_pointer[2:0]];
   end
-
-  assign other_drain = (other_quads[0] > other_quads[1]) ? other_quads[0] : other_quads[1];
 
   // Each case of the next cycle's rule is worked out from flops, and rd_req_ready, the beat move
   // and the decision, which all arrive late, only select the result. A two-row message needs an
@@ -144,12 +164,10 @@ module ceq_port_egress
   logic [4:0] own_idle_held;
   logic [4:0] own_decided_taken;
   logic [4:0] own_decided_held;
-  logic       drain_idle_ok;
-  logic       drain_decided_ok;
+  logic [1:0] drain_idle_ok;
+  logic [1:0] drain_decided_ok;
   logic       used_idle_ok;
   logic       used_decided_ok;
-  logic       room_idle;
-  logic       room_decided;
 
   assign new_rows = decision_valid ? (decision_rows ? 4'd2 : 4'd1) : 4'd0;
   assign freed = sent && send_half;
@@ -161,27 +179,33 @@ module ceq_port_egress
   assign own_decided_held = own_latency(rows_waiting + 4'd1, top_pending, left_held);
 
   // a one-row decision adds two beats to every term and its own row's term of own_now + 1
-  assign drain_idle_ok = other_drain <= 6'd12 && (sent ? send_term <= 6'd13 : send_term <= 6'd12);
-  assign drain_decided_ok = own_now <= 5'd11 && other_drain <= 6'd10 && (sent ? send_term <= 6'd11 : send_term <= 6'd10);
+  assign drain_idle_ok[0] = other_drain[0] <= 6'd12 && (sent ? send_term[0] <= 6'd13 : send_term[0] <= 6'd12);
+  assign drain_idle_ok[1] = other_drain[1] <= 6'd12 && (sent ? send_term[1] <= 6'd13 : send_term[1] <= 6'd12);
+  assign drain_decided_ok[0] = own_now <= 5'd11 && other_drain[0] <= 6'd10 && (sent ? send_term[0] <= 6'd11 : send_term[0] <= 6'd10);
+  assign drain_decided_ok[1] = own_now <= 5'd11 && other_drain[1] <= 6'd10 && (sent ? send_term[1] <= 6'd11 : send_term[1] <= 6'd10);
+
   assign used_idle_ok = freed ? rows_used <= 4'(ROWS - 1) : rows_used <= 4'(ROWS - 2);
   assign used_decided_ok = freed ? rows_used <= 4'(ROWS - 2) : rows_used <= 4'(ROWS - 3);
-  assign room_idle = drain_idle_ok && used_idle_ok;
 
-  // a two-row decision leaves two rows waiting, so the next cycle is closed
-  assign room_decided = drain_decided_ok && used_decided_ok && !decision_rows;
-
-  // one flag for each case of the next cycle
+  // one flag for each case of the next cycle, indexed by the decision and rd_req_ready; a
+  // two-row decision leaves two rows waiting, so the next cycle is closed
+  logic [3:0] room;
   logic [3:0] open_case;
   logic [3:0] two_rows_case;
 
-  assign open_case[0] = room_idle && own_idle_held <= 5'd12;
-  assign open_case[1] = room_idle && own_idle_taken <= 5'd12;
-  assign open_case[2] = room_decided && own_decided_held <= 5'd12;
-  assign open_case[3] = room_decided && own_decided_taken <= 5'd12;
-  assign two_rows_case[0] = room_idle && own_idle_held <= 5'd11;
-  assign two_rows_case[1] = room_idle && own_idle_taken <= 5'd11;
-  assign two_rows_case[2] = room_decided && own_decided_held <= 5'd11;
-  assign two_rows_case[3] = room_decided && own_decided_taken <= 5'd11;
+  assign room[0] = drain_idle_ok[0] && used_idle_ok;
+  assign room[1] = drain_idle_ok[1] && used_idle_ok;
+  assign room[2] = drain_decided_ok[0] && used_decided_ok && !decision_rows;
+  assign room[3] = drain_decided_ok[1] && used_decided_ok && !decision_rows;
+
+  assign open_case[0] = room[0] && own_idle_held <= 5'd12;
+  assign open_case[1] = room[1] && own_idle_taken <= 5'd12;
+  assign open_case[2] = room[2] && own_decided_held <= 5'd12;
+  assign open_case[3] = room[3] && own_decided_taken <= 5'd12;
+  assign two_rows_case[0] = room[0] && own_idle_held <= 5'd11;
+  assign two_rows_case[1] = room[1] && own_idle_taken <= 5'd11;
+  assign two_rows_case[2] = room[2] && own_decided_held <= 5'd11;
+  assign two_rows_case[3] = room[3] && own_decided_taken <= 5'd11;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -196,11 +220,9 @@ module ceq_port_egress
   // row records written at the decision
   logic [3:0] allocate_next;
   logic [2:0] second_index;
-  logic [2:0] last_taken;
 
   assign allocate_next = allocate_pointer + new_rows;
   assign second_index = allocate_pointer[2:0] + 3'd1;
-  assign last_taken = request_pointer[2:0] - 3'd1;
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < ROWS; row++) begin
@@ -218,7 +240,7 @@ module ceq_port_egress
     end
   end
 
-  // worst first beat of each row, counted down and cut short once the row is served or lands
+  // worst first beat of each row, counted down and cut short once the row is taken, served or lands
   always_ff @(posedge clk) begin
     for (int row = 0; row < ROWS; row++) begin
       if (decision_valid && allocate_pointer[2:0] == 3'(row)) begin
@@ -229,6 +251,8 @@ module ceq_port_egress
         row_ready[row] <= 4'd1;
       end else if (rd_req_ready && top_pending && last_taken == 3'(row) && row_ready[row] > 4'd4) begin
         row_ready[row] <= 4'd3;
+      end else if (request_taken && request_pointer[2:0] == 3'(row) && row_ready[row] > 4'd8) begin
+        row_ready[row] <= 4'd7;
       end else if (row_ready[row] > 4'd1) begin
         row_ready[row] <= row_ready[row] - 4'd1;
       end

@@ -39,6 +39,7 @@ module ceq_port_queues
   output logic                    decision_rows,
   output logic [7:0]              decision_address,
   output logic [3:0]              decision_bank,
+  output logic                    decision_possible,
 
   // D1 register
   output logic                    d1_valid,
@@ -78,19 +79,20 @@ module ceq_port_queues
     assign request[31:QUEUES] = '0;
   end
 
-  // The decision rule gates only the round robin's result, which keeps decision_open off the
-  // path to the refill address. A two-row message needs the stricter rule, and the choice is
-  // held back whenever any ready queue has one, so the round robin never passes a queue over.
+  // The decision rule gates only the round robin's one-hot result, which keeps decision_open off
+  // the path to the refill address. Each queue's permission comes from flops: its head's row
+  // count picks the one-row or the two-row flag, so the stricter limit holds back only a two-row
+  // message and the round robin still never passes a queue over.
   logic [31:0]       grant_candidate;
   logic              candidate_valid;
   logic [QUEUES-1:0] two_rows;
-  logic              allowed;
+  logic [QUEUES-1:0] allowed;
 
   ceq_port_round_robin u_round_robin (
     .clk(clk),
     .reset(reset),
     .request(request),
-    .enable(allowed),
+    .enable(grant_valid),
     .grant_valid(candidate_valid),
     .grant(grant_candidate),
     .grant_index(grant_index)
@@ -98,31 +100,30 @@ module ceq_port_queues
 
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_rows
     assign two_rows[queue] = head_words[queue][ROWS_BIT];
+    assign allowed[queue] = dequeue_open && (two_rows_open || !two_rows[queue]);
   end
 
-  assign allowed = dequeue_open && (two_rows_open || (ready & two_rows) == '0);
-  assign grant_valid = candidate_valid && allowed;
-  assign grant = allowed ? grant_candidate[QUEUES-1:0] : '0;
+  assign grant = grant_candidate[QUEUES-1:0] & allowed;
+  assign grant_valid = |grant;
+
+  // a push waits in every cycle in which a decision can be made, because the refill bank is known late
+  assign decision_possible = candidate_valid && dequeue_open;
 
   logic [31:0] chosen_word;
   logic [9:0]  chosen_entry;
   logic [QUEUES-1:0][3:0] next_banks;
 
   // the refill bank is decoded per queue before the choice, so the pool sees it as early as the address
-  logic [3:0] candidate_bank;
-
   always_comb begin
     chosen_word = '0;
     chosen_entry = '0;
-    candidate_bank = '0;
+    decision_bank = '0;
     for (int queue = 0; queue < QUEUES; queue++) begin
       chosen_word = chosen_word | ({32{grant_candidate[queue]}} & head_words[queue]);
       chosen_entry = chosen_entry | ({10{grant_candidate[queue]}} & head_entries[queue]);
-      candidate_bank = candidate_bank | ({4{grant_candidate[queue]}} & next_banks[queue]);
+      decision_bank = decision_bank | ({4{grant_candidate[queue] && allowed[queue]}} & next_banks[queue]);
     end
   end
-
-  assign decision_bank = allowed ? candidate_bank : '0;
 
   assign decision_valid = grant_valid;
   assign decision_queue = grant_index;
