@@ -1,0 +1,319 @@
+Floorplan
+=========
+
+The top level ``ceq`` is a 640 um by 310 um die. The four port partitions
+stand in one row along the north edge, each under its own egress pins. The
+eight message buffer banks form four back-to-back pairs across the middle,
+and the slot manager's eight regfiles sit in the south centre over the
+ingress pins. The register port enters on the west edge and ``clk`` at the
+southwest corner. Every instance is found by its master or its name, and the
+die follows from the partition size and the spacings stated here, so a new
+partition outline moves the whole plan with it.
+
+Die and rows
+------------
+
+The die width is set by the partition row and the height by the three bands
+stacked under the north edge. Both are rounded up to 10 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - derivation
+   * - partition
+     - 147.96 um square
+     - 145.80 um core for 52% utilization and a 1.08 um margin on each side
+   * - partition pitch
+     - 157.968 um
+     - partition plus a 10 um channel, rounded to the 0.048 um M5 track
+       pitch so that partition pins land on the top's tracks
+   * - partition row
+     - 621.86 um
+     - four partitions and three channels of 10.01 um
+   * - die width
+     - 640 um
+     - the row and at least 8 um at each end for the corner pins
+   * - partition band
+     - 151.96 um
+     - 4 um from the north edge to the partitions, then one partition
+   * - bank band
+     - 108 um
+     - a 24 um strip under the partitions, then the 84 um banks
+   * - south band
+     - 49.6 um at least
+     - 12 um of rows along the ingress pins, the 33.6 um regfiles, then
+       4 um for the two keep-outs up to the banks
+   * - die height
+     - 310 um
+     - the three bands, 309.56 um
+   * - core
+     - inset 2.16 um
+     - eight rows of 0.27 um and forty sites of 0.054 um on every side,
+       for the pins
+
+The die holds 87,570 um2 of partitions and 24,590 um2 of SRAM, 58% of the
+194,275 um2 core. The top's own cells (about 19,000 at synthesis, 4,300 um2
+after placement) take about 5% of the rest, so the die is sized by the
+partition row and the wire lengths between banks, partitions and pins, not
+by cell area. It is about twice as wide as tall. The first estimate of 600 um
+by 300 um assumed partitions of 136 um. At 147.96 um the partition row alone
+is 621.9 um, so the die grew to 640 um by 310 um.
+
+Partitions
+----------
+
+``u_port0`` to ``u_port3`` are placed in that order from west to east at
+x = 9.072, 167.040, 325.008 and 482.976 um, all at y = 158.016 um and all in
+R0. Their north edges are 4.02 um from the die's north edge. The partition's
+egress pins are centred on its north edge, so each port's ``egP_`` pins lie
+straight above them and the gap between partition and die edge is crossed on
+M5 with no turn. The top puts no cell on these nets, since the gap has no
+rows and the partition's own port cells drive and take them. Every other
+partition pin is on its south edge and faces the strip above the banks.
+
+The channels between partitions are 10.01 um wide, below the limit of 12 um.
+They and the strip along the north edge hold no rows once the keep-outs are
+cut.
+
+Message buffer banks
+--------------------
+
+The eight ``fakeram7_256x256`` banks (33.25 um by 84 um, pins on one side on
+M4) stand in four pairs with their backs together. The west bank of a pair
+is in R0 with its pins to the west, the east bank in MY with its pins to the
+east. A pair is 66.53 um wide after rounding each bank to the site width, and
+the 373.9 um left over is split into five equal columns of 74.78 um: the west
+end, the three channels between pairs and the east end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - x (um)
+     - bank pins facing it
+     - contents
+   * - west end
+     - 0 to 74.8
+     - bank 0
+     - register block, bank 0 read path
+   * - channel 1
+     - 141.3 to 216.1
+     - banks 1 and 2
+     - crossbar and read-return registers
+   * - channel 2
+     - 282.6 to 357.4
+     - banks 3 and 4
+     - crossbar and read-return registers, write buffer, clock trunk
+   * - channel 3
+     - 423.9 to 498.7
+     - banks 5 and 6
+     - crossbar and read-return registers
+   * - east end
+     - 565.2 to 640
+     - bank 7
+     - bank 7 read path
+
+The outer banks' pins lie about 245 um from the centre, where the write
+buffer drives one write-data bus to all eight banks. Narrowing the inner
+channels to 66.8 um to bring them 12 um closer gave no better slack on that
+bus at placement, so the columns stay equal.
+
+Bank ``b`` is the ``b``-th bank by instance name and sits in pair ``b / 2``.
+The banks span y = 50.016 to 134.016 um.
+
+Above the banks only M6 runs horizontally, because the banks block M1 to M4.
+The read data of the outer banks, the write-data bus and the read-return
+buses to the partitions all cross the middle of the die, so the 24 um strip
+between banks and partitions is kept as a horizontal routing channel. With
+a 14 um strip the global router overflowed about 10,000 times in the bank
+band around the centre, with 24 um about 6,000.
+
+Slot manager and ingress
+------------------------
+
+The eight ``fakeregfile_128x64`` banks (8.36 um by 33.6 um) form four
+back-to-back pairs like the buffer banks, 12 um apart, across 102.96 um
+centred on the die: x = 268.54 to 371.46 um and y = 12 to 45.6 um. The 12 um
+channels between the pairs leave room for the release queues and the
+read-modify-write logic next to the regfile pins. The ingress pins run under
+them along the south edge, and the rows between pins and regfiles and beside
+the regfiles take the ingress registers and the write buffer.
+
+Pins
+----
+
+North and south pins are on M5, west pins on M4, all on the layer's tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - place
+   * - ``egP_valid``, ``egP_ready``, ``egP_data``, ``egP_last``,
+       ``egP_queue``, ``egP_pause``
+     - north
+     - straight above the ``eg_`` pins of ``u_portP``, 0.384 um apart
+   * - ``in_data``, with ``in_valid`` and ``in_ready`` between bits 127 and 128
+     - south
+     - x = 190 to 450 um, about 1 um apart, the handshake at x = 320 um
+   * - ``clk``
+     - south
+     - x = 4 um
+   * - ``rst_n``
+     - south
+     - x = 8 um
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - x = 14 to 60 um
+   * - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``,
+       ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - west
+     - y = 40 to 150 um
+
+Keep-outs and layers
+--------------------
+
+Every bank, regfile and partition has a 2 um keep-out on all sides, in which
+the rows are cut, so no cell blocks a pin edge. Signals route on M2 to M7 and
+clocks on M4 to M7. Over the partitions only M7 is free for the top's
+signals. M8 and M9 carry the power mesh only.
+
+Clock
+-----
+
+``clk`` enters at (4, 0). Its trunk runs east under the regfiles to x = 320
+um, north through the 12 um channel between the two middle regfile pairs and
+up the centre bank channel to the H-tree root at (320, 146), in the middle of
+the strip between the banks and the partitions. The trunk is about 460 um of
+double-width, double-spaced wire.
+
+The partition clock pins are at the middle of each south edge, x = 83.05,
+241.02, 398.99 and 556.96 um at y = 158.016 um. The first H-tree level runs
+157.97 um east and west from the root to x = 162.04 and 477.97 um, and the
+second 78.98 um again to each pin, which lies 12 um above the root. Every
+root-to-pin branch is about 249 um and the four are equal in length and load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - length in this floorplan
+     - budget at SS
+   * - clock pin to H-tree root
+     - about 460 um
+     - 200 ps
+   * - root to partition clock pin
+     - about 249 um
+     - 140 ps
+   * - partition clock pin to registers
+     - up to 220 um inside the partition
+     - 180 ps
+   * - total against the 595 ps limit
+     -
+     - 520 ps
+
+The top's own registers hang on leaf trees from the root, built to the
+partitions' 320 ps from root to register. The skew budget of 100 ps is split
+as given in *Specification*, section *Clocking*. ``reg_clk`` enters on the
+west edge with the register port and reaches only the register port's own
+registers.
+
+Power grid
+----------
+
+The grid is one mesh from the cell rails to M9. The partitions' M6 supply
+pins are met by the top's M7 straps crossing them, and the banks' and
+regfiles' M4 supply bars by the M5 straps crossing them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of a VDD and VSS pair (um)
+     - where
+   * - M1, M2
+     - rails
+     - 0.018
+     - 0.54
+     - rows
+   * - M5
+     - vertical
+     - 0.12
+     - 2.7
+     - outside partitions, over banks and regfiles
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - outside partitions
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+     - whole core, partitions included
+   * - M8
+     - horizontal
+     - 1.6
+     - 10
+     - whole core
+   * - M9
+     - vertical
+     - 1.6
+     - 10
+     - whole core, strap centres on the bump columns
+
+M5 and M7 run at twice the density of the partition's own grid. The crossbar
+and write buffer pack the centre channel with most of the top's switching,
+and each partition draws its whole current through the M7 straps that cross
+it. In a drop estimate on an earlier placement of the top (each partition
+taken as 60 mW, an input activity of 0.1, typical corner), the worst VDD
+drop fell from 30 mV with M5 and M7 at 5.4 um and 10.8 um to 17 mV. On the
+present floorplan the same estimate gives 11.9 mV on VDD, within the top's
+14 mV, and 14.6 mV on VSS, just over it, both at the crossbar cluster in the
+centre channel. It is an estimate only, because the partition power and the
+activity are assumed and the SRAMs have only a typical view. The M7
+straps take 20% of the layer and leave the rest to signals crossing the
+partitions.
+
+The via arrays between M6 and M7 use a cut pitch of 0.078 um and those
+between M8 and M9 0.114 um, because the default arrays break the V6 and V8
+cut spacing. M8 and M9 have no resistance in the PDK's technology LEF, so
+the grid script sets 8.4e-3 and 8.9e-3 for them, the values of the
+extraction rules, to let the drop analysis run.
+
+Bumps and IR drop
+-----------------
+
+The static drop limit of 3% is shared out as 2.0% on the top's grid and 1.0%
+inside a partition, because the two drops add. At the typical corner (0.7 V)
+that is 14 mV for the top.
+
+The chip is assumed to reach the block through bumps on a 50 um square pitch
+for each rail, with VDD and VSS alternating along x.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump sites (um)
+     - count
+   * - ``VDD``
+     - x = 25 + 50i (i = 0 to 12), y = 25 + 50j (j = 0 to 5)
+     - 78
+   * - ``VSS``
+     - x = 50 + 50i (i = 0 to 11), y = 25 + 50j (j = 0 to 5)
+     - 72
+
+Because the M9 pair pitch of 10 um divides the bump pitch, one M9 strap of the
+right rail runs through every site. Each site is a supply pin of the block
+on that strap, 1.6 um wide and 16 um long, the footprint of a bump pad along
+the strap. These pins are the feed points of the sign-off drop analysis,
+which feeds a net over its block pins on their highest layer. The power grid
+stage also writes the same sites as a ``[power]`` table of sources (three
+points a bump, along the strap) to ``build/ceq/bumps.toml``, for a sign-off
+configuration that names sources instead.
