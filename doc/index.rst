@@ -15,5 +15,8 @@ hardened port partitions.
    models
    floorplan
    flow
+   scan
+   backend
+   measurements
    integration
    design_review

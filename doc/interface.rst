@@ -373,8 +373,11 @@ The master must hold ``reg_req`` low while ``reg_rst_n`` is low, and, as in
 every access, raise it again only once ``reg_ack`` is low: the reset reaches
 the port's flops two ``reg_clk`` cycles after ``reg_rst_n`` falls. An access
 that had already crossed to the core completes there, and its acknowledge is
-dropped. A request made in the first ``reg_clk`` cycle after the reset ends
-is carried out normally.
+dropped. A request made in the first ``reg_clk`` cycle after a reset of two
+cycles or more is carried out normally. After a shorter pulse the port is
+still leaving reset in that cycle, so the master raises the next request no
+earlier than two cycles after ``reg_rst_n`` fell, and only once ``reg_ack`` is
+low.
 
 Clocks
 ------

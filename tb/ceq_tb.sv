@@ -815,10 +815,14 @@ module ceq_tb;
   int master_state = 0;
   int master_count = 0;
   int since_request = 0;
+  bit reset_starts = 1'b0;
   bit abandoned_acknowledged = 1'b0;
   int unsigned acknowledge_cycle = 0;
 
+  // the edge that starts a reset only lowers reg_rst_n, so a pulse lasts
+  // exactly reset_length cycles
   always @(posedge reg_clk) begin
+    reset_starts = 1'b0;
     if (master_state != 0 && master_state != 3) begin
       since_request++;
       if (request.reset && since_request >= int'(request.reset_after)) begin
@@ -827,9 +831,10 @@ module ceq_tb;
         reg_we <= 1'b0;
         master_count = 0;
         master_state = 3;
+        reset_starts = 1'b1;
       end
     end
-    case (master_state)
+    if (!reset_starts) case (master_state)
       1: begin
         master_count++;
         if (reg_ack) begin
@@ -854,19 +859,24 @@ module ceq_tb;
           fail($sformatf("reg_ack did not fall after the access to %h", request.address));
         end
       end
+      // the reset reaches the port two cycles after reg_rst_n falls, and until
+      // then reg_ack can still rise for the abandoned access, so a one-cycle
+      // pulse is followed by a cycle of waiting
       3: begin
         master_count++;
         access_write = 1'b0;
         if (master_count >= int'(request.reset_length)) begin
           reg_rst_n <= 1'b1;
+        end
+        if (master_count >= int'(request.reset_length) && master_count >= 2) begin
           master_state = 0;
         end
       end
       default: ;
     endcase
 
-    // a new access starts once reg_ack is low, at the latest in the cycle
-    // after a register port reset ends
+    // a new access starts once reg_ack is low, after a long register port
+    // reset in its first cycle out of reset
     if (master_state == 0 && request_queue.size() != 0 && !reg_ack) begin
       request = request_queue.pop_front();
       reg_req <= 1'b1;
@@ -1402,6 +1412,19 @@ module ceq_tb;
       release_burst($sformatf("burst %0d of %0d messages", round, count), (round == 3) ? 1000 : 16);
     end
 
+    // three messages in one queue at a time, so that every queue's next
+    // decision has to wait for its head register to land
+    set_ready(100);
+    for (int single = 0; single < QUEUES; single++) begin
+      set_exact(1'b1);
+      pause_all(1'b1);
+      for (int i = 0; i < 3; i++) send(unique_key(unique_count++), 8'(1 + random_below(32)), every_port(single), 0);
+      wait_ingress_idle();
+      wait_cycles(30);
+      pause_all(1'b0);
+      wait_messages(400);
+    end
+
     // pause raised on a flowing port
     set_ready(100);
     pause_all(1'b1);
@@ -1497,8 +1520,8 @@ module ceq_tb;
     reg_expect(UPDATES, 32'(updates_count), "updates");
 
     // every slot taken while the queues are paused: an update takes its slot
-    // with its first data beat, so the next header is taken and its data beat
-    // waits until a slot is released
+    // in the cycle after its header, so the last one completes and the next
+    // header waits until a slot is released
     set_ready(100);
     set_exact(1'b1);
     expect_free_slots(SLOTS);
@@ -1509,8 +1532,8 @@ module ceq_tb;
     join_none
     wait_cycles(50);
     while (cycle < last_activity + 300) @(posedge clk);
-    if (updates_count != base + SLOTS || !ingress_busy || ingress_beat != 1) begin
-      fail($sformatf("with every slot taken the ingress completed %0d updates and took %0d beats of the next, expected %0d and the header alone", updates_count - base, ingress_beat, SLOTS));
+    if (updates_count != base + SLOTS || !ingress_busy || ingress_beat != 0 || !in_valid || in_ready) begin
+      fail($sformatf("with every slot taken the ingress completed %0d updates and took %0d beats of the next, expected %0d and the header held", updates_count - base, ingress_beat, SLOTS));
     end
     reg_expect(FREE_SLOTS, 0, "free_slots with every slot taken");
     pause_all(1'b0);
@@ -1865,6 +1888,7 @@ module ceq_tb;
     int last;
     logic [31:0] value;
     logic [31:0] previous [4];
+    logic [31:0] saved [PORTS][3];
     int waiting;
     int q;
     cycle_limit = 60000;
@@ -1985,6 +2009,35 @@ module ceq_tb;
     if (value < 32'h4000_0000 || value > 32'h4000_0000 + 32'(waiting)) fail($sformatf("port 2 hits reads %h after a write of 40000000 and %0d hits", value, waiting));
     reg_read(UPDATES, value);
     if (value < 32'h1000 || value > 32'h1000 + 32'(updates_count)) fail($sformatf("updates reads %h after a write of 1000 and %0d updates", value, updates_count));
+
+    // carries between counter bytes, from a written value just below them;
+    // each counter is then given back its count
+    q = 9;
+    pause_all(1'b1);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_read(port_register(p, ENQUEUES), saved[p][0]);
+      reg_read(port_register(p, HITS), saved[p][1]);
+      reg_read(port_register(p, DEQUEUES), saved[p][2]);
+      reg_write(port_register(p, ENQUEUES), 32'h00ff_fffe);
+      reg_write(port_register(p, HITS), 32'h00ff_fffe);
+      reg_write(port_register(p, DEQUEUES), 32'h00ff_fffe);
+    end
+    for (int i = 0; i < 3; i++) send(set_key(20), 8'(1 + random_below(64)), every_port(q), 0);
+    send(set_key(21), 8'(1 + random_below(64)), every_port(q), 0);
+    wait_ingress_idle();
+    wait_cycles(30);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_expect(port_register(p, ENQUEUES), 32'h0100_0002, $sformatf("port %0d enqueues across a byte carry", p));
+      reg_expect(port_register(p, HITS), 32'h0100_0000, $sformatf("port %0d hits across a byte carry", p));
+    end
+    pause_all(1'b0);
+    wait_messages(400);
+    for (int p = 0; p < PORTS; p++) begin
+      reg_expect(port_register(p, DEQUEUES), 32'h0100_0000, $sformatf("port %0d dequeues across a byte carry", p));
+      reg_write(port_register(p, ENQUEUES), saved[p][0] + 32'd4);
+      reg_write(port_register(p, HITS), saved[p][1] + 32'd2);
+      reg_write(port_register(p, DEQUEUES), saved[p][2] + 32'd2);
+    end
   endtask
 
   task automatic random_traffic_profile();
@@ -2050,10 +2103,11 @@ module ceq_tb;
     wait_cycles(200);
 
     // ingress_errors is free to write here, since the run sends no malformed
-    // update; the read after each reset starts in its first cycle or, every
-    // other time, some cycles later, so that an acknowledge that was not
-    // dropped shows on an idle port, and a second read shows that the
-    // abandoned write did not land later
+    // update. The read after each reset starts as soon as the master may
+    // raise reg_req (in the first cycle out of a long reset) or, every other
+    // time, some cycles later, so that an acknowledge that was not dropped
+    // shows on an idle port. A second read shows that the abandoned write did
+    // not land later.
     for (int step = 0; step < 32; step++) begin
       low = (step % 2 == 0) ? 1 : 12;
       idle = (step % 4 < 2) ? 0 : 80;

@@ -1,0 +1,92 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS (0.63 V,
+100 C) with 5% derates and 36 ps of setup uncertainty; before the clock tree
+the clock is ideal and hold is not a finding. Overflow is global-route
+overflow, DRC the detailed router's count. Each run has a record in this
+folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2, cells)
+     - record
+   * - first synthesis, 32 queues
+     - ``ceq_port``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 5,228
+     - first_synthesis
+   * - first synthesis, 24 queues
+     - ``ceq_port``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 4,531
+     - first_synthesis
+   * - first synthesis
+     - ``ceq``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - first_synthesis
+   * - place 1
+     - ``ceq_port``
+     - placement
+     - -472.7
+     - -161,521
+     - 18.2
+     -
+     -
+     - 6,435
+     - ceq_port_placement
+   * - place flat
+     - ``ceq_port``
+     - placement
+     - -1,111.2
+     - -3,452,720
+     - 18.8
+     -
+     -
+     - 6,371
+     - ceq_port_placement
+   * - place 4
+     - ``ceq_port``
+     - placement
+     - -79.0
+     - -842
+     - 18.6
+     -
+     -
+     - 5,413
+     - ceq_port_placement
+   * - place 7
+     - ``ceq_port``
+     - placement
+     - +12.4
+     - 0
+     - 18.6
+     - 0
+     -
+     - 5,502
+     - ceq_port_placement
