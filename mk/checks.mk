@@ -8,7 +8,7 @@ lock:
 
 # bench and mutants of the whole design, then the partition as tested where it stands
 bench:
-	signoff run signoff/ceq.toml --only lock,design,bench$(BENCH_EXTRA) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ceq
+	signoff run signoff/ceq.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ceq
 
 bench-port:
 	signoff run signoff/ceq_port.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ceq_port
