@@ -108,3 +108,12 @@ is with an ideal clock, so it is not a finding; shift-mode hold is not
 repaired at this stage.
 
 Picture: ``ceq_port_place.png`` (units coloured, macros grey).
+
+The CI flow on a clean checkout of commit 6b87c79 (with the two-row decision
+rule fix) placed the partition at::
+
+    wns 6.6 ps (11.5 ps before setup repair)
+    tns 0.0 ps
+    worst hold 19.2 ps
+    utilization 52.5 %
+    design area 5535 um2 in cells, 5618 um2 in macros, 21258 um2 of core, 37224 cells

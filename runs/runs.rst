@@ -90,3 +90,43 @@ folder.
      -
      - 5,502
      - ceq_port_placement
+   * - CI flow, commit 6b87c79
+     - ``ceq_port``
+     - placement
+     - +6.6
+     - 0
+     - 19.2
+     -
+     -
+     - 5,535
+     - ceq_port_placement
+   * - place 9
+     - ``ceq``
+     - placement
+     - -55.3
+     - -302.8
+     - 35.8
+     - 4,672
+     -
+     - 4,289
+     - ceq_placement
+   * - cts 5
+     - ``ceq_port``
+     - clock tree, 6,698 hold buffers
+     - +0.6
+     - 0
+     - +4.6 (FF)
+     -
+     -
+     -
+     - backend (``doc/backend.rst``)
+   * - route 1
+     - ``ceq_port``
+     - detailed routing, stopped
+     -
+     -
+     -
+     -
+     - 1,396 after 2 iterations
+     -
+     - backend (``doc/backend.rst``)

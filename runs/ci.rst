@@ -1,0 +1,27 @@
+CI on a clean checkout
+======================
+
+``.ci/run`` was run on a fresh clone of commit 6b87c79, with an empty HOME
+and ``CI=true``, on this machine while other jobs ran beside it. Every step
+passed::
+
+    --- model-tests passed in 0 s
+    --- xprop passed in 3 s
+    --- xprop-fault passed in 2 s
+    --- bench passed in 474 s
+    --- bench-port passed in 87 s
+    --- ci-flow passed in 365 s
+    --- ci-flow-fault passed in 95 s
+    --- check-floorplan passed in 5 s
+    --- check-floorplan-fault passed in 35 s
+    --- early-port passed in 94 s
+    --- early passed in 122 s
+    ci: 11 passed, 0 failed
+
+The whole run took about 22 minutes. The ``bench`` step includes coverage and
+mutants of the whole RTL (about 6 of its 8 minutes). The partition placed in
+that run at +6.6 ps setup slack at SS (see ceq_port_placement.rst).
+
+An earlier clean run of commit 744f731 failed three steps: ``bench`` and
+``bench-port`` (``test=malformed`` and ``test=reg_reset``, both faults of
+the bench, fixed since) and ``early`` (the top's SDC was not committed yet).
