@@ -1,0 +1,237 @@
+Clock tree, routing and finishing of the partition
+==================================================
+
+Clock tree
+----------
+
+The partition's core clock enters at the middle of the south edge, under the
+index bank column. No cell can stand between the pin and the banks, so the
+trunk crosses the banks on M5 to a root buffer placed just north of them,
+straight above the pin. The tree below the root has three kinds of branch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - path from the root buffer
+   * - ungated registers
+     - register branch buffer, then a tree built by ``clock_tree_synthesis``
+       (root, two or three H-tree levels, leaf buffers of up to 30 flops
+       within 50 um)
+   * - gated registers
+     - register branch buffer, a gate buffer at the centre of a group of
+       neighbouring clock gates, the clock gate, then a local tree built by
+       ``clock_tree_synthesis``
+   * - banks
+     - a buffer of its own beside the bank's clock pin, fed from the net that
+       feeds the nearest register leaf
+
+Every buffer is LVT (``BUFx4``, ``BUFx8``, ``BUFx12`` and ``BUFx16f`` of the
+``_L`` library), and no dummy loads are added, so the clock network holds no
+other threshold.
+
+The stock tree builder puts clock gates and banks on a separate macro tree
+and adds chains of delay buffers to balance it against the register tree.
+On this partition that clocked the banks and gate pins 150 ps or more ahead
+of the flops, and the delay chains made the gated registers the latest
+sinks. The trunk above avoids both. Trunk buffers are created with
+``insert_buffer`` and marked as netlist cells, because the tree builder does
+not build below a net that a timing buffer already drives. The tree builder
+is then run on the register branch net and on each gated net only.
+
+A gated branch is one stage longer than an ungated one (gate buffer and clock
+gate against two tree levels), and its local tree is shallower. The gate
+buffers are therefore moved behind the register branch buffer once the tree
+is built, which delays every gated branch by one buffer stage and lines it up
+with the register leaves.
+
+Clock gates move to the centre of the registers that they clock, and are
+resized from ``ICGx1`` to ``ICGx3`` (``CTS_GATE_CELL``). A gate left where
+placement put it drove up to 40 um of wire from an x1 output, which cost
+80 ps at SS. The gates are then grouped by place: a gate joins the first
+group whose centre lies within ``CTS_GATE_REACH`` (25 um, Manhattan) and
+starts a new group otherwise. A group for each unit left the egress gates,
+which span the partition from south to north, on one buffer with 50 fF of
+wire and pins.
+
+A bank clock pin loads 25 fF, as much as a full leaf of flops,
+so a bank that joined a leaf slowed that whole leaf. Each bank therefore has
+its own buffer, of the same cell as the leaf it stands beside.
+
+Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``). The
+platform's default clock resistance is about three times that of M5.
+
+Settings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+     - reason
+   * - ``CTS_BUFFERS``
+     - ``BUFx4``, ``BUFx8``, ``BUFx12`` (LVT)
+     - clock buffers are LVT by the specification
+   * - ``CTS_ROOT_BUFFER``
+     - ``BUFx16f`` (LVT)
+     - trunk, branch and H-tree root buffers
+   * - ``CTS_GATE_CELL``
+     - ``ICGx3`` (LVT)
+     - see above
+   * - ``CTS_GATE_REACH``
+     - 25 um
+     - a gate buffer drives its group within about 30 ps at SS
+   * - ``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``
+     - 30 sinks, 50 um
+     - fewer H-tree levels than the default clusters of 20 within 30 um
+   * - ``SETUP_MARGIN``
+     - 0 ps
+     - setup uncertainty (36 ps) is already in the constraints
+   * - ``HOLD_MARGIN``
+     - 10 ps
+     - hold inside a block reads 4 to 6 ps worse in flat timing at the top,
+       and routing moves hold by a few ps more
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The plan gives the partition 180 ps at SS from its clock pin to the
+registers, and 40 ps of skew inside it. With placement parasitics a buffer
+stage of the tree costs 30 to 40 ps at SS, and the pin's own wire across the
+index banks about 45 ps. The ungated path has six or seven buffer stages
+(root, register branch, tree root, two or three H-tree levels, leaf), so the
+mean arrival at the registers comes to about 290 ps at SS and
+180 ps at FF, over the plan's budget. A gated path has seven or eight stages,
+the clock gate included (root, register branch, gate buffer, clock gate,
+local root, at most one level, leaf).
+The arrivals at the registers spread over about 90 ps at SS: the egress rows,
+whose 256 flops each spread over about 80 by 90 um, have the deepest local
+trees, and the small gated groups (32 flops) the shallowest. The stock tree
+builder on the same placement gave a mean of about 320 ps and a spread of
+about 100 ps.
+
+Timing repair after the tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slow (SS) and fast (FF) libraries are both loaded, so setup and hold are
+repaired in one session. Once the tree is built, ``clock_tree_built`` is set
+and the constraints are read again, so that the port budgets count from the
+mean clock arrival at the registers. Reading the constraints drops the
+estimated parasitics, so they are estimated again after it.
+
+Setup is repaired with the functional case analysis. For hold repair
+``scan_en`` is released, so that the shift paths into the SI pins are timed
+and repaired as well, and the scan enable pins themselves are excluded from
+hold for that step only. ``scan_en`` is constant in both modes, and without
+the exclusion hold repair filled the enable tree with delay cells. Both
+settings are restored after the repair, and no exception is added to the
+constraints.
+
+Routing
+-------
+
+Signals are routed on M2 to M6 and clocks on M4 to M6. M1 carries only the
+cell pins and rails, and nothing is routed above M6, where the top level
+joins the partition's M6 supply straps. Global routing holds back part of
+each layer's capacity for the detailed router (``LAYER_ADJUSTMENTS``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - held back
+   * - M2
+     - 50%
+   * - M3
+     - 40%
+   * - M4 to M6
+     - 15%
+
+With 25% on every layer, M2 and M3 took 33% and 38% of their capacity and
+M4 to M6 only 10% to 13%, and the first pass of the detailed router left
+14,852 markers, 90% of them on M2, V2 and M3. The split above moves about
+a quarter of the M2 and M3 demand to M4 and M5 at the global route, with no
+overflow and 2% less wire.
+
+After global routing the constraints are read again, parasitics are estimated
+from the global routes, and ``repair_design`` and ``repair_timing`` (setup,
+then hold as above) run between ``global_route -start_incremental`` and
+``-end_incremental``, so that only the changed nets are routed again.
+
+The ASAP7 technology LEF has no antenna rules, so ``check_antennas`` finds
+nothing. It is still run before and after detailed routing, so that a kit with
+rules would be repaired and caught. Detailed routing runs for at most
+``DETAIL_ROUTE_ITERATIONS`` (64) passes. The stage fails, and writes
+``route_failed.odb`` for diagnosis, when the router leaves any marker.
+
+The routed database is saved before extraction, because extraction drops the
+router's patches from the database in memory. The stage then extracts the
+parasitics with the platform's rules into ``route.spef``, which the views
+read, and reports timing at both corners.
+
+Finishing
+---------
+
+Filler cells (``FILLER`` and ``FILLERxp5``) close every gap in every row, and
+the tap cells stay. The placer fills next to a cell only with a filler of the
+same implant, so there are fillers of each threshold flavour that the design
+uses (LVT and RVT). ``global_connect`` ties the fillers' supply pins.
+The database, the DEF and the netlist (without fillers and taps) are written
+before any extraction.
+
+The GDS is streamed from the DEF by ``strm2gds`` (KLayout) with the layer map
+of the platform's KLayout technology and the kit's cell GDS, so every cell
+stays an instance of the kit's own layout. The technology's LEF paths count
+from the DEF's folder, so every LEF is named with its full path instead. The
+banks have no layout: they stay empty cells, which the checks treat as black
+boxes.
+
+A picture of the routed partition (``final/ceq_port.png``) is saved under a
+virtual display. Timing with extracted parasitics at SS and FF, the design
+area and the utilization are written to ``reports/final.rpt``.
+
+Views
+-----
+
+The partition's abstract LEF and its Liberty views for SS, TT and FF are
+written from the routed database and its extracted parasitics, each corner in
+an OpenROAD session of its own. With several corners in one session every
+view got the slow clock-to-output, which hides hold at the top. The views are
+written from a clock without a driving cell, because ``write_timing_model``
+counts the clock port's driver into every arc.
+
+Stages
+------
+
+Each step is one OpenROAD script with its own checkpoint under
+``build/ceq_port/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - reads
+     - writes
+   * - cts
+     - ``flow/cts.tcl``
+     - ``scan.odb``, or ``place.odb`` while scan has no stage
+     - ``cts.odb``, ``reports/cts*.rpt``
+   * - route
+     - ``flow/route.tcl``
+     - ``cts.odb``
+     - ``route.odb``, ``route.spef``, ``reports/route*.rpt``
+   * - finish
+     - ``flow/finish.tcl``
+     - ``route.odb``
+     - ``final/ceq_port.{odb,def,v,gds,spef,png}``, ``reports/final.rpt``
+   * - views
+     - ``flow/ceq/views.tcl``
+     - ``route.odb``, ``route.spef``
+     - ``views/ceq_port.lef``, ``views/ceq_port_{SS,TT,FF}.lib``
+
+``make LEVEL=ceq_port cts``, ``route``, ``finish`` and ``views`` run them.
+As in the earlier stages, each stage depends on a stamp that holds a hash of
+its input database, scripts, constraints and settings, so a stage runs again
+when one of those changes in content. Thread counts follow ``THREADS``.

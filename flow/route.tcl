@@ -1,0 +1,96 @@
+source flow/common.tcl
+
+read_timing_libraries {SS FF}
+read_db $level_dir/cts.odb
+apply_dont_use
+
+# layers and their capacity
+# M2 and M3 hold back more than the upper layers. With 25% on every layer
+# they carried most of the global routes, and 90% of the detailed router's
+# first markers lay on them, while M4 to M6 were below 15% used.
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# global route
+global_route -congestion_report_file $level_dir/reports/route_congestion.rpt -verbose
+
+# timing on the global routes, read after the constraints, which drop parasitics
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# incremental repair, then the moved cells rerouted
+# scan_en is released for hold repair as in the clock tree stage.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+unset_case_analysis [get_ports scan_en]
+set_false_path -hold -to [get_pins -hierarchical */SE]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+unset_path_exceptions -hold -to [get_pins -hierarchical */SE]
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $level_dir/reports/route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# antennas, which the ASAP7 technology file does not rule; the check stays
+# so that a kit with rules is caught
+if {[check_antennas]} {
+  repair_antennas -iterations 5
+  check_placement -verbose
+}
+
+# detailed route
+detailed_route -output_drc $level_dir/reports/route_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+  -verbose 1
+check_antennas -report_file $level_dir/reports/route_antennas.rpt
+
+set markers 0
+if {[file exists $level_dir/reports/route_drc.rpt]} {
+  set report [open $level_dir/reports/route_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type*" $line]} {
+      incr markers
+    }
+  }
+  close $report
+}
+if {$markers > 0} {
+  write_db $level_dir/route_failed.odb
+  error "detailed route left $markers markers, see $level_dir/reports/route_drc.rpt"
+}
+
+save_checkpoint route
+
+# parasitics of the routed layout, after the checkpoint because extraction
+# drops the router's patches from the database in memory
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/route.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $level_dir/route.spef
+}
+
+report_checks -path_delay max -scenes SS -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+  > $level_dir/reports/route_setup.rpt
+report_checks -path_delay min -scenes FF -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+  > $level_dir/reports/route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $level_dir/reports/route_electrical.rpt
+
+set out [open $level_dir/reports/route.rpt w]
+puts $out "router markers $markers"
+foreach corner {SS FF} {
+  puts $out [format "%s wns %.1f ps" $corner [sta::time_sta_ui [sta::worst_slack_scene $corner max]]]
+  puts $out [format "%s tns %.1f ps" $corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]]]
+  puts $out [format "%s worst hold %.1f ps" $corner [sta::time_sta_ui [sta::worst_slack_scene $corner min]]]
+  puts $out [format "%s mean clock arrival %.1f ps" $corner [mean_clock_arrival clk $corner]]
+}
+close $out

@@ -1,0 +1,70 @@
+# clock tree
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+CTS_GATE_CELL = ICGx3_ASAP7_75t_L
+CTS_GATE_REACH = 25
+CTS_CLUSTER_SIZE = 30
+CTS_CLUSTER_DIAMETER = 50
+SETUP_MARGIN = 0
+HOLD_MARGIN = 10
+
+# routing: share of each layer held back from global routing
+LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15
+DETAIL_ROUTE_ITERATIONS = 64
+
+# finishing
+# Each threshold flavour in use needs fillers of its own implant.
+FILL_CELLS = $(foreach vt,$(TIMING_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# The clock tree starts from the stitched database when the scan stage is
+# part of the build. Its input is expanded a second time, after every
+# fragment has been read, so the order of the includes does not matter.
+cts_input = $(level_dir)/$(if $(scan_env),scan,place).odb
+
+cts_env = $(common_env) TIMING_VT='$(TIMING_VT)' CTS_INPUT='$(cts_input)' MACRO_HALO='$(MACRO_HALO)' \
+  CTS_BUFFERS='$(CTS_BUFFERS)' CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' CTS_GATE_CELL='$(CTS_GATE_CELL)' \
+  CTS_GATE_REACH='$(CTS_GATE_REACH)' CTS_CLUSTER_SIZE='$(CTS_CLUSTER_SIZE)' CTS_CLUSTER_DIAMETER='$(CTS_CLUSTER_DIAMETER)' SETUP_MARGIN='$(SETUP_MARGIN)' HOLD_MARGIN='$(HOLD_MARGIN)'
+route_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
+  MIN_CLOCK_LAYER='$(MIN_CLOCK_LAYER)' LAYER_ADJUSTMENTS='$(LAYER_ADJUSTMENTS)' \
+  DETAIL_ROUTE_ITERATIONS='$(DETAIL_ROUTE_ITERATIONS)' SETUP_MARGIN='$(SETUP_MARGIN)' HOLD_MARGIN='$(HOLD_MARGIN)'
+finish_env = $(common_env) TIMING_VT='$(TIMING_VT)' FILL_CELLS='$(FILL_CELLS)'
+
+final_dir = $(level_dir)/final
+
+.PHONY: cts route finish
+
+cts: $(level_dir)/cts.odb
+route: $(level_dir)/route.odb
+finish: $(final_dir)/$(LEVEL).gds
+
+# clock tree and repair at both corners
+.SECONDEXPANSION:
+$(stamp_dir)/cts: $$(cts_input) FORCE
+	@flow/stamp.sh $@ $< flow/common.tcl flow/cts.tcl constraints/$(LEVEL).sdc $(views_lib) -- $(cts_env)
+
+$(level_dir)/cts.odb: $(stamp_dir)/cts
+	@mkdir -p $(log_dir)
+	$(cts_env) $(openroad_run) -log $(log_dir)/cts.log flow/cts.tcl
+	@cat $(level_dir)/reports/cts.rpt
+
+# global and detailed routing, and the extracted parasitics of the result
+$(stamp_dir)/route: $(level_dir)/cts.odb FORCE
+	@flow/stamp.sh $@ $< flow/common.tcl flow/route.tcl constraints/$(LEVEL).sdc $(views_lib) -- $(route_env)
+
+$(level_dir)/route.odb: $(stamp_dir)/route
+	$(route_env) $(openroad_run) -log $(log_dir)/route.log flow/route.tcl
+	@cat $(level_dir)/reports/route.rpt
+
+# fill, database, netlist, GDS and picture
+# The picture needs a display, which xvfb-run provides.
+$(stamp_dir)/finish: $(level_dir)/route.odb FORCE
+	@flow/stamp.sh $@ $< flow/common.tcl flow/finish.tcl constraints/$(LEVEL).sdc $(views_lib) -- $(finish_env)
+
+$(final_dir)/$(LEVEL).gds: $(stamp_dir)/finish
+	@mkdir -p $(final_dir)
+	$(finish_env) xvfb-run -a $(openroad_run) -log $(log_dir)/finish.log flow/finish.tcl
+	@cat $(level_dir)/reports/final.rpt
+
+# the partition's views come from its routed database
+views: $(level_dir)/route.odb
+views: export VIEW_STAGE = route
