@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-writing it and who worked from the requirements and the plan alone. They read
-it for three kinds of failure: ordinary operation, limits with errors and
-mode changes, and the budgets of area, timing, clock and power. Each finding
+The plan was reviewed before any design work, from the requirements and the
+plan alone, for three kinds of failure: ordinary operation, limits with
+errors and mode changes, and the budgets of area, timing, clock and power. Each finding
 was shown with a worked case, stepped through cycle by cycle or recomputed
 from the plan's own figures, and only faults that could be shown were kept.
 The plan was then changed, and *Specification* carries every fix below.
@@ -53,8 +52,8 @@ Findings
        beat 13 cycles after its decision and the fourth 15.
      - Decisions are gated on the beats already reserved ahead, so the first
        beat leaves within 12 cycles while ``egP_ready`` is high. The bank data
-       and the read return are registered once each, for a data latency of 7
-       cycles plus at most 3 of bank wait.
+       and the read return are registered once each. As built, the data
+       latency is 6 cycles plus at most 3 of bank wait (DR-11 review).
      - ``test=burst``, the egress assertion on every message from decision
        to first beat (*Port partition*, section *Assertions*)
    * - DR-4
@@ -279,8 +278,14 @@ within about 490 um, inside the read return's outside budget of 720 ps.
        450 and 229 um, where *Flow* and *Floorplan* give 147.96 um, 640 by
        310 um, 460 and 249 um. A testbench written from the specification
        would check the wrong latencies.
-     - Bring those sections in line with *Port partition*, *Flow* and
-       *Floorplan*, and keep each figure in one place.
+     - Done. *Dequeue* and *Latency bounds* give D0 to D6, 6 cycles of data
+       latency and 3 spare, and *Bank schedule* the top's rule that takes a
+       port's next request only as it serves the one it holds, so waits never
+       add up. *Partition outline*, *Top outline* and *Clocking* refer to
+       *Flow* and *Floorplan* for the outlines and the clock routes instead
+       of repeating them, and *Clocking* records the partition's first clock
+       tree as over its shares. *Cell counts* gives the exact first synthesis
+       counts and *Read path* the 470 um path of the built floorplan.
      - none (document)
    * - DR-15
      - low

@@ -84,9 +84,9 @@ A pause bit stops new decisions for its queue only. A decided message is
 always sent whole, whatever the pause mask and ``egP_ready`` do.
 
 The number of subscriber queues in a partition is the parameter ``QUEUES`` of
-``ceq_pkg``, planned at 32 and accepted from 24 to 32. It moves the size of
-the partitions and nothing else. Throughput and latency are the same at every
-value.
+``ceq_pkg``, planned at 32, accepted from 24 to 32 and set to 24 (see *Cell
+counts*). It moves the size of the partitions and nothing else. Throughput
+and latency are the same at every value.
 
 Structure
 ---------
@@ -187,11 +187,11 @@ E5, five cycles later, when it becomes visible to the dequeue.
    * - stage
      - work
    * - E0
-     - accept, hash, compare queue and key with every uncommitted operation
+     - accept, hash, compare queue and key with the operation at E2
    * - E1
      - read the bucket
    * - E2
-     - compare the ways, merge the pending way writes of older operations
+     - compare the ways, merge the way written by the operation at E4
    * - E3
      - new word for a hit, tail and fresh entry for an append, limit check
    * - E4
@@ -214,27 +214,25 @@ Dequeue
    * - stage
      - work
    * - D0
-     - decision from the head register, pool address of the head refill
+     - decision from the head register, pool address of the head refill,
+       egress rows reserved
    * - D1
-     - read request registered at the partition pins, head register reloaded
+     - read request registered at the partition pins and taken by the top
+       when ``rd_req_ready`` is high, head register reloaded
    * - D2
-     - request registered at the top
+     - request held at the top, bank arbitration and macro access, after a
+       wait of up to 3 cycles
    * - D3
-     - bank arbitration and macro access
-   * - D4
      - bank data through the crossbar into the top's return register
+   * - D4
+     - read return registered at the partition pins
    * - D5
-     - read return registered in the partition
+     - egress buffer, slot released after the message's last row
    * - D6
-     - egress buffer
-   * - D7
      - first beat
 
-The data latency is 7 cycles and a bank can add at most 3 cycles of wait, so
-the first beat leaves within 10 cycles of its decision when nothing is ahead
-of it. The remaining 2 cycles of the 12-cycle bound are shared by the beats
-already reserved in the egress buffer and by rows still waiting for their
-request. The decision rule that holds the bound, and the egress buffer depth
+The latency from decision to first beat is worked out under *Latency
+bounds*. The decision rule that holds the bound, and the egress buffer depth
 of 8 rows, are derived in *Port partition*, sections *Decision rule* and
 *Egress buffer*.
 
@@ -242,12 +240,15 @@ Bank schedule
 ~~~~~~~~~~~~~
 
 Each buffer bank does one access a cycle, and reads come before ingress
-writes. A partition presents its read requests in order, one at a time, and
-may present one a cycle. A bank grants its requesters round robin, and every
-waiting request for the same slot and row is served by that one access and
-returned to each requester. Ingress writes use banks that are not read in
-that cycle and wait in the write buffer otherwise. The arbiters and the
-write buffer are described in *Top level*, section *Message buffer*.
+writes. A partition presents its read requests in order, and the top holds one
+request of each port at a time. It takes a port's next request only in a cycle
+in which it serves the one it holds or holds none, so a port has a request
+taken every cycle while its rows meet free banks. A bank grants its requesters
+round robin, and every waiting request for the same slot and row is served by
+that one access and returned to each requester. Ingress writes use banks that
+are not read in that cycle and wait in the write buffer otherwise. The
+arbiters and the write buffer are described in *Top level*, section *Message
+buffer*.
 
 Clocking
 --------
@@ -268,29 +269,22 @@ that lets the switch balance the block with its MACs.
    :header-rows: 1
 
    * - segment
-     - length
      - budget
    * - clock pin to H-tree root (trunk)
-     - about 450 um
      - 200 ps
    * - root to partition clock pin (two levels)
-     - about 229 um
      - 140 ps
    * - partition clock pin to registers
-     - up to about 220 um inside a partition
      - 180 ps
    * - total
-     -
      - 520 ps
 
-The trunk runs from the corner to the die centre, 300 um across and about
-150 um up. The first H-tree level runs about 148 um east and west to the
-middle of each pair of partitions and the second about 74 um again to each
-partition pin. The routes are laid out in *Floorplan*, section *Clock*. The
-75 ps left under the limit is the margin for the built tree. A die widened to
-about 665 um (see *Top outline*) lengthens the trunk by about 7% and the
-H-tree by about 11%, some 30 ps of the top's 340 ps, which that margin covers
-(estimate).
+The routes of the trunk and the H-tree, and their lengths in the built
+floorplan, are given in *Floorplan*, section *Clock*. The budget was drawn
+for the first estimate of a 600 um die. The trunk of the built floorplan is
+about 2% longer and the H-tree about 9% longer, which adds some 17 ps of the
+top's 340 ps at the same delay per micrometre (estimate). The 75 ps left
+under the limit is the margin for the built tree and covers that.
 
 The skew budget is 100 ps between any two core registers.
 
@@ -312,10 +306,17 @@ The skew budget is 100 ps between any two core registers.
 
 The four partition pins share the trunk and the H-tree root, and the branches
 are matched in length and load. Their spread comes from routing detours
-alone. The top's leaf trees are built to the partitions' 320 ps from root to
-register, and 30 ps is the balance that the tree builder is held to. Note
-that the 5% on-chip variation derate of the sign-off timing acts on the
-unshared part of each clock path and is not part of the skew budget.
+alone. The top's leaf trees are built to the partitions' delay from root to
+register (320 ps in the budget), and 30 ps is the balance that the tree
+builder is held to. Note that the 5% on-chip variation derate of the
+sign-off timing acts on the unshared part of each clock path and is not part
+of the skew budget.
+
+The partition's first clock tree, timed with placement parasitics, is over
+its shares of both budgets (*Clock tree, routing and finishing of the
+partition*, section *Insertion delay*). The margins above do not cover the
+excess, so insertion delay and skew stay open until the routed partition and
+the top's tree are measured.
 
 Reset
 -----
@@ -407,18 +408,18 @@ assumed bump pitch is given in *Integration notes*, section *Power*.
 Floorplan
 ---------
 
-The die is a rectangle about twice as wide as tall, planned at 600 um by
-300 um. How the partition size found at the first placed run moves the width
-is shown under *Top outline* below.
-The four partitions stand in one row along the north edge, next to their
-egress pins, about 10 um apart, within the limit of 12 um for a channel.
-Each partition is near-square and sized for 52% utilization, counted as
-standard-cell plus macro area over core area on the placed partition before
-the clock tree. The buffer banks form four back-to-back pairs across the
-middle of the die with their pins facing the channels between the pairs,
-where the crossbar is placed. The ingress and the slot manager with its eight
-regfiles sit in the south centre over the ``in_`` pins, and the register
-block sits on the west edge by the ``reg_`` pins.
+The die is a rectangle about twice as wide as tall, sized from the partition
+row as described under *Top outline* below. The four partitions stand in one
+row along the north edge, next to their egress pins, about 10 um apart, within
+the limit of 12 um for a channel. Each partition is near-square and sized for
+52% utilization, counted as standard-cell plus macro area over core area on
+the placed partition before the clock tree. The buffer banks form four
+back-to-back pairs across the middle of the die. Their pins face away from the
+pair, into the three channels between the pairs or, for the two outer banks,
+towards the ends of the die, and the crossbar and the return registers are
+placed in the three channels. The ingress and the slot manager with its eight
+regfiles sit in the south centre over the ``in_`` pins, and the register block
+sits on the west edge by the ``reg_`` pins.
 
 Inside a partition the four pool banks stand in two columns on the west and
 east edges and the two index banks back to back in a centre column, all in
@@ -539,12 +540,12 @@ out of 8 bank cycles. Ingress writes at most one row a cycle, and 0.5 in the
 one-row workload. Reads and writes together use at most 3 of the 8 bank
 cycles on average. A partition may present one request a cycle, twice what it
 needs, and a lost grant is made up. In the worst case all four partitions ask
-one bank for different rows in the same cycle. Round robin serves them in
-four successive cycles, and because a partition presents its next request
-only after a grant, no partition waits behind more than three others. The
-wait is therefore at most 3 cycles. Requests for the same slot and row share
-one access. A message sent to all 128 subscribers costs one bank cycle a
-row, not four.
+one bank for different rows in the same cycle. Round robin serves them in four
+successive cycles, and because the top holds one request of each port (see
+*Bank schedule*), no request waits behind more than three others. The wait is
+therefore at most 3 cycles, and the waits of one port's successive rows never
+add up. Requests for the same slot and row share one access. A message sent to
+all 128 subscribers costs one bank cycle a row, not four.
 
 Slot manager
 ~~~~~~~~~~~~
@@ -576,7 +577,7 @@ Pool and index
 
 The pool holds 1,024 entries of 64 bits in four 256 x 64 macros, as many
 entries as the buffer has slots. ``QUEUES`` of them are the queues' initial
-empty tail entries, which leaves 992 for messages at 32 queues. The index
+empty tail entries, which leaves 1,024 − ``QUEUES`` for messages. The index
 has 256 buckets of three ways in two 256 x 128 macros, 768 ways in all, and
 its 768 way valid bits are flops.
 
@@ -602,104 +603,66 @@ Cell counts
      - flops
    * - ``ceq_port`` (``QUEUES`` = 32)
      - 24,000
-     - about 37,900
-     - about 8,400
+     - 37,906
+     - 8,426
    * - ``ceq_port`` (``QUEUES`` = 24)
      - 24,000
-     - about 32,600
-     -
+     - 32,613
+     - 7,538
    * - ``ceq``
      - 15,000
-     - about 20,000
-     - about 4,700
+     - 20,032
+     - 4,670
 
-The counts are standard cells without the macros and before scan insertion.
-The partition's figures are given in detail in *Flow*, section *Synthesis*.
-Both levels are over the planned size. The top's overrun comes from registers
-that the pipelines need, and its planned size is corrected rather than cut.
-``QUEUES`` is then set within 24 to 32 to bring the partition nearest its
-planned size, and even 24 leaves it well above 24,000.
+The counts are Yosys cells after mapping, ties and buffers included, without
+the macros and before scan insertion. The run and its breakdown by unit are
+recorded in *First synthesis and the choice of QUEUES*, and the partition's
+later counts in *Flow*, section *Synthesis*. Both levels are over the planned
+size. ``QUEUES`` is set to 24, the value nearest the planned size, which
+still leaves the partition well above 24,000. The top's overrun comes from
+registers that the pipelines need. The planned sizes are therefore
+corrected rather than the design cut.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - area
-   * - four ``fakeram_256x64`` (16.72 x 42 um)
-     - 2,809 um2
-   * - two ``fakeram_256x128`` (16.72 x 84 um)
-     - 2,809 um2
-   * - standard cells of the placed partition at ``QUEUES`` = 32
-     - 6,429 um2
-   * - total
-     - 12,047 um2
-
-At 52% utilization the core is 12,047 / 0.52 = 23,167 um2, a square of
-152.2 um. The cell area is the placed figure, with scan flops, taps, ties and
-port and repair buffers, about 1.23 times the 5,228 um2 of the first
-synthesis. The original estimate of 4,000 um2 of cells gave 136 um. The
-rounding to rows and the margins for the pins are in *Flow*, section
-*Partition floorplan*, which gives a partition of 154.44 um square. The 48%
-of the core that is left is kept for the clock tree, hold and timing repair,
-and the sizing of the kit-update ECO.
+The partition core is a square sized for 52% utilization from the area of its
+six macros and the standard-cell area of the placed partition. The placed
+area includes scan flops, taps, ties and port and repair buffers, and it is
+measured rather than scaled from synthesis. The core side is rounded up to
+whole rows, and a margin on every side holds the pins. The figures, the
+resulting outline and the change of cell area that calls for a new outline
+are given in *Flow*, section *Partition floorplan*. The 48% of the core that
+is left is kept for the clock tree, hold and timing repair, and the sizing of
+the kit-update ECO.
 
 Top outline
 ~~~~~~~~~~~
 
-Four partitions of side a and three channels of about 10 um make a row
-4a + 30 um wide, and the die adds about 8.5 um at each end. The planned
-partition of 136 um core (a = 138.24 um with its margins) gives a row of
-583 um and the die of 600 um. The height is the partition band (4 um and one
-partition), the bank band (a 14 um strip and the 84 um banks) and a south
-band of about 60 um for the regfiles, the ingress and the slot manager,
-300 um in all. The exact figures are derived in *Floorplan*, section *Die
-and rows*.
-
-The partition sized from the first placed run (a = 154.44 um) makes the row
-648 um and the die about 665 um wide. At ``QUEUES`` = 24 the same ratio of
-placed to synthesized area gives about 5,570 um2 of cells, a core of about
-147 um and a die of about 645 um (estimate). The die therefore widens
-beyond 600 um at any accepted ``QUEUES``, while it stays about twice as wide
-as tall. The south band shrinks from about 60 um to about 44 um, less than
-the regfiles and the rows under them take in *Floorplan*, so the height grows
-by a few micrometres as well.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - at a = 138.24 um
-     - at a = 154.44 um
-   * - four partitions
-     - 76,440 um2
-     - 95,407 um2
-   * - eight ``fakeram7_256x256``
-     - 22,344 um2
-     - 22,344 um2
-   * - eight ``fakeregfile_128x64``
-     - 2,247 um2
-     - 2,247 um2
-   * - top cells at the first synthesis
-     - about 2,640 um2
-     - about 2,640 um2
-   * - die
-     - 180,000 um2 (600 x 300 um)
-     - about 199,500 um2 (665 x 300 um)
+The die width is the row of four partitions and three channels of about
+10 um, with room at each end for the corner pins. The height is three bands
+stacked under the north edge: the partitions, the message buffer banks below
+a horizontal routing strip, and a south band for the regfiles and the
+ingress rows along the pins. Both are rounded up to 10 um. The figures and
+the resulting die are derived in *Floorplan*, section *Die and rows*, which
+also gives the first estimate and why the die grew beyond it. The die stays
+about twice as wide as tall.
 
 The width is set by the partition row and not by the top's logic, and the
-top is sparse. The free area goes to the channels that carry the four
-256-bit read-return buses north and the repeaters on them.
+top is sparse. The free area goes to the channels that carry the bank read
+data and the four 256-bit read-return buses, and to the repeaters on them.
+Whether the middle bank pairs can carry those wires is open (*Design
+review*, finding DR-13).
 
 Read path
 ~~~~~~~~~
 
-The bank data are not registered at the macro, and the read-return bus has no
-register near the partition. The longest such path runs from the far bank,
-through the crossbar select, about 430 um to the register that takes the
-data. It must fit in one cycle at SS.
+The bank data are not registered at the macro. They pass the crossbar select
+into each port's return register at the top, which stands in one of the
+channels between the bank pairs, and the read-return bus has no register
+between there and the partition. The longest path into a return register
+runs from bank 7 to a register in the first channel, about 470 um in the
+built floorplan. It must fit in one cycle at SS.
 
 .. list-table::
    :header-rows: 1
@@ -708,25 +671,26 @@ data. It must fit in one cycle at SS.
      - delay (estimate)
    * - macro clock to output, 218 ps typical view with the 10% derate
      - 240 ps
-   * - crossbar select, eight to one, and the fanout to four partitions
+   * - crossbar select, eight to one, and the fanout to the four ports
      - 90 ps
-   * - 430 um of repeated wire at about 0.9 ps/um
-     - 390 ps
+   * - 470 um of repeated wire at about 0.9 ps/um
+     - 420 ps
    * - capture flop setup
      - 30 ps
    * - setup uncertainty
      - 36 ps
-   * - skew between top and partition leaves
+   * - clock skew
      - 30 ps
    * - total
-     - 816 ps
+     - 846 ps
 
 The wire figure takes a ``BUFx4`` every 100 um at SS and the flow's average
 signal RC (32 ohm/um and 0.17 fF/um). On M6 and M7 alone it is nearer
-0.65 ps/um. About 380 ps of the 1,200 ps cycle is left. Every figure here
-rests on the SRAMs' typical-only timing view and on wire estimates. The
-path remains an estimate until the placed top gives it. A die widened to
-about 665 um stretches the path to about 480 um, which adds some 45 ps.
+0.65 ps/um. About 350 ps of the 1,200 ps cycle is left. The return bus from
+the register to the partition's pins is held to the read return's outside
+budget in *Flow*, section *Partition constraints*. Every figure here rests
+on the SRAMs' typical-only timing view and on wire estimates, and the path
+remains an estimate until the routed top gives it.
 
 Latency bounds
 ~~~~~~~~~~~~~~
@@ -736,17 +700,22 @@ lands in E5 with the commit, which leaves 2 cycles under the bound of 7. No
 other stall exists after E0, because release space is reserved at
 acceptance and a drop needs no entry.
 
-Decision to first beat is 7 cycles of data latency (D0 to D7) and at most 3
-cycles of bank wait, 10 in all, which leaves 2 cycles of the 12-cycle bound
-for beats reserved ahead. A backlogged port of one-row messages decides every
-two cycles, and each message's two beats fill the two cycles before the next
-first beat. The bound costs no throughput. The rule that gates decisions on
-the reserved beats is derived in *Port partition*, section *Decision rule*.
+Decision to first beat is 6 cycles of data latency (D0 to D6) and at most 3
+cycles of bank wait, 9 in all. The 3 cycles left of the 12-cycle bound are
+shared by a row of the port still waiting at the top, a row waiting for its
+request and the beats already reserved ahead. A backlogged port of one-row
+messages decides every two cycles, and each message's two beats fill the two
+cycles before the next first beat. The bound costs no throughput. The rule
+that gates decisions on the reserved beats is derived in *Port partition*,
+section *Decision rule*.
 
-The 12-cycle bound rests on each row returning at most 3 cycles later than
-it would without a bank conflict. A port presents its requests to the banks
-one at a time, so when conflicts on one bank persist, the waits of a port's
-successive rows can add up. That case is outside the bound and open.
+The bound holds for any pattern of banks and any traffic of the other
+ports. Because the top holds one request of each port at a time (see *Bank
+schedule*), every row waits at most 3 cycles and the waits of a port's
+successive rows never add up. A two-row message is also
+decided only when its last beat will leave within 16 cycles of the decision,
+which keeps the 16-cycle limit after a pause bit rises (*Interface*, section
+*Egress*).
 
 Decisions from the protocol models
 ----------------------------------

@@ -31,7 +31,7 @@ placement parasitics and an ideal clock, which is not a sign-off figure.
 | register clock 125 MHz, asynchronous; scan shift 100 MHz | constrained in both modes; early sign-off passes sdc, constrained and exceptions at both levels | CI `early`, `early-port` | open: not timed after routing |
 | uncertainty 36 ps setup, 8 ps hold | in both SDC files | CI `early`, `early-port` | held |
 | ingress 480/540 ps, egress 600/420 ps, register port 3.6 ns | port budgets by `at_mean_arrival` | CI `early` | open: not timed after routing |
-| insertion delay at most 595 ps, skew at most 100 ps | partition alone: 230 to 370 ps from its clock pin, 139 ps of skew | partition cts stage | open: over the 180 ps and 40 ps partition budgets; top tree not built |
+| insertion delay at most 595 ps, skew at most 100 ps | partition alone: mean insertion about 296 ps at SS from its clock pin, registers spread over about 90 ps | partition cts run 5 (`doc/backend.rst`) | open: over the 180 ps and 40 ps partition budgets; top tree not built |
 | modes func and shift, full scan, clock gating | 2 chains in each partition, 9 at the top, every flop a scan flop; shift simulation passes every chain | `make scan-check scan-sim` (`doc/scan.rst`) | held at placement |
 | SLVT at most 35% of cells | 0% at both levels (no SLVT repair yet) | `make slvt-share` on the placed databases | held at placement |
 | outline about twice as wide as tall, partitions in a row on the north edge | die 640 x 310 um; partitions 147.96 um square, 4 um from the north edge | `runs/ceq_placement.rst` | held |
@@ -64,8 +64,9 @@ Open, in the order they block sign-off:
   RTL change.
 - The top's worst placed path (-55.3 ps) is the write buffer's bank select to
   the outer banks' write data; it needs a register stage or an earlier decode.
-- The partition's clock tree has 139 ps of skew and up to 370 ps of
-  insertion, against 40 ps and 180 ps in the budget. The top's trunk and
+- The partition's clock tree spreads its registers over about 90 ps with a
+  mean insertion of about 296 ps, against 40 ps and 180 ps in the budget;
+  the early small gated groups also cost 6,698 hold buffers. The top's trunk and
   H-tree are designed (`doc/floorplan.rst`) but not built.
 - Routing, finishing, GDS, views from the routed partition, the whole
   `signoff run` of both levels, flat timing and the clock report across the
