@@ -25,3 +25,7 @@ that run at +6.6 ps setup slack at SS (see ceq_port_placement.rst).
 An earlier clean run of commit 744f731 failed three steps: ``bench`` and
 ``bench-port`` (``test=malformed`` and ``test=reg_reset``, both faults of
 the bench, fixed since) and ``early`` (the top's SDC was not committed yet).
+
+A second clean run, of commit 174a4ec (documents, the partition's clock tree,
+routing and finishing scripts added), also passed all eleven steps, with the
+same placed figures.
