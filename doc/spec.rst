@@ -851,11 +851,15 @@ take ``+seed=N``.
        order of queues paused while they fill
    * - ``test=registers``
      - register accesses that meet traffic on counters, limits and
-       occupancy, and every limit of every port written and read back
+       occupancy, every limit and drop counter of every port written and
+       read back, and the enqueue, hit, full-bucket and dequeue counters
+       carried from ``0x00FF_FFFE`` across their byte boundaries
    * - ``test=core_reset``
      - core reset alone in mid-traffic, one-cycle and long, an access in
-       the first cycle after it ends, and short core resets placed around
-       the acknowledge of a register access
+       the first cycle after it ends, a pulse on ``rst_n`` while
+       ``test_mode`` is high, after which waiting messages must still be
+       replaced by updates of their keys, and short core resets placed
+       around the acknowledge of a register access
    * - ``test=reg_reset``
      - register-port reset alone in mid-traffic, one-cycle and long, and an
        access in the first cycle after it ends
@@ -866,13 +870,44 @@ that served a read, ``rel_ready`` low) relies on traffic that was shown once,
 in a copy of the bench that looked inside the design, to produce it, and says
 so with the figure seen.
 
-Two mutants of the sign-off's draw survive, and no test at the ports can
-catch them. One sets a bit of the reset value of a partition's ``rel_slot``,
-which the top reads only with ``rel_valid``, and every cycle that raises
-``rel_valid`` also loads ``rel_slot``. The other marks the ring row after a
-one-row message as a last row, and the decision rule allows a one-row
-decision only while that row is free, so the next decision rewrites it
-before it is read. A copy of the design compared the marked row with the
-true one at every read in all twelve runs and found no difference. The slot ownership protocol and the enqueue pipeline are
-model-checked before the RTL, and a Python reference model follows this
-specification at transaction level. Both are described in *Models*.
+Two mutants of the sign-off's draw over the whole design survive, and no
+test at the ports can catch them. One sets a bit of the reset value of a
+partition's ``rel_slot``, which the top reads only with ``rel_valid``, and
+every cycle that raises ``rel_valid`` also loads ``rel_slot``. The other
+marks the ring row after a one-row message as a last row, and the decision
+rule allows a one-row decision only while that row is free, so the next
+decision rewrites it before it is read. A copy of the design compared the marked row with the
+true one at every read in all twelve runs and found no difference.
+
+The draw over the partition's own modules leaves four more that the ports
+cannot show. In all twelve runs the egress beats with their data and timing,
+the ingress handshakes and every register read were the same with each of
+them as without.
+
+One inverts the clock at the clock gate of one queue's drop counter, which
+then loads on the falling edge, half a cycle before the rest of the design.
+Only a read that meets a drop of that queue in the same cycle sees the
+difference, and it returns the count with the drop instead of without it.
+The register port is asynchronous, so that is the value that a read made a
+cycle later would return, and no test can tell the two apart.
+
+One inverts bit 1 of the key fold in the bucket hash. The partition computes
+the bucket once, at E0, and every later stage takes it from the operation or
+the pool word. The mutant therefore moves every bucket b to b XOR 2, and each
+set of keys that shares a bucket still shares one.
+
+One drops the landing term from a queue's landed flag. The flag is low only
+in the cycle after the queue is granted, which is the cycle in which that
+grant's head refill lands, so the term never decides it.
+
+One removes the drop to 3 of a row's count in the decision rule when the top
+serves the row in the current cycle. A row that the top has taken holds a
+count of at most 7, so its term is at most 6 plus the beats behind it. That
+comes to at most 10 while a decision can be made, with one row at most
+waiting behind it, and 12 otherwise, which are the rule's own limits. A copy
+of the design that computed the rule both ways in every cycle found no cycle
+in the twelve runs in which the outcome differed.
+
+The slot ownership protocol and the enqueue pipeline are model-checked
+before the RTL, and a Python reference model follows this specification at
+transaction level. Both are described in *Models*.

@@ -41,6 +41,7 @@ module ceq_tb;
   // design
   logic rst_n = 1'b0;
   logic reg_rst_n = 1'b0;
+  logic test_mode = 1'b0;
   logic in_valid = 1'b0;
   logic in_ready;
   logic [255:0] in_data = '0;
@@ -96,7 +97,7 @@ module ceq_tb;
     .reg_wdata(reg_wdata),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(9'b0),
     .scan_out(scan_out)
@@ -772,7 +773,7 @@ module ceq_tb;
   logic [4:0] previous_queue [PORTS];
 
   always @(posedge clk) begin
-    if (reset_history[5:3] == 3'b000) begin
+    if (reset_history[5:3] == 3'b000 && !test_mode) begin
       assert (!in_ready) else fail("in_ready high while the core is in reset");
       assert (eg_valid == 4'b0) else fail("egress valid while the core is in reset");
     end
@@ -2310,10 +2311,10 @@ module ceq_tb;
     int last;
     logic [31:0] value;
     logic [31:0] previous [4];
-    logic [31:0] saved [PORTS][3];
+    logic [31:0] saved [PORTS][4];
     int waiting;
     int q;
-    cycle_limit = 60000;
+    cycle_limit = 80000;
 
     // reset values
     reg_expect(port_register(0, LIMIT), 1024, "limit[0]");
@@ -2365,15 +2366,20 @@ module ceq_tb;
       reg_expect(port_register(2, OCCUPANCY + 31), 0, "occupancy of a missing queue");
     end
 
-    // every limit written, last queue first, and read back once the other
-    // queues of its port have been written
+    // every limit and drop counter written, last queue first, and read back
+    // once the other queues of its port have been written
     for (int index = PORTS * 32 - 1; index >= 0; index--) begin
-      if (index % 32 < QUEUES) reg_write(port_register(index / 32, LIMIT + index % 32), 32'((index * 373 + 517) % 2048));
+      if (index % 32 < QUEUES) begin
+        reg_write(port_register(index / 32, LIMIT + index % 32), 32'((index * 373 + 517) % 2048));
+        reg_write(port_register(index / 32, DROPS + index % 32), 32'(index + 1) * 32'h0101_0101);
+      end
     end
     for (int index = 0; index < PORTS * 32; index++) begin
       if (index % 32 < QUEUES) begin
         reg_expect(port_register(index / 32, LIMIT + index % 32), 32'((index * 373 + 517) % 2048), $sformatf("port %0d limit[%0d] after writes to the other limits", index / 32, index % 32));
+        reg_expect(port_register(index / 32, DROPS + index % 32), 32'(index + 1) * 32'h0101_0101, $sformatf("port %0d drops[%0d] after writes to the other counters", index / 32, index % 32));
         reg_write(port_register(index / 32, LIMIT + index % 32), 1024);
+        reg_write(port_register(index / 32, DROPS + index % 32), 0);
       end
     end
 
@@ -2444,33 +2450,39 @@ module ceq_tb;
     reg_read(UPDATES, value);
     if (value < 32'h1000 || value > 32'h1000 + 32'(updates_count)) fail($sformatf("updates reads %h after a write of 1000 and %0d updates", value, updates_count));
 
-    // carries between counter bytes, from a written value just below them;
-    // each counter is then given back its count
+    // carries between counter bytes, from a written value just below them.
+    // Five keys of one bucket end in two misses on a full bucket. Each
+    // counter is then given back its count.
     q = 9;
     pause_all(1'b1);
     for (int p = 0; p < PORTS; p++) begin
       reg_read(port_register(p, ENQUEUES), saved[p][0]);
       reg_read(port_register(p, HITS), saved[p][1]);
       reg_read(port_register(p, DEQUEUES), saved[p][2]);
+      reg_read(port_register(p, FULL_BUCKETS), saved[p][3]);
       reg_write(port_register(p, ENQUEUES), 32'h00ff_fffe);
       reg_write(port_register(p, HITS), 32'h00ff_fffe);
       reg_write(port_register(p, DEQUEUES), 32'h00ff_fffe);
+      reg_write(port_register(p, FULL_BUCKETS), 32'h00ff_fffe);
     end
     for (int i = 0; i < 3; i++) send(set_key(20), 8'(1 + random_below(64)), every_port(q), 0);
     send(set_key(21), 8'(1 + random_below(64)), every_port(q), 0);
+    for (int i = 0; i < 5; i++) send(bucket_key(q, 200, 'h2000 + i), 8'(1 + random_below(64)), every_port(q), 0);
     wait_ingress_idle();
     wait_cycles(30);
     for (int p = 0; p < PORTS; p++) begin
-      reg_expect(port_register(p, ENQUEUES), 32'h0100_0002, $sformatf("port %0d enqueues across a byte carry", p));
+      reg_expect(port_register(p, ENQUEUES), 32'h0100_0007, $sformatf("port %0d enqueues across a byte carry", p));
       reg_expect(port_register(p, HITS), 32'h0100_0000, $sformatf("port %0d hits across a byte carry", p));
+      reg_expect(port_register(p, FULL_BUCKETS), 32'h0100_0000, $sformatf("port %0d full_buckets across a byte carry", p));
     end
     pause_all(1'b0);
     wait_messages(400);
     for (int p = 0; p < PORTS; p++) begin
-      reg_expect(port_register(p, DEQUEUES), 32'h0100_0000, $sformatf("port %0d dequeues across a byte carry", p));
-      reg_write(port_register(p, ENQUEUES), saved[p][0] + 32'd4);
+      reg_expect(port_register(p, DEQUEUES), 32'h0100_0005, $sformatf("port %0d dequeues across a byte carry", p));
+      reg_write(port_register(p, ENQUEUES), saved[p][0] + 32'd9);
       reg_write(port_register(p, HITS), saved[p][1] + 32'd2);
-      reg_write(port_register(p, DEQUEUES), saved[p][2] + 32'd2);
+      reg_write(port_register(p, DEQUEUES), saved[p][2] + 32'd7);
+      reg_write(port_register(p, FULL_BUCKETS), saved[p][3]);
     end
   endtask
 
@@ -2526,7 +2538,46 @@ module ceq_tb;
       end_checks();
     end
 
+    test_mode_phase();
     reset_ack_phase();
+  endtask
+
+  // test_mode holds the core out of reset, so a pulse on rst_n leaves every
+  // waiting message with its index way, and a later update of its key
+  // replaces it
+  task automatic test_mode_phase();
+    int q;
+    int target;
+    logic [31:0] hits [PORTS];
+    begin_phase("test_mode");
+    q = 4;
+    set_ready(100);
+    set_exact(1'b1);
+    for (int p = 0; p < PORTS; p++) round_robin_check[p] = 1'b0;
+    pause_all(1'b1);
+    @(posedge clk);
+    for (int i = 0; i < 3; i++) send(set_key(i), 8'(1 + random_below(64)), every_port(q), 0);
+    settle();
+
+    test_mode <= 1'b1;
+    wait_cycles(2);
+    target = reset_pulses + 1;
+    reset_length = 12;
+    wait (reset_pulses == target);
+    wait_cycles(10);
+    test_mode <= 1'b0;
+    wait_cycles(4);
+
+    for (int p = 0; p < PORTS; p++) reg_read(port_register(p, HITS), hits[p]);
+    for (int i = 0; i < 3; i++) send(set_key(i), 8'(1 + random_below(64)), every_port(q), 0);
+    settle();
+    for (int p = 0; p < PORTS; p++) begin
+      reg_expect(port_register(p, OCCUPANCY + q), 3, $sformatf("port %0d occupancy[%0d] after rst_n pulsed in test mode", p, q));
+      reg_expect(port_register(p, HITS), hits[p] + 32'd3, $sformatf("port %0d hits after rst_n pulsed in test mode", p));
+    end
+    pause_all(1'b0);
+    wait_messages(1000);
+    set_exact(1'b0);
   endtask
 
   // short core resets around the acknowledge of a register write
