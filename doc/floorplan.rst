@@ -82,8 +82,10 @@ Message buffer banks
 
 The eight ``fakeram7_256x256`` banks (33.25 um by 84 um, pins on one side on
 M4) stand in four pairs with their backs together. The west bank of a pair
-is in R0 with its pins to the west, the east bank in MY with its pins to the
-east. A pair is 66.53 um wide after rounding each bank to the site width, and
+is in MX with its pins to the west, the east bank in R180 with its pins to
+the east. Turned upside down, a bank has its read data pins in its upper
+half, next to the partitions, and its write data pins in its lower half,
+next to the write buffer (runs 12 and 13 of the top's placement record). A pair is 66.53 um wide after rounding each bank to the site width, and
 the 373.9 um left over is split into five equal columns of 74.78 um: the west
 end, the three channels between pairs and the east end.
 

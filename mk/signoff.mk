@@ -14,11 +14,11 @@ signoff:
 
 signoff-port:
 	$(MAKE) --no-print-directory LEVEL=ceq_port finish views
-	signoff run signoff/ceq_port.toml -j $(THREADS) --out $(SIGNOFF_DIR)/ceq_port
+	signoff run signoff/ceq_port.toml -j $(THREADS) --record --out $(SIGNOFF_DIR)/ceq_port
 
 signoff-top:
 	$(MAKE) --no-print-directory LEVEL=ceq finish
-	signoff run signoff/ceq.toml -j $(THREADS) -D patience=$(SIGNOFF_PATIENCE) --out $(SIGNOFF_DIR)/ceq
+	signoff run signoff/ceq.toml -j $(THREADS) -D patience=$(SIGNOFF_PATIENCE) --record --out $(SIGNOFF_DIR)/ceq
 
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC for each mode
 HANDOFF_DIR = build/handoff

@@ -54,7 +54,9 @@ foreach name $partitions {
 }
 
 # buffer banks in back-to-back pairs, pins facing the columns between pairs
-# each pair turns its west bank R0 (pins west) and its east bank MY (pins east)
+# Each pair turns its west bank MX (pins west) and its east bank R180 (pins
+# east). Upside down, a bank has its read data pins in its upper half, next to
+# the strip and the partitions, and its write data pins next to the write buffer.
 set banks [instances_of fakeram7_256x256]
 set pair_width [expr {2 * ceil($bank_width / 0.054) * 0.054}]
 set bank_column [expr {($die_width - 4 * $pair_width) / 5}]
@@ -64,10 +66,10 @@ set index 0
 foreach name $banks {
   set pair [expr {$index / 2}]
   set x [snap [expr {$bank_column + $pair * ($pair_width + $bank_column)}] 0.054]
-  set orientation R0
+  set orientation MX
   if {$index % 2 == 1} {
     set x [expr {$x + ceil($bank_width / 0.054) * 0.054}]
-    set orientation MY
+    set orientation R180
   }
   place_macro -macro_name $name -location [list $x $bank_y] -orientation $orientation -exact
   incr index
