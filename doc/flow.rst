@@ -232,11 +232,11 @@ their pins (all on the left edge, on M4) face the logic channels.
      - orientation
      - pins face
    * - pool banks 0 and 1
-     - west column, flush with the core's west edge, one above the other
+     - west column, flush with the core's west edge, one above the other and one row (0.27 um) apart
      - MY
      - east
    * - pool banks 2 and 3
-     - east column, flush with the core's east edge, one above the other
+     - east column, flush with the core's east edge, one above the other and one row (0.27 um) apart
      - R0
      - west
    * - index bank (first by name)
@@ -248,9 +248,13 @@ their pins (all on the left edge, on M4) face the logic channels.
      - MY
      - east
 
-The two index banks stand back to back on the die's centre line. Both
-columns are 84 um tall, which leaves the north 61.8 um of the core for the
-queue registers, dequeue and the egress buffer. The two channels between the
+The two index banks stand back to back on the die's centre line. The pool
+columns are 84.27 um tall and the index column 84 um, which leaves the north
+61.5 um of the core for the queue registers, dequeue and the egress buffer.
+The upper pool bank of a column stands one row above the lower one, because
+its first pin lies 0.048 um above its bottom edge: abutted, the router left
+an end-of-line spacing marker there on M4 that no iteration removed (route 4,
+``runs/ceq_port_route.rst``). The two channels between the
 columns are each (145.80 - 4 x 16.72) / 2 = 39.5 um wide, and are meant
 for the enqueue logic next to the index banks. The scripts find the banks by master
 name and place them with ``place_macro``, which puts their pins on the M4

@@ -35,10 +35,14 @@ if {[llength $pool] != 4 || [llength $index] != 2} {
 set bank_width 16.72
 set pool_height 42.0
 
+# The upper bank of a column stands one row above the lower one. Its first
+# read data pin lies 0.048 um above its bottom edge, and against the lower
+# bank's obstruction the router cannot keep the end-of-line spacing there.
+set pool_pitch [expr {$pool_height + 0.27}]
 place_macro -macro_name [lindex $pool 0] -location [list $core_left $core_bottom] -orientation MY
-place_macro -macro_name [lindex $pool 1] -location [list $core_left [expr {$core_bottom + $pool_height}]] -orientation MY
+place_macro -macro_name [lindex $pool 1] -location [list $core_left [expr {$core_bottom + $pool_pitch}]] -orientation MY
 place_macro -macro_name [lindex $pool 2] -location [list [expr {$core_right - $bank_width}] $core_bottom] -orientation R0
-place_macro -macro_name [lindex $pool 3] -location [list [expr {$core_right - $bank_width}] [expr {$core_bottom + $pool_height}]] -orientation R0
+place_macro -macro_name [lindex $pool 3] -location [list [expr {$core_right - $bank_width}] [expr {$core_bottom + $pool_pitch}]] -orientation R0
 
 # index banks back to back on the centre line
 place_macro -macro_name [lindex $index 0] -location [list [expr {$centre - $bank_width}] $core_bottom] -orientation R0
