@@ -7,7 +7,8 @@ and the floorplan stage swaps each one for the scan flop
 ``ICGx1_ASAP7_75t_L`` cells whose SE pin takes ``scan_en`` in the RTL, so every
 gated register is clocked while shifting. The chains are stitched after
 placement by ``flow/scan.tcl``, which orders the flops of each chain by their
-placed location. The stage reads ``build/LEVEL/place.odb`` and writes
+placed location, and the partition's chains are ordered again by clock
+arrival once its tree is built. The stage reads ``build/LEVEL/place.odb`` and writes
 ``build/LEVEL/scan.odb``, which the clock tree stage reads, and the netlist
 ``build/LEVEL/scan/LEVEL.v``.
 
@@ -90,6 +91,29 @@ always put in the chain directly ahead of its second stage, so that its
 output reaches only that flop and no chain ends on it. The second stage is
 found as the flop whose D input the first stage's output reaches through
 inverters and buffers.
+
+Order by clock arrival in the partition
+---------------------------------------
+
+Once the partition's clock tree is built and balanced, and before hold
+repair, ``flow/scan_order.tcl`` stitches both partition chains again. Each
+chain keeps its flops, its ports and its synchronizer pairs. It is grown from
+its ``scan_in`` pin, one flop at a time: the next flop is the one within
+15 um of the last whose cost is lowest. The cost is the link's length in um
+plus 1 um for every picosecond of derated skew over 3 ps, where the derated
+skew is the capture flop's clock arrival at FF less the launch flop's, plus
+the 5% derate of both clock paths below the net where they part. Links inside
+one leaf net are therefore nearly free, and links between branches that part
+near the root are avoided.
+
+In the location order, 3,484 of the partition's 4,771 hold buffer chains
+ended on an SI pin, because neighbouring flops often hang on different
+branches. On the same tree the new order needs 3,241 hold buffers instead of
+6,100, for 16.6 mm of stitch wiring instead of 11.8 mm, and the global
+route's wire length stays the same (357 mm). A weight of 2 um a picosecond
+saves about 500 more hold buffers for 2.5 mm more wiring. A strict tree order
+removed nearly every shift hold buffer but detoured through the channels
+beside the index banks, and global routing then lost 250 ps of setup.
 
 Stitching
 ---------
@@ -203,7 +227,8 @@ Timing in shift mode
 The shift paths run from QN straight to the next SI pin, with no logic, so
 they have little hold margin. With ideal clocks and placement parasitics the
 worst SI hold slack of the partition at the fast corner is about 15 ps, less
-than the 40 ps of skew allowed inside a partition. In the functional mode the
+than the 40 ps of skew allowed inside a partition. Once the tree is built,
+the order by clock arrival keeps most links inside one leaf. In the functional mode the
 SDC holds ``scan_en`` at 0, which leaves these paths untimed, so the hold
 repair after the clock tree releases ``scan_en`` from case analysis to repair
 them too. The ``scan_in`` inputs have a minimum input delay of 0 and are

@@ -372,6 +372,9 @@ report_clock_latency -scenes SS -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# scan chains stitched again by clock arrival
+source flow/scan_order.tcl
+
 # hold endpoints before repair, to see where the delay cells will go
 report_checks -path_delay min -scenes FF -group_path_count 400 -endpoint_path_count 1 -format end -digits 1 \
   > $level_dir/reports/cts_hold_unrepaired.rpt

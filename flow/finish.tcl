@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 read_timing_libraries {SS FF}
-read_db $level_dir/route.odb
+read_db $level_dir/eco.odb
 set final_dir $level_dir/final
 file mkdir $final_dir
 

@@ -12,6 +12,7 @@ HOLD_MARGIN = 10
 # partitions' clock latency where their view carries none
 ceq_port_CTS_SCRIPT = flow/cts.tcl
 ceq_CTS_SCRIPT = flow/ceq/cts.tcl
+ceq_port_CTS_SOURCES = flow/scan_order.tcl
 CTS_TRUNK_SPACING = 160
 CTS_REGISTER_REACH = 50
 # Mean clock arrival at ceq_port's registers from its clk pin, at SS and FF.
@@ -31,6 +32,14 @@ CTS_BANK_REACH = 40
 # routing: share of each layer held back from global routing
 LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15
 DETAIL_ROUTE_ITERATIONS = 64
+
+# repair after routing
+# Sign-off holds clock pins to 60 ps of slew at TT. Leaves are driven 5 ps
+# below it, and data nets 10% inside the Liberty limits, because extraction
+# at sign-off differs a little from the flow's.
+CLOCK_SLEW_LIMIT = 60
+CLOCK_SLEW_MARGIN = 5
+ECO_SLEW_MARGIN = 10
 
 # finishing
 # Each threshold flavour in use needs fillers of its own implant.
@@ -55,21 +64,26 @@ views_fast_lib = $(foreach view,$($(LEVEL)_VIEWS),build/$(view)/views/$(view)_FF
 route_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
   MIN_CLOCK_LAYER='$(MIN_CLOCK_LAYER)' LAYER_ADJUSTMENTS='$(LAYER_ADJUSTMENTS)' \
   DETAIL_ROUTE_ITERATIONS='$(DETAIL_ROUTE_ITERATIONS)' SETUP_MARGIN='$(SETUP_MARGIN)' HOLD_MARGIN='$(HOLD_MARGIN)'
+eco_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
+  MIN_CLOCK_LAYER='$(MIN_CLOCK_LAYER)' LAYER_ADJUSTMENTS='$(LAYER_ADJUSTMENTS)' DETAIL_ROUTE_ITERATIONS='$(DETAIL_ROUTE_ITERATIONS)' \
+  SETUP_MARGIN='$(SETUP_MARGIN)' HOLD_MARGIN='$(HOLD_MARGIN)' ECO_SLEW_MARGIN='$(ECO_SLEW_MARGIN)' \
+  CLOCK_SLEW_LIMIT='$(CLOCK_SLEW_LIMIT)' CLOCK_SLEW_MARGIN='$(CLOCK_SLEW_MARGIN)'
 finish_env = $(common_env) TIMING_VT='$(TIMING_VT)' FILL_CELLS='$(FILL_CELLS)'
 
 final_dir = $(level_dir)/final
 
-.PHONY: cts route finish
+.PHONY: cts route eco finish
 
 cts: $(level_dir)/cts.odb
 route: $(level_dir)/route.odb
+eco: $(level_dir)/eco.odb
 finish: $(final_dir)/$(LEVEL).gds
 
 # clock tree and repair at both corners
 .SECONDEXPANSION:
 $(stamp_dir)/cts: $$(cts_input) FORCE
-	@flow/stamp.sh $@ $< flow/common.tcl $(cts_script) constraints/$(LEVEL).sdc $(views_lib) $(views_fast_lib) \
-	  -- $(cts_env)
+	@flow/stamp.sh $@ $< flow/common.tcl $(cts_script) $($(LEVEL)_CTS_SOURCES) constraints/$(LEVEL).sdc \
+	  $(views_lib) $(views_fast_lib) -- $(cts_env)
 
 $(level_dir)/cts.odb: $(stamp_dir)/cts
 	@mkdir -p $(log_dir)
@@ -84,9 +98,18 @@ $(level_dir)/route.odb: $(stamp_dir)/route
 	$(route_env) $(openroad_run) -log $(log_dir)/route.log flow/route.tcl
 	@cat $(level_dir)/reports/route.rpt
 
+# repair of the routed layout at every corner, and the changed nets rerouted
+$(stamp_dir)/eco: $(level_dir)/route.odb FORCE
+	@flow/stamp.sh $@ $< $(level_dir)/route.spef flow/common.tcl flow/eco.tcl constraints/$(LEVEL).sdc $(views_lib) \
+	  -- $(eco_env)
+
+$(level_dir)/eco.odb: $(stamp_dir)/eco
+	$(eco_env) $(openroad_run) -log $(log_dir)/eco.log flow/eco.tcl
+	@cat $(level_dir)/reports/eco.rpt
+
 # fill, database, netlist, GDS and picture
 # The picture needs a display, which xvfb-run provides.
-$(stamp_dir)/finish: $(level_dir)/route.odb FORCE
+$(stamp_dir)/finish: $(level_dir)/eco.odb FORCE
 	@flow/stamp.sh $@ $< flow/common.tcl flow/finish.tcl constraints/$(LEVEL).sdc $(views_lib) -- $(finish_env)
 
 $(final_dir)/$(LEVEL).gds: $(stamp_dir)/finish

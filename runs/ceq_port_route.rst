@@ -108,6 +108,62 @@ chains by clock arrival after the tree, so that a scan path never runs from
 an early flop to a late one, would remove most of them and thin out the rows
 where the router works longest.
 
+Route 4
+-------
+
+Route 4 rebuilt the partition from an empty build folder at commit 84d511d
+(synthesis to scan in 4.5 minutes, the clock tree in 4 minutes, 8 threads),
+with the clock tree stage that keeps the SRAM clocks on the free-running
+tree. The tree needed 6,100 hold buffers again; 3,484 of the 4,771 hold
+buffer chains end on a scan flop's SI pin. Global routing left no overflow,
+and repair on the global routes took SS from -36.5 to -11.7 ps and FF hold
+from -14.4 to +3.3 ps (363 hold buffers).
+
+The detailed router ran to its iteration limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - markers after it
+     - elapsed
+   * - 0
+     - 11,568
+     - 15 min
+   * - 1
+     - 1,276
+     - 20 min
+   * - 2
+     - 781
+     - 13 min
+   * - 3
+     - 11
+     - 6.5 min
+   * - 4
+     - 2
+     - 3 min
+   * - 5 to 63
+     - 2
+     - 55 min
+
+The first three iterations reroute the whole partition, and the later ones
+only the regions around markers, which is why iteration 3 took the count
+from 781 to 11. Routes 2 and 3 were judged by the first three iterations
+alone and stopped too early.
+
+The two markers left are one in each pool column::
+
+    violation type: Metal Spacing
+      srcs: inst:u_pool/g_bank\[0\].u_bank.u_macro net:u_pool/g_bank\[1\].u_bank.read_data\[0\]
+      bbox = (17.7760, 43.1040) - (17.8000, 43.1520) on Layer M4
+
+The upper bank's first read data pin (``rd_out[0]``) lies 0.048 um above
+its bottom edge, and the banks of a column abutted, so the wire leaving that
+pin could not keep the end-of-line spacing to the lower bank's obstruction.
+The floorplan now stands the upper bank one row (0.27 um) above the lower
+one. The stage stopped with its error and wrote ``route_failed.odb``, which
+served to try the repair stage that now follows routing.
+
 Sign-off
 --------
 

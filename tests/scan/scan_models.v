@@ -1,21 +1,25 @@
-// The kit's Liberty gives the clock gate no function.
-module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
-  output GCLK;
-  input ENA;
-  input SE;
-  input CLK;
-
-  reg enable_latch;
-
-  always_latch begin
-    if (!CLK) begin
-      enable_latch = ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latch;
-
+// The kit's Liberty gives the clock gate no function. Every drive strength
+// that synthesis, the clock tree stage or the repair after routing can pick
+// has the same model.
+`define CLOCK_GATE_MODEL(name) \
+module name (GCLK, ENA, SE, CLK); \
+  output GCLK; \
+  input ENA; \
+  input SE; \
+  input CLK; \
+  reg enable_latch; \
+  always_latch begin \
+    if (!CLK) begin \
+      enable_latch = ENA | SE; \
+    end \
+  end \
+  assign GCLK = CLK & enable_latch; \
 endmodule
+
+`CLOCK_GATE_MODEL(ICGx1_ASAP7_75t_L)
+`CLOCK_GATE_MODEL(ICGx3_ASAP7_75t_L)
+`CLOCK_GATE_MODEL(ICGx4_ASAP7_75t_L)
+`CLOCK_GATE_MODEL(ICGx5_ASAP7_75t_L)
 
 // memories hold no chain, so their outputs stay low
 module fakeram_256x64 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
