@@ -28,6 +28,10 @@ CTS_BANK_BUFFER = BUFx12_ASAP7_75t_L
 CTS_BANK_BUFFER_DELAY = 25
 CTS_BANK_LEAD = 20
 CTS_BANK_REACH = 40
+# At the top every SRAM clock gets a branch of its own from the H-tree. The
+# banks have their clock pins next to the write buffer, where no register
+# tap is early enough (run 14, runs/ceq_clock_trial.rst).
+ceq_CTS_BANK_REACH = 0
 
 # routing: share of each layer held back from global routing
 LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15
@@ -58,7 +62,8 @@ cts_env = $(common_env) TIMING_VT='$(TIMING_VT)' CTS_INPUT='$(cts_input)' MACRO_
   SETUP_MARGIN='$(SETUP_MARGIN)' HOLD_MARGIN='$(HOLD_MARGIN)' \
   $($(LEVEL)_cts_env)
 ceq_cts_env = CTS_TRUNK_SPACING='$(CTS_TRUNK_SPACING)' CTS_REGISTER_REACH='$(CTS_REGISTER_REACH)' \
-  PORT_CLOCK_LATENCY='$(PORT_CLOCK_LATENCY)' MIN_CLOCK_LAYER='$(MIN_CLOCK_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)'
+  PORT_CLOCK_LATENCY='$(PORT_CLOCK_LATENCY)' MIN_CLOCK_LAYER='$(MIN_CLOCK_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
+  CTS_BANK_REACH='$(ceq_CTS_BANK_REACH)'
 cts_script = $($(LEVEL)_CTS_SCRIPT)
 views_fast_lib = $(foreach view,$($(LEVEL)_VIEWS),build/$(view)/views/$(view)_FF.lib)
 route_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
