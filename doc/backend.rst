@@ -170,6 +170,29 @@ router's patches from the database in memory. The stage then extracts the
 parasitics with the platform's rules into ``route.spef``, which the views
 read, and reports timing at both corners.
 
+Repair after routing
+--------------------
+
+``flow/eco.tcl`` reads the routed database with its extracted parasitics at
+SS, TT and FF and repairs what the estimates before routing missed:
+
+- clock leaves whose pins see more than 55 ps of slew at TT (sign-off's
+  limit is 60 ps) get the next larger buffer or clock gate, in two rounds;
+- ``repair_design`` with a 10% slew and capacitance margin;
+- ``repair_timing`` for setup at SS and for hold at FF with a 3 ps margin,
+  with ``scan_en`` released as in the earlier stages.
+
+The new and resized cells are legalized with every other cell fixed, with a
+site of padding on each side, since a hold buffer abutting a flop once left
+its SI pin without an access point (DRT-1231). Every net whose pins changed
+or moved loses its wires, and the global router routes those nets
+incrementally. The detailed router then reroutes the whole level, which
+costs about as much as the first route, so it runs only when the repair has
+changed a cell. Should the router still stop on a pin without an access
+point, the nets of that pin's instance lose their wires and it runs once
+more. The stage fails on any marker left, writes ``eco.odb`` and
+``eco.spef``, and reports the slack before and after in ``reports/eco.rpt``.
+
 Finishing
 ---------
 
@@ -222,16 +245,20 @@ Each step is one OpenROAD script with its own checkpoint under
      - ``flow/route.tcl``
      - ``cts.odb``
      - ``route.odb``, ``route.spef``, ``reports/route*.rpt``
+   * - eco
+     - ``flow/eco.tcl``
+     - ``route.odb``, ``route.spef``
+     - ``eco.odb``, ``eco.spef``, ``reports/eco*.rpt``
    * - finish
      - ``flow/finish.tcl``
-     - ``route.odb``
+     - ``eco.odb``
      - ``final/ceq_port.{odb,def,v,gds,spef,png}``, ``reports/final.rpt``
    * - views
      - ``flow/ceq/views.tcl``
      - ``route.odb``, ``route.spef``
      - ``views/ceq_port.lef``, ``views/ceq_port_{SS,TT,FF}.lib``
 
-``make LEVEL=ceq_port cts``, ``route``, ``finish`` and ``views`` run them.
+``make LEVEL=ceq_port cts``, ``route``, ``eco``, ``finish`` and ``views`` run them.
 As in the earlier stages, each stage depends on a stamp that holds a hash of
 its input database, scripts, constraints and settings, so a stage runs again
 when one of those changes in content. Thread counts follow ``THREADS``.

@@ -102,7 +102,7 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_M
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -to [get_pins -hierarchical */SE]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 unset_path_exceptions -hold -to [get_pins -hierarchical */SE]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -117,6 +117,12 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
     lappend held $inst
   }
+}
+# A site of padding on each side of a new cell keeps the pins of its
+# neighbours reachable. Abutted, a hold buffer left a flop's SI pin without
+# an access point (DRT-1231).
+if {[llength $changed]} {
+  set_placement_padding -instances [lmap inst $changed {sta::find_instance [$inst getName]}] -left 1 -right 1
 }
 detailed_placement
 foreach inst $held {
@@ -159,7 +165,28 @@ foreach net [$block getNets] {
 puts "eco: $rerouted nets rerouted"
 global_route -end_incremental -congestion_report_file $level_dir/reports/eco_congestion.rpt
 
-detailed_route -output_drc $level_dir/reports/eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+# The detailed router reroutes the whole level, so it runs only when the
+# repair changed something.
+# A pin that loses its access point stops the router (DRT-1231), also on a
+# net that was not touched. The nets of its instance then lose their wires
+# too, and the router runs once more.
+proc eco_route {} {
+  global level_dir
+  detailed_route -output_drc $level_dir/reports/eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
+}
+if {[llength $changed] && [catch eco_route message]} {
+  if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> name]} {
+    error $message
+  }
+  puts "eco: $message, rerouting the nets of $name"
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  eco_route
+}
 
 set markers 0
 if {[file exists $level_dir/reports/eco_drc.rpt]} {

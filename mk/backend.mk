@@ -44,6 +44,10 @@ DETAIL_ROUTE_ITERATIONS = 64
 CLOCK_SLEW_LIMIT = 60
 CLOCK_SLEW_MARGIN = 5
 ECO_SLEW_MARGIN = 10
+# Hold is repaired to 3 ps only, since the flow's extraction matched
+# sign-off's hold figure in route 3, and every change costs a full detailed
+# route.
+ECO_HOLD_MARGIN = 3
 
 # finishing
 # Each threshold flavour in use needs fillers of its own implant.
@@ -71,7 +75,7 @@ route_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_
   DETAIL_ROUTE_ITERATIONS='$(DETAIL_ROUTE_ITERATIONS)' SETUP_MARGIN='$(SETUP_MARGIN)' HOLD_MARGIN='$(HOLD_MARGIN)'
 eco_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
   MIN_CLOCK_LAYER='$(MIN_CLOCK_LAYER)' LAYER_ADJUSTMENTS='$(LAYER_ADJUSTMENTS)' DETAIL_ROUTE_ITERATIONS='$(DETAIL_ROUTE_ITERATIONS)' \
-  SETUP_MARGIN='$(SETUP_MARGIN)' HOLD_MARGIN='$(HOLD_MARGIN)' ECO_SLEW_MARGIN='$(ECO_SLEW_MARGIN)' \
+  SETUP_MARGIN='$(SETUP_MARGIN)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_SLEW_MARGIN='$(ECO_SLEW_MARGIN)' \
   CLOCK_SLEW_LIMIT='$(CLOCK_SLEW_LIMIT)' CLOCK_SLEW_MARGIN='$(CLOCK_SLEW_MARGIN)'
 finish_env = $(common_env) TIMING_VT='$(TIMING_VT)' FILL_CELLS='$(FILL_CELLS)'
 
