@@ -24,8 +24,8 @@ proc slack_figures {} {
 
 # clock pins over the slew limit less the margin, at TT
 set clock_slew_limit [expr {$::env(CLOCK_SLEW_LIMIT) - $::env(CLOCK_SLEW_MARGIN)}]
-proc slow_clock_nets {limit} {
-  set nets {}
+proc slow_clock_drivers {limit} {
+  set drivers {}
   foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
     if {![sta::is_clock $pin]} {
       continue
@@ -37,11 +37,15 @@ proc slow_clock_nets {limit} {
     foreach {-> value} [regexp -all -inline {:([0-9.]+)} $line] {
       set worst [expr {max($worst, $value)}]
     }
-    if {$worst > $limit} {
-      lappend nets [get_full_name [get_nets -of_objects $pin]]
+    if {$worst <= $limit} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+      lappend drivers [[[$net getFirstOutput] getInst] getName]
     }
   }
-  lsort -unique $nets
+  lsort -unique $drivers
 }
 
 # snapshot of masters, places and connections before the edits
@@ -78,17 +82,16 @@ set drivers {
 }
 set resized_clock 0
 foreach round {1 2} {
-  set slow [slow_clock_nets $clock_slew_limit]
-  puts "round $round: [llength $slow] clock nets over [format %.0f $clock_slew_limit] ps at TT"
+  set slow [slow_clock_drivers $clock_slew_limit]
+  puts "round $round: [llength $slow] clock drivers over [format %.0f $clock_slew_limit] ps at TT"
   foreach name $slow {
-    set net [$block findNet $name]
-    set driver [[$net getFirstOutput] getInst]
+    set driver [$block findInst $name]
     set master [[$driver getMaster] getName]
     if {![dict exists $drivers $master]} {
-      puts "clock net $name: driver [$driver getName] ($master) has no larger size"
+      puts "clock driver $name ($master) has no larger size"
       continue
     }
-    replace_cell [$driver getName] [dict get $drivers $master]
+    replace_cell [sta::find_instance $name] [dict get $drivers $master]
     incr resized_clock
   }
   if {![llength $slow]} {
@@ -213,12 +216,12 @@ foreach corner {SS TT FF} {
   read_spef -corner $corner $level_dir/eco.spef
 }
 set after [slack_figures]
-set slow [slow_clock_nets $clock_slew_limit]
+set slow [slow_clock_drivers $clock_slew_limit]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $level_dir/reports/eco_electrical.rpt
 
 set out [open $level_dir/reports/eco.rpt w]
 puts $out "before: $before"
 puts $out "after: $after"
 puts $out "[llength $changed] new or resized cells, $resized_clock clock drivers resized, $rerouted nets rerouted"
-puts $out "clock nets over [format %.0f $clock_slew_limit] ps at TT after: [llength $slow]"
+puts $out "clock drivers over [format %.0f $clock_slew_limit] ps at TT after: [llength $slow]"
 close $out

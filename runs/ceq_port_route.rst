@@ -164,6 +164,43 @@ The floorplan now stands the upper bank one row (0.27 um) above the lower
 one. The stage stopped with its error and wrote ``route_failed.odb``, which
 served to try the repair stage that now follows routing.
 
+Route 5
+-------
+
+Route 5 is the partition of commit 3b27775: the upper pool bank one row
+above the lower one, and the chains stitched again by clock arrival in the
+clock tree stage (10 threads from the tree on). The tree stage inserted
+3,416 hold buffers (6,100 in route 4), with SS at -1.5 ps and FF hold at
++7.7 ps. Global routing left no overflow (363 mm of wire), and repair on the
+global routes took SS from -37.9 to -8.3 ps and FF hold from -47.2 to
++0.2 ps, with 488 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - markers after it
+     - elapsed
+   * - 0
+     - 12,372
+     - 12 min
+   * - 1
+     - 1,584
+     - 18 min
+   * - 2
+     - 965
+     - 11 min
+   * - 3
+     - 24
+     - 6 min
+   * - 4 to 7
+     - 4, 3, 3, 0
+     - 1 min
+
+The stage took 61 minutes from the clock tree on. With the routing
+extracted, SS is at -10.8 ps (TNS -56.9 ps) and FF hold at -7.9 ps, which the
+repair stage after routing is for.
+
 Sign-off
 --------
 
