@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/parasitics.tcl
 
 # The typical corner is loaded for the clock slew limit, which sign-off
 # applies there.
@@ -8,10 +9,7 @@ apply_dont_use
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_constraints func
-foreach corner {SS TT FF} {
-  read_spef -corner $corner $level_dir/route.spef
-}
+read_constraints_extracted func $level_dir/route.spef {SS TT FF}
 
 proc slack_figures {} {
   set figures {}

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/parasitics.tcl
 
 read_timing_libraries {SS FF}
 read_db $level_dir/eco.odb
@@ -44,16 +45,12 @@ file rename -force $final_dir/$level.gds.tmp $final_dir/$level.gds
 save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $final_dir/$level.png
 
-# timing and size with extracted parasitics, read after the constraints,
-# which would drop them
-set ::clock_tree_built 1
-read_constraints func
+# timing and size with extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final_dir/$level.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $final_dir/$level.spef
-}
+set ::clock_tree_built 1
+read_constraints_extracted func $final_dir/$level.spef {SS FF}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -109,7 +109,8 @@ $(level_dir)/route.odb: $(stamp_dir)/route
 
 # repair of the routed layout at every corner, and the changed nets rerouted
 $(stamp_dir)/eco: $(level_dir)/route.odb FORCE
-	@flow/stamp.sh $@ $< $(level_dir)/route.spef flow/common.tcl flow/eco.tcl constraints/$(LEVEL).sdc $(views_lib) \
+	@flow/stamp.sh $@ $< $(level_dir)/route.spef flow/common.tcl flow/parasitics.tcl flow/eco.tcl constraints/$(LEVEL).sdc \
+	  $(views_lib) \
 	  -- $(eco_env)
 
 $(level_dir)/eco.odb: $(stamp_dir)/eco
@@ -119,7 +120,8 @@ $(level_dir)/eco.odb: $(stamp_dir)/eco
 # fill, database, netlist, GDS and picture
 # The picture needs a display, which xvfb-run provides.
 $(stamp_dir)/finish: $(level_dir)/eco.odb FORCE
-	@flow/stamp.sh $@ $< flow/common.tcl flow/finish.tcl constraints/$(LEVEL).sdc $(views_lib) -- $(finish_env)
+	@flow/stamp.sh $@ $< flow/common.tcl flow/parasitics.tcl flow/finish.tcl constraints/$(LEVEL).sdc $(views_lib) \
+	  -- $(finish_env)
 
 $(final_dir)/$(LEVEL).gds: $(stamp_dir)/finish
 	@mkdir -p $(final_dir)
