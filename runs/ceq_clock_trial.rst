@@ -71,6 +71,54 @@ Hold repair at FF left -42.9 ps on ``u_port2/eg_pause[22]``: the egress
 inputs reach the partition's egress rows, whose registers are clocked late
 in the partition, with a minimum input delay of 0 from the top's mean.
 
+Run 15: every SRAM clock on a branch of its own
+-----------------------------------------------
+
+Run 15 repeated the tree stage of run 14 on the same placement and views,
+with ``ceq_CTS_BANK_REACH`` at 0, so that all 24 SRAM clock pins of the top
+(8 bank and 16 regfile pins) get branches of their own from the H-tree
+(3 threads, 95 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 14
+     - run 15
+   * - SRAM clocks at SS
+     - 676 to 771 ps
+     - 645 to 673 ps
+   * - top registers at SS
+     - 693.5 ps
+     - 686.2 ps
+   * - WNS and TNS at SS
+     - -128.6 ps, -8,140 ps
+     - -140.7 ps, -1,512 ps
+   * - worst hold at FF
+     - -42.9 ps
+     - -48.2 ps
+   * - hold buffers
+     - 6,021
+     - 4,996
+
+Every SRAM clock now arrives 13 to 41 ps ahead of the top's registers, as
+the 20 ps lead asks, and the TNS fell to a fifth. The worst setup path is
+still the read request into ``bank_busy``. The worst hold path runs from
+the top's input ``eg3_pause[22]`` straight to the partition pin, 1.4 ps of
+wire with no cell on it, against the 136 ps hold arc of the partition's
+view at FF::
+
+    Startpoint: eg3_pause[22] (input port clocked by clk)
+    Endpoint: u_port3 (rising edge-triggered flip-flop clocked by clk)
+                          422.6  422.6   clock network delay (propagated)
+                            1.4  424.1 ^ u_port3/eg_pause[22] (ceq_port)
+                          136.2  472.3   library hold time
+                                 -48.2   slack (VIOLATED)
+
+Hold repair inserted no delay there, since the net joins a top port to a
+partition pin with no buffer between them. The egress inputs need a buffer
+at the top's port, on which repair can then build the delay.
+
 Routing
 -------
 

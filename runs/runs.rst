@@ -190,3 +190,53 @@ folder.
      - 669 rule violations, 43 shorts
      - 6,108, 42,007
      - ceq_port_route
+   * - route 4
+     - ``ceq_port``
+     - detailed routing to its limit, 2 markers left (abutted pool banks)
+     - -7.5
+     -
+     - -1.2 (FF)
+     - 0
+     - 2
+     -
+     - ceq_port_route
+   * - route 5
+     - ``ceq_port``
+     - chains by clock arrival, pool banks a row apart, routed clean
+     - -10.8
+     - -56.9
+     - -7.9 (FF)
+     - 0
+     - 0
+     -
+     - ceq_port_route
+   * - run 14
+     - ``ceq``
+     - placement and top clock tree on the partition's tree views
+     - -128.6
+     - -8,140
+     - -42.9 (FF)
+     -
+     -
+     - 45,228 cells placed
+     - ceq_clock_trial
+   * - run 15
+     - ``ceq``
+     - top clock tree, every SRAM clock on its own branch
+     - -140.7
+     - -1,512
+     - -48.2 (FF)
+     -
+     -
+     -
+     - ceq_clock_trial
+   * - sign-off 2
+     - ``ceq_port``
+     - route 5 repaired (commit 292ca1f), whole sign-off run: 16 checks pass, open drc, slack, clocks
+     - -30.6
+     - -197.7
+     - -15.7 (FF)
+     - 0
+     - 1 (V1.S.2)
+     - 5,958, 39,956
+     - ceq_port_route

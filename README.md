@@ -11,15 +11,21 @@ at 833.3 MHz as a top level `ceq` with four hardened partitions `ceq_port`,
 
 ![routed partition](runs/ceq_port_route.png)
 
-The routed partition `ceq_port` (route 3 of `runs/ceq_port_route.rst`): pool
-banks in the west and east columns, the two index banks back to back in the
-centre, queue registers and the egress buffer in the north part.
+The routed and repaired partition `ceq_port` (route 5 of
+`runs/ceq_port_route.rst`): pool banks in the west and east columns, the two
+index banks back to back in the centre, queue registers and the egress
+buffer in the north part. It draws 37.2 mW at TT on the workload run, 28.4
+mW of it in the SRAMs (sign-off's power check, an estimate, since the SRAM
+models are typical only).
 
-The design is **not signed off**. The partition has been routed to GDS once,
-with 922 router markers left, and has had its first whole `signoff run`
-(every miss is listed in `signoff/pending`). The top is placed and its clock
-tree script is written; it has no routed database, GDS or whole sign-off run
-yet.
+The design is **not signed off**. The partition is rebuilt from this
+repository to GDS with no router marker (route 5 of
+`runs/ceq_port_route.rst`), repaired after routing, and has had a whole
+`signoff run`; what it still misses is listed in `signoff/pending`. The top is
+placed and its clock tree is built by make on views of the partition's tree
+stage (`runs/ceq_clock_trial.rst`); it misses setup by 141 ps on the read
+request path, which needs an RTL or budget change, and has no routed
+database, GDS or whole sign-off run yet.
 
 ## Targets and results
 
@@ -28,24 +34,24 @@ parasitics and an ideal clock, which is not a sign-off figure.
 
 | target (the specification's) | measured | run | state |
 |---|---|---|---|
-| core clock 833.3 MHz (1.2 ns) at SS, 0.63 V, 100 C | partition routed: WNS +6.4 ps, TNS 0 (flow extraction), and sign-off setup passes at SS; top placed: WNS -35.8 ps | partition: route 3 and its sign-off run (`runs/ceq_port_route.rst`); top: run 10 of `runs/ceq_placement_pairs.rst` | open: top not routed |
-| hold also at FF | partition routed: -1.9 ps on 3 scan paths at FF | sign-off run of route 3 | open |
-| register clock 125 MHz, asynchronous; scan shift 100 MHz | constrained in both modes; sign-off's sdc, constrained, exceptions and crossings checks pass on the routed partition | sign-off run of route 3 | open at the top |
+| core clock 833.3 MHz (1.2 ns) at SS, 0.63 V, 100 C | partition: sign-off setup -30.6 ps on 13 input paths from `upd_valid`; top: -140.7 ps after its trial tree (read request into `bank_busy`) | partition: sign-off 2 (`runs/ceq_port_route.rst`); top: run 15 (`runs/ceq_clock_trial.rst`) | open |
+| hold also at FF | partition: -15.7 ps at FF on 36 scan links in `u_registers`; top: -48.2 ps on the egress pause inputs | sign-off 2; run 15 | open |
+| register clock 125 MHz, asynchronous; scan shift 100 MHz | constrained in both modes; sign-off's sdc, constrained, exceptions and crossings checks pass on the routed partition | sign-off 2 | open at the top |
 | uncertainty 36 ps setup, 8 ps hold | in both SDC files | sign-off sdc check | held |
-| ingress 480/540 ps, egress 600/420 ps, register port 3.6 ns | port budgets by `at_mean_arrival` | CI `early` | open: top not routed |
-| insertion delay at most 595 ps, skew at most 100 ps | partition registers 250 ps behind the partition pin at SS (budget 180); top trial tree: 666 ps at SS to the partitions' registers | `runs/ceq_port_route.rst`; `doc/floorplan.rst`, section *Clock* | open: over the limit |
-| modes func and shift, full scan, clock gating | 2 chains in each partition, 9 at the top; shift simulation passes every chain | `make scan-check scan-sim` (`doc/scan.rst`) | held at placement |
+| ingress 480/540 ps, egress 600/420 ps, register port 3.6 ns | port budgets by `at_mean_arrival`; partition port registers within 60 ps of the mean except 4 egress data registers (90 ps) | sign-off 2 | open |
+| insertion delay at most 595 ps, skew at most 100 ps | partition registers 253 ps behind the partition pin at SS (budget 180); top trial tree: 670 ps at SS to the partitions' registers, 686 ps to the top's | `runs/ceq_clock_trial.rst` (run 15) | open: over the limit |
+| modes func and shift, full scan, clock gating | 2 chains in each partition, 9 at the top; partition chains ordered by clock arrival after the tree; shift simulation passes every chain | `make scan-check scan-sim` (`doc/scan.rst`) | held at placement |
 | SLVT at most 35% of cells | 0% at both levels | `make slvt-share` on the placed databases | held |
 | outline about twice as wide as tall, partitions in a row on the north edge | die 640 x 310 um; partitions 147.96 um square, 4 um from the north edge | `runs/ceq_placement.rst` | held |
-| partition utilization 52% | 52.5% at placement, 55.2% routed with the clock tree and hold buffers | CI flow; route 3 | held at placement |
+| partition utilization 52% | 52.5% at placement, 54.5% routed and repaired (39,956 cells) | CI flow; route 5 | held at placement |
 | channels at most 12 um | 10.008 um | `make floorplan-figures` | held |
-| layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6 | route 3 | open at the top |
-| static IR drop at most 3% (top 2.0%, partition 1.0%) | estimates only: partition 0.5%, top 1.70% VDD and 2.09% VSS | OpenROAD estimates at placement | open: sign-off's IR check did not run on the partition (its workload fails on the final netlist) |
+| layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, sign-off routing check passes | sign-off 2 | open at the top |
+| static IR drop at most 3% (top 2.0%, partition 1.0%) | partition: 0.49% VDD and 0.55% VSS, static, at sign-off; top: estimates only, 1.70% VDD and 2.09% VSS | sign-off 2; OpenROAD estimates at placement | held in the partition, open at the top |
 | 128 bits a cycle per port | 128.000 (slowest port), also in the bank-0 pattern of DR-16 | bench `test=workload`, `test=banks`, `test=single_queue` | met on RTL |
 | one commit every two cycles | 2.000 cycles per commit | bench `test=workload`, `test=hot_key`, `test=limits` | met on RTL |
 | acceptance to commit at most 7 cycles | 5 cycles, RTL assertion in every run | bench, all runs | met on RTL |
 | decision to first beat at most 12 cycles | at most 12, RTL assertion in every run | bench, all runs | met on RTL |
-| planned size 24,000 cells a partition, 15,000 at the top | 31,713 and 20,032 at first synthesis (plan corrected, `QUEUES` = 24); the partition routed has 42,007 cells | `runs/first_synthesis.rst`, route 3 | reported |
+| planned size 24,000 cells a partition, 15,000 at the top | 31,713 and 20,032 at first synthesis (plan corrected, `QUEUES` = 24); the partition routed and repaired has 39,956 cells | `runs/first_synthesis.rst`, route 5 | reported |
 
 ## Status
 
@@ -54,39 +60,39 @@ As of the commit that last changed this file.
 Closed: the specification and interface (`doc/`), the protocol models and
 the reference model (`make model`), the RTL of both levels, the
 self-checking bench (twelve runs, all passing on RTL; lines 99.5%, branches
-98.8%; mutants 29 of 30 and 19 of 20 caught), five cases of a further
-reading of the plan (design review DR-16 to DR-20, two of which changed the
-RTL), the constraints of both modes, synthesis, floorplans, power grids,
-placement and scan stitching of both levels, the partition's clock tree with
-measured balancing, and CI (`make ci`).
+99.0%; mutants 29 of 30 and 19 of 20 over the whole design, 26 of 30 and 19
+of 20 over the partition), the constraints of both modes, synthesis,
+floorplans, power grids, placement and scan stitching of both levels, the
+partition's clock tree with measured balancing and its chains ordered by
+clock arrival, the partition's routing without markers and its repair
+stage after routing, the top's clock tree stage under make, and CI
+(`make ci`, which runs coverage with the bench).
 
 Open, in the order they block sign-off:
 
-- The partition's routing does not converge in a working day: 11,662, 1,416
-  and 922 router markers after three iterations of about 30 minutes each.
-  The first sign-off run reads a database with 922 markers, which give the
-  routing, DRC and LVS misses. About 17% of the partition's cells are hold
-  buffers, mostly on scan paths between flops of different clock gates;
-  ordering the chains by clock arrival after the tree is the next change.
-- The routed partition fails its bench on the final netlist, because the
-  clock tree stage had hung two SRAM clocks on nets below clock gates. The
-  stage is fixed (commit 731b9ff) but the partition has not been rebuilt
-  with it, so gate-level simulation, equivalence, the RTL check, power and IR
-  are open on this database.
-- Clock insertion delay is over the 595 ps limit on the trial top tree (666
-  ps), and the partition's own share is over its budget (250 against 180
-  ps).
-- The top is placed (WNS -35.8 ps) and routes globally without overflow;
-  DR-13 was measured and found wrong as stated. It has no clock tree built by
-  make, no routing, GDS or sign-off run. Its worst placed path is the write
-  buffer's bank select into the outer banks.
+- The top misses setup by 141 ps after its clock tree, on the path from a
+  partition's `rd_req_valid` through the bank schedule to `bank_busy`: the
+  top needs about 790 ps after the partition pin, and the partition's
+  output budget leaves it 660 ps. This calls for an RTL change (the bank
+  schedule's depth, or where the read request is registered) or a new
+  budget split, so **RTL freeze is not declared**.
+- Clock insertion delay is 686 ps at SS to the top's registers on the trial
+  tree, over the 595 ps limit (trunk 273 ps against 200, partition 253 ps
+  against 180).
+- The top's hold at FF misses by 48 ps on the egress pause inputs, which
+  reach the partitions with no buffer at the top's ports.
+- The top's global route after the tree needed more than 17 extra rounds
+  and was stopped; the top has no detailed route, GDS or sign-off run.
 - The top's estimated VSS drop (2.09%) is over its 2.0% share.
-- Two mutants survive that no test at the ports can see
-  (*Specification*, section *Verification*).
+- Flat timing and the clock report across the hierarchy need both levels'
+  final data and have not run.
+- Partition sign-off misses, listed with their figures in `signoff/pending`.
+- Mutants that no test at the ports can see: two over the whole design and
+  four over the partition (*Specification*, section *Verification*).
 - Four ports that release a different slot of one regfile bank with every
   message share one bank operation a cycle (DR-16, open).
-- RTL freeze is not declared: the top's timing may still call for an RTL
-  change (the write buffer's bank select).
+- The interface does not state the outcome of a register read that meets a
+  counter event in the same cycle.
 
 ## Using the repository
 
@@ -103,13 +109,14 @@ and the early sign-off of the placed partition and of the synthesized top.
 | `make LEVEL=ceq place` | the same for the top, with the partition's views |
 | `make model` | the two Murphi models and the reference model's tests (outside CI) |
 | `make xprop` | four-state simulation in Icarus: no control output unknown after reset |
-| `make LEVEL=ceq_port route` | clock tree and routing of the partition (hours) |
+| `make LEVEL=ceq_port route` | clock tree, chain order and routing of the partition (about 70 minutes on 10 threads) |
+| `make LEVEL=ceq_port finish` | repair after routing, fill, netlist, GDS and picture of the partition |
 | `make signoff` | both levels to GDS, their whole sign-off runs and the own checks (hours) |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level under `build/handoff/` |
 
 Tools: the machine's `signoff` command (the project's sign-off), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3.11, and
-`rumur` from Debian's packages for `make model`. The ASAP7 platform is read
+`rumur` from Debian's packages for `make model`, and `xvfb-run` (Debian's `xvfb`) and ImageMagick's `convert` for the layout pictures of the finishing stage and `make pictures`. The ASAP7 platform is read
 from `$FLOW_HOME/platforms/asap7`. `build/` holds every result and is not
 part of the repository.
 
