@@ -36,11 +36,10 @@ Stages
      - ``pdn.odb``
      - ``build/LEVEL/place.odb``, ``reports/place*.rpt``
 
-Clock tree synthesis, routing and finishing are not part of the flow yet.
-Their scripts will be ``flow/cts.tcl``, ``flow/route.tcl`` and
-``flow/finish.tcl``. Each stage runs as ``make LEVEL=ceq_port STAGE``
-(``synth``, ``floorplan``, ``pdn``, ``place``), and ``LEVEL`` defaults to
-``ceq_port``. Logs are written to ``build/LEVEL/logs``.
+The clock tree, routing, repair and finishing stages follow (``cts``,
+``route``, ``eco``, ``finish`` and ``views``), and are described in *Clock
+tree, routing and finishing of the partition*. Each stage runs as ``make
+LEVEL=ceq_port STAGE``, and ``LEVEL`` defaults to ``ceq_port``. Logs are written to ``build/LEVEL/logs``.
 
 The top reads the partition as a hardened block. ``make LEVEL=ceq_port
 views`` writes its abstract and its Liberty views into

@@ -5,7 +5,8 @@ One row for each run that decided something. Timing is at SS (0.63 V,
 100 C) with 5% derates and 36 ps of setup uncertainty; before the clock tree
 the clock is ideal and hold is not a finding. Overflow is global-route
 overflow, DRC the detailed router's count. Each run has a record in this
-folder.
+folder. ``signoff.csv`` holds the figures of the last whole sign-off run,
+written by ``signoff run --record`` from ``make signoff-port``.
 
 .. list-table::
    :header-rows: 1
