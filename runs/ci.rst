@@ -35,3 +35,9 @@ the new mutant checks and the partition's pending list in place, passed all
 eleven steps in about 27 minutes. A clock tree run of the top used six of the
 fifteen cores during it, so the time is not comparable with the 22 minutes
 above.
+
+Clean runs of commits 292ca1f and a40e2cc (the repair stage, the chain order
+by clock arrival, the partition's sign-off run and its pending list) passed
+all eleven steps, in about 26 minutes each. Both ran at a lower priority
+beside a 12-thread routing run of the partition, and ``bench`` took 572 and
+733 seconds of it, against 8 minutes before the two new bench phases.
