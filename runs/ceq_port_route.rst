@@ -278,6 +278,18 @@ that reads -28.0 ps against sign-off's -30.6 ps. The route stage's own
 report still uses the reference of its global routes.
 
 
+Sign-off 3 repeated the whole run from ``make signoff-port`` at commit
+8e38c31, whose repair and finishing stages read the parasitics before the
+constraints. The repair made the same 30 changes, and the router the same
+five iterations, so every figure above stands. With the pending list
+brought up to date the verdict is::
+
+    SIGNOFF OPEN ceq_port (not signed off): 24 passed; open: drc, slack, clocks
+
+The port skew item also counts 46 of 653 port registers more than 60 ps
+from the mean at SS, the worst again ``eg_data[105]``.
+
+
 Sign-off of route 3
 -------------------
 

@@ -241,3 +241,13 @@ written by ``signoff run --record`` from ``make signoff-port``.
      - 1 (V1.S.2)
      - 5,958, 39,956
      - ceq_port_route
+   * - sign-off 3
+     - ``ceq_port``
+     - the same database rebuilt at commit 8e38c31: SIGNOFF OPEN, 24 checks pass, open drc, slack, clocks
+     - -30.6
+     - -197.7
+     - -15.7 (FF)
+     - 0
+     - 1 (V1.S.2)
+     - 5,958, 39,956
+     - ceq_port_route

@@ -20,8 +20,9 @@ models are typical only).
 
 The design is **not signed off**. The partition is rebuilt from this
 repository to GDS with no router marker (route 5 of
-`runs/ceq_port_route.rst`), repaired after routing, and has had a whole
-`signoff run`; what it still misses is listed in `signoff/pending`. The top is
+`runs/ceq_port_route.rst`), repaired after routing, and its whole `signoff
+run` gives SIGNOFF OPEN: 24 checks pass, and DRC (one violation), slack and
+clocks are open, each listed with its figure in `signoff/pending`. The top is
 placed and its clock tree is built by make on views of the partition's tree
 stage (`runs/ceq_clock_trial.rst`); it misses setup by 141 ps on the read
 request path, which needs an RTL or budget change, and has no routed
@@ -34,11 +35,11 @@ parasitics and an ideal clock, which is not a sign-off figure.
 
 | target (the specification's) | measured | run | state |
 |---|---|---|---|
-| core clock 833.3 MHz (1.2 ns) at SS, 0.63 V, 100 C | partition: sign-off setup -30.6 ps on 13 input paths from `upd_valid`; top: -140.7 ps after its trial tree (read request into `bank_busy`) | partition: sign-off 2 (`runs/ceq_port_route.rst`); top: run 15 (`runs/ceq_clock_trial.rst`) | open |
+| core clock 833.3 MHz (1.2 ns) at SS, 0.63 V, 100 C | partition: sign-off setup -30.6 ps on 13 input paths from `upd_valid`; top: -140.7 ps after its trial tree (read request into `bank_busy`) | partition: sign-off 2 and 3 (`runs/ceq_port_route.rst`); top: run 15 (`runs/ceq_clock_trial.rst`) | open |
 | hold also at FF | partition: -15.7 ps at FF on 36 scan links in `u_registers`; top: -48.2 ps on the egress pause inputs | sign-off 2; run 15 | open |
 | register clock 125 MHz, asynchronous; scan shift 100 MHz | constrained in both modes; sign-off's sdc, constrained, exceptions and crossings checks pass on the routed partition | sign-off 2 | open at the top |
 | uncertainty 36 ps setup, 8 ps hold | in both SDC files | sign-off sdc check | held |
-| ingress 480/540 ps, egress 600/420 ps, register port 3.6 ns | port budgets by `at_mean_arrival`; partition port registers within 60 ps of the mean except 4 egress data registers (90 ps) | sign-off 2 | open |
+| ingress 480/540 ps, egress 600/420 ps, register port 3.6 ns | port budgets by `at_mean_arrival`; 46 of 653 partition port registers more than 60 ps from the mean at SS (worst 90 ps, egress data) | sign-off 2 | open |
 | insertion delay at most 595 ps, skew at most 100 ps | partition registers 253 ps behind the partition pin at SS (budget 180); top trial tree: 670 ps at SS to the partitions' registers, 686 ps to the top's | `runs/ceq_clock_trial.rst` (run 15) | open: over the limit |
 | modes func and shift, full scan, clock gating | 2 chains in each partition, 9 at the top; partition chains ordered by clock arrival after the tree; shift simulation passes every chain | `make scan-check scan-sim` (`doc/scan.rst`) | held at placement |
 | SLVT at most 35% of cells | 0% at both levels | `make slvt-share` on the placed databases | held |
