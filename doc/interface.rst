@@ -163,14 +163,15 @@ Before the update is counted, each port's 32-bit share of the mask is cut to
 the queues that exist: bits ``QUEUES`` to 31 of the share are cleared. An update is malformed when its
 length is 0 or over 64, or when no mask bit is left after the cut. A malformed
 update takes no slot, reaches no queue and adds one to the ingress error
-count. One with a length of 0 or over 64 consumes its header beat alone. One
-with a valid length and an empty mask consumes its header and its data beats.
+count in the cycle after its header. One with a length of 0 or over 64
+consumes its header beat alone. One with a valid length and an empty mask
+consumes its header and its data beats.
 
 ``in_ready`` is low while the core is in reset. A well-formed update takes
 its slot in the cycle after its header, so ``in_ready`` is low for a header
-beat while no message buffer slot is free. The data beats of an update never
-wait for a slot: with every slot taken, the last update completes and the
-next header is not taken.
+beat while no message buffer slot is free. ``updates`` counts the update in
+that same cycle. The data beats of an update never wait for a slot: with
+every slot taken, the last update completes and the next header is not taken.
 ``in_ready`` can also fall at any beat for internal back-pressure (write
 buffer full, updates still being offered to the ports). A well-formed update
 takes one slot, which holds its rows until every queue that received it has
@@ -305,7 +306,9 @@ Counters are 32 bits wide and wrap.
 Registers of queues ``QUEUES`` to 31 read 0 and ignore writes. A register
 write and a counter event in the same cycle give the written value; the event
 is lost. ``occupancy`` changes when an update commits to the queue and when a
-message of the queue is decided.
+message of the queue is decided. ``hits``, ``full_buckets`` and ``drops``
+count an operation in the cycle in which it commits, and ``dequeues`` counts
+a message in the cycle after its decision.
 
 Register port handshake
 -----------------------
@@ -316,7 +319,9 @@ may raise it again only after ``reg_ack`` has fallen. After a read,
 ``reg_rdata`` holds the value until ``reg_ack`` falls; after a write it is 0.
 The request is registered in ``reg_clk``, crosses to ``clk`` through a
 two-flop synchronizer and is carried out there; the acknowledge returns the
-same way. An access takes about three ``reg_clk`` cycles each way.
+same way. An access takes about three ``reg_clk`` cycles each way. A read and
+a write of one register are carried out the same number of ``clk`` cycles
+after their request has crossed.
 
 Where requests meet
 -------------------
@@ -328,6 +333,10 @@ Where requests meet
      - outcome
    * - register write and counter event in one cycle
      - the written value stands; the event is not counted
+   * - register read and counter event, or a change of ``occupancy`` or
+       ``free_slots``, in one cycle
+     - the read returns the value from before the event, and the event
+       shows in the next read
    * - two or more ports release one slot in one cycle
      - combined into one decrement; the count reaches zero once
    * - an update for the message at the head of its queue, and a decision

@@ -853,7 +853,8 @@ take ``+seed=N``.
      - register accesses that meet traffic on counters, limits and
        occupancy, every limit and drop counter of every port written and
        read back, and the enqueue, hit, full-bucket and dequeue counters
-       carried from ``0x00FF_FFFE`` across their byte boundaries
+       carried from ``0x00FF_FFFE`` across their byte boundaries, then
+       reads placed in the cycle of a counter event (``read_meets_event``)
    * - ``test=core_reset``
      - core reset alone in mid-traffic, one-cycle and long, an access in
        the first cycle after it ends, a pulse on ``rst_n`` while
@@ -879,17 +880,12 @@ rule allows a one-row decision only while that row is free, so the next
 decision rewrites it before it is read. A copy of the design compared the marked row with the
 true one at every read in all twelve runs and found no difference.
 
-The draw over the partition's own modules leaves four more that the ports
+The draw over the partition's own modules leaves three more that the ports
 cannot show. In all twelve runs the egress beats with their data and timing,
 the ingress handshakes and every register read were the same with each of
-them as without.
-
-One inverts the clock at the clock gate of one queue's drop counter, which
-then loads on the falling edge, half a cycle before the rest of the design.
-Only a read that meets a drop of that queue in the same cycle sees the
-difference, and it returns the count with the drop instead of without it.
-The register port is asynchronous, so that is the value that a read made a
-cycle later would return, and no test can tell the two apart.
+them as without. A fourth, which inverts the clock at the clock gate of one
+queue's drop counter, is caught by the ``read_meets_event`` phase of
+``test=registers``, which places register reads in the cycle of a drop.
 
 One inverts bit 1 of the key fold in the bucket hash. The partition computes
 the bucket once, at E0, and every later stage takes it from the operation or

@@ -848,6 +848,10 @@ module ceq_tb;
   int requests_started = 0;
   bit acknowledge_log_on = 1'b0;
   int unsigned acknowledge_log [$];
+  int unsigned request_taken_cycle = 0;
+  int reg_edges = 0;
+
+  always @(posedge reg_clk) reg_edges <= reg_edges + 1;
 
   // the edge that starts a reset only lowers reg_rst_n, so a pulse lasts
   // exactly reset_length cycles
@@ -867,6 +871,7 @@ module ceq_tb;
     if (!reset_starts) case (master_state)
       1: begin
         master_count++;
+        if (master_count == 1) request_taken_cycle = cycle;
         if (reg_ack) begin
           if (request.reset) abandoned_acknowledged = 1'b1;
           else result_queue.push_back(reg_rdata);
@@ -2314,7 +2319,7 @@ module ceq_tb;
     logic [31:0] saved [PORTS][4];
     int waiting;
     int q;
-    cycle_limit = 80000;
+    cycle_limit = 120000;
 
     // reset values
     reg_expect(port_register(0, LIMIT), 1024, "limit[0]");
@@ -2484,6 +2489,214 @@ module ceq_tb;
       reg_write(port_register(p, DEQUEUES), saved[p][2] + 32'd7);
       reg_write(port_register(p, FULL_BUCKETS), saved[p][3]);
     end
+
+    meet_phase();
+  endtask
+
+  // register accesses meeting counter events
+  // An update or a pause change is placed a swept number of cycles from the
+  // reg_clk edge that takes the request. A write wins over an event in its own
+  // cycle, so the latest distance at which a write keeps its value puts the
+  // event in the cycle of the access, and a read there must return the value
+  // from before the event.
+  localparam int MEET_APPEND = 0;
+  localparam int MEET_HIT = 1;
+  localparam int MEET_DROP = 2;
+  localparam int MEET_MALFORMED = 3;
+  localparam int MEET_DECISION = 4;
+  localparam int MEET_CASES = 9;
+  localparam int MEET_SPAN = 40;
+  localparam int MEET_STARTS = 5;
+
+  int meet_write_won [MEET_CASES][2][2 * MEET_SPAN];
+  int meet_read_saw [MEET_CASES][2][2 * MEET_SPAN];
+  int meet_number = 0;
+  int unsigned stimulus_cycle = 0;
+
+  task automatic meet_stimulus(int kind);
+    case (kind)
+      MEET_APPEND: send(bucket_key(5, 77, 'h3000 + meet_number), 8'd20, queue_bit(0, 5), 0);
+      MEET_HIT: send(bucket_key(7, 90, 'h3100), 8'd20, queue_bit(0, 7), 0);
+      MEET_DROP: send(bucket_key(3, 91, 'h3180), 8'd20, queue_bit(0, 3), 0);
+      MEET_MALFORMED: send(bucket_key(7, 90, 'h3100), 8'd0, queue_bit(0, 7), 0);
+      default: begin
+        @(posedge clk);
+        stimulus_cycle = cycle;
+        pause_next[0][9] = 1'b0;
+      end
+    endcase
+    meet_number++;
+  endtask
+
+  // phases 0 and 1 take the request on core cycles of opposite parity, because
+  // the partition accepts operations on one parity only
+  task automatic meet_trial(int kind, bit write, logic [11:0] address, logic [31:0] data, int phase, int start,
+                            output int offset, output logic [31:0] value);
+    if (kind == MEET_DECISION) begin
+      pause_next[0][9] = 1'b1;
+      send(bucket_key(9, 92, 'h3200 + meet_number), 8'd20, queue_bit(0, 9), 0);
+      wait_ingress_idle();
+      wait_cycles(20);
+    end
+
+    // the port takes a request only once the last acknowledge has crossed back
+    wait (master_state == 0 && !reg_ack);
+    repeat (4) @(posedge reg_clk);
+    while (reg_edges % 3 != phase) @(posedge reg_clk);
+    fork
+      begin
+        @(negedge reg_clk);
+        request_queue.push_back('{write: write, address: address, data: data, reset: 1'b0, reset_after: '0, reset_length: '0});
+      end
+      begin
+        repeat (start + 1) @(posedge clk);
+        @(negedge clk);
+        meet_stimulus(kind);
+      end
+    join
+    wait (result_queue.size() != 0);
+    value = result_queue.pop_front();
+    wait_ingress_idle();
+    if (kind != MEET_DECISION) stimulus_cycle = header_cycle;
+    offset = int'(stimulus_cycle) - int'(request_taken_cycle);
+    if (offset <= -MEET_SPAN || offset >= MEET_SPAN) fail($sformatf("register %h: update or pause change %0d cycles from the request, outside the sweep", address, offset));
+    wait_cycles(30);
+  endtask
+
+  // a read-only register is judged by the writes of a counter that the same
+  // update changes in the same cycle
+  task automatic meet_register(int index, int kind, logic [11:0] address, int partner, int delta, int first);
+    int offset;
+    int parity;
+    int position;
+    int same;
+    int previous_won;
+    int previous_saw;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] written;
+
+    // writes
+    if (partner == index) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int start = first; start < first + MEET_STARTS; start++) begin
+          written = 32'h0007_0000 + 32'(meet_number);
+          meet_trial(kind, 1'b1, address, written, phase, start, offset, value);
+          reg_read(address, new_value);
+          if (new_value != written && new_value != written + 32'd1) begin
+            phase_fail($sformatf("register %h reads %h after a write of %h and one event", address, new_value, written));
+          end
+          meet_write_won[index][stimulus_cycle % 2][offset + MEET_SPAN] = (new_value == written) ? 1 : 0;
+        end
+      end
+    end
+
+    // reads at the same distances
+    reg_read(address, old_value);
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int start = first; start < first + MEET_STARTS; start++) begin
+        meet_trial(kind, 1'b0, address, '0, phase, start, offset, value);
+        reg_read(address, new_value);
+        if (new_value != old_value + 32'(delta)) begin
+          phase_fail($sformatf("register %h reads %0d after one event, %0d before it", address, new_value, old_value));
+        end
+        if (value != old_value && value != new_value) begin
+          phase_fail($sformatf("a read of register %h that met one event returned %0d, neither %0d nor %0d", address, value, old_value, new_value));
+        end
+        meet_read_saw[index][stimulus_cycle % 2][offset + MEET_SPAN] = (value == new_value) ? 1 : 0;
+        old_value = new_value;
+      end
+    end
+
+    // outcome by distance, for each parity of the event's cycle
+    same = 0;
+    for (parity = 0; parity < 2; parity++) begin
+      previous_won = 1;
+      previous_saw = 1;
+      for (position = 0; position < 2 * MEET_SPAN; position++) begin
+        if (meet_read_saw[index][parity][position] >= 0 && meet_write_won[partner][parity][position] >= 0) begin
+          if (meet_write_won[partner][parity][position] > previous_won || meet_read_saw[index][parity][position] > previous_saw) begin
+            phase_fail($sformatf("register %h: an event placed %0d cycles from the request is seen, though an earlier one was not", address, position - MEET_SPAN));
+          end
+          if (meet_read_saw[index][parity][position] == 1 && meet_write_won[partner][parity][position] == 0) begin
+            phase_fail($sformatf("a read of register %h saw an event that came after a write at the same distance", address));
+          end
+          if (meet_read_saw[index][parity][position] == 0 && meet_write_won[partner][parity][position] == 1) begin
+            $display("read meets event: register %h, update or pause change %0d cycles from the request, event in the cycle of the access, read returned the value before it", address, position - MEET_SPAN);
+            same++;
+          end
+          previous_won = meet_write_won[partner][parity][position];
+          previous_saw = meet_read_saw[index][parity][position];
+        end
+      end
+    end
+    if (same == 0) phase_fail($sformatf("no read of register %h met its event in the cycle of the access", address));
+  endtask
+
+  task automatic meet_phase();
+    logic [31:0] saved [6];
+    int operations_start;
+    int hits_start;
+    int full_start;
+    int drops_start;
+    int errors_start;
+    int messages_start;
+    begin_phase("read_meets_event");
+    for (int index = 0; index < MEET_CASES * 4 * MEET_SPAN; index++) begin
+      meet_write_won[index / (4 * MEET_SPAN)][(index / (2 * MEET_SPAN)) % 2][index % (2 * MEET_SPAN)] = -1;
+      meet_read_saw[index / (4 * MEET_SPAN)][(index / (2 * MEET_SPAN)) % 2][index % (2 * MEET_SPAN)] = -1;
+    end
+    reg_read(port_register(0, ENQUEUES), saved[0]);
+    reg_read(port_register(0, HITS), saved[1]);
+    reg_read(port_register(0, FULL_BUCKETS), saved[2]);
+    reg_read(port_register(0, DEQUEUES), saved[3]);
+    reg_read(port_register(0, DROPS + 3), saved[4]);
+    reg_read(INGRESS_ERRORS, saved[5]);
+    operations_start = operations[0];
+    hits_start = model_hits[0];
+    full_start = model_full[0];
+    drops_start = model_drops[0][3];
+    errors_start = errors_count;
+    messages_start = messages[0];
+
+    // queue 5 holds a full bucket, 7 a message to replace, 3 a message at its
+    // limit, and 9 one message at a time for decisions
+    for (int q = 0; q < 32; q++) exact[0][q] = (q == 3 || q == 5 || q == 7 || q == 9);
+    pause_next[0][3] = 1'b1;
+    pause_next[0][5] = 1'b1;
+    pause_next[0][7] = 1'b1;
+    pause_next[0][9] = 1'b1;
+    wait_cycles(4);
+    for (int i = 0; i < 3; i++) send(bucket_key(5, 77, 'h2f00 + i), 8'd20, queue_bit(0, 5), 0);
+    send(bucket_key(7, 90, 'h3100), 8'd20, queue_bit(0, 7), 0);
+    send(bucket_key(3, 93, 'h3300), 8'd20, queue_bit(0, 3), 0);
+    reg_write(port_register(0, LIMIT + 3), 1);
+    settle();
+
+    // each sweep starts about two cycles ahead of the meeting
+    meet_register(0, MEET_APPEND, UPDATES, 0, 1, 11);
+    meet_register(1, MEET_APPEND, FREE_SLOTS, 0, -1, 11);
+    meet_register(2, MEET_APPEND, port_register(0, FULL_BUCKETS), 2, 1, 2);
+    meet_register(3, MEET_APPEND, port_register(0, OCCUPANCY + 5), 2, 1, 2);
+    meet_register(4, MEET_HIT, port_register(0, ENQUEUES), 4, 1, 7);
+    meet_register(5, MEET_HIT, port_register(0, HITS), 5, 1, 2);
+    meet_register(6, MEET_DROP, port_register(0, DROPS + 3), 6, 1, 2);
+    meet_register(7, MEET_MALFORMED, INGRESS_ERRORS, 7, 1, 11);
+    meet_register(8, MEET_DECISION, port_register(0, DEQUEUES), 8, 1, 11);
+
+    // counters given back their counts
+    reg_write(port_register(0, LIMIT + 3), 1024);
+    pause_all(1'b0);
+    wait_messages(2000);
+    wait_cycles(40);
+    reg_write(port_register(0, ENQUEUES), saved[0] + 32'(operations[0] - operations_start));
+    reg_write(port_register(0, HITS), saved[1] + 32'(model_hits[0] - hits_start));
+    reg_write(port_register(0, FULL_BUCKETS), saved[2] + 32'(model_full[0] - full_start));
+    reg_write(port_register(0, DEQUEUES), saved[3] + 32'(messages[0] - messages_start));
+    reg_write(port_register(0, DROPS + 3), saved[4] + 32'(model_drops[0][3] - drops_start));
+    reg_write(INGRESS_ERRORS, saved[5] + 32'(errors_count - errors_start));
+    for (int q = 0; q < 32; q++) exact[0][q] = 1'b0;
   endtask
 
   task automatic random_traffic_profile();
