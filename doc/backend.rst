@@ -54,6 +54,18 @@ starts a new group otherwise. A group for each unit left the egress gates,
 which span the partition from south to north, on one buffer with 50 fF of
 wire and pins.
 
+The registers of one gate can stand far apart. The 128 ``eg_data``
+registers share one gate, and placement put 103 of them along the north edge
+by their pins and 23 among the egress rows in the south, 65 um away. One tree
+across both had a leaf 136 um long, with 90 ps of slew at TT. Registers of a
+gate that lie more than one leaf diameter (``CTS_CLUSTER_DIAMETER``, 50 um)
+apart are therefore split into places, each with a buffer of its own, and
+each group in a place that stands more than half a diameter from the rest
+gets a leaf buffer, cut into runs of ``CTS_CLUSTER_SIZE`` registers. Such a
+gate keeps a gate buffer of its own, so that balancing moves its branch
+alone. On the present placement only the beat gate of the egress is split
+(``runs/ceq_port_route6.rst``).
+
 A bank clock pin loads 25 fF, as much as a full leaf of flops,
 so a bank that joined a leaf slowed that whole leaf. Each bank therefore has
 its own buffer, of the same cell as the leaf it stands beside.
@@ -154,9 +166,13 @@ M4 to M6 only 10% to 13%, and the first pass of the detailed router left
 a quarter of the M2 and M3 demand to M4 and M5 at the global route, with no
 overflow and 2% less wire.
 
-After global routing the constraints are read again, parasitics are estimated
-from the global routes, and ``repair_design`` and ``repair_timing`` (setup,
-then hold as above) run between ``global_route -start_incremental`` and
+After global routing, parasitics are estimated from the global routes, the
+constraints are read again, and the estimate is repeated, so that the port
+budgets take their reference register from arrivals with wires, as sign-off
+does. Read before any parasitics, they took it from bare arrivals, and hold
+repair buffered about 70 input paths that met hold, at the cost of setup on
+the same paths (route 5). ``repair_design`` and ``repair_timing`` (setup,
+then hold as above) then run between ``global_route -start_incremental`` and
 ``-end_incremental``, so that only the changed nets are routed again.
 
 The ASAP7 technology LEF has no antenna rules, so ``check_antennas`` finds
@@ -176,11 +192,24 @@ Repair after routing
 ``flow/eco.tcl`` reads the routed database with its extracted parasitics at
 SS, TT and FF and repairs what the estimates before routing missed:
 
-- clock leaves whose pins see more than 55 ps of slew at TT (sign-off's
-  limit is 60 ps) get the next larger buffer or clock gate, in two rounds;
+- clock leaves whose register pins see more than 55 ps of slew at TT
+  (sign-off's limit is 60 ps, on register pins only) get the next larger
+  buffer or clock gate, in two rounds. Gate and bank pins are left out,
+  because a gate buffer resized for its gates' pins once delayed the gated
+  registers by 25 ps after rerouting and broke hold on their scan links;
+- cells with a routed V1 cut within 23 nm, corner to corner, of one of their
+  own V1 cuts (every clock gate and a few XOR cells have such cuts) are
+  mirrored in their row, so that the router reaches their pins from other
+  tracks. The router holds only the technology file's 18 nm, while the
+  sign-off deck's V1.S.2 asks for 23 nm. The conflicts are counted again
+  after the detailed route;
 - ``repair_design`` with a 10% slew and capacitance margin;
 - ``repair_timing`` for setup at SS and for hold at FF with a 3 ps margin,
   with ``scan_en`` released as in the earlier stages.
+
+An instance that carries the name of a net is renamed first, since the
+clock tree stage's place buffers can take another place buffer's net name,
+and a SPEF reader then drops that net's nodes.
 
 The new and resized cells are legalized with every other cell fixed, with a
 site of padding on each side, since a hold buffer abutting a flop once left

@@ -30,8 +30,11 @@ proc location {iterm} {
 
 # A trunk buffer is marked as netlist rather than timing, since the tree
 # builder will not build below a net that a timing buffer already drives.
-proc trunk_buffer {net pins place name} {
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net $net \
+proc trunk_buffer {net pins place name {cell ""}} {
+  if {$cell eq ""} {
+    set cell $::env(CTS_ROOT_BUFFER)
+  }
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -net $net \
     -load_pins $pins -location $place -buffer_name $name -net_name $name]]
   $buffer setSourceType NETLIST
   return $buffer
@@ -74,13 +77,96 @@ foreach pin $gate_pins {
   $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
 }
 
+# Registers of one gate that stand further apart than a leaf's diameter are
+# split into places, and each place gets a buffer of its own. Its leaves are
+# the groups in it that lie more than half a diameter apart, cut into runs of
+# CTS_CLUSTER_SIZE registers along their longer side. The egress output
+# registers lie both along the north edge, by their pins, and among the rows in
+# the south. One tree across both had a leaf 136 um long (90 ps of slew), and
+# the tree builder, given a net for each place, adds a root buffer behind each
+# place buffer and two more levels.
+proc split_places {items reach} {
+  set best_gap 0.0
+  foreach axis {1 2} {
+    set sorted [lsort -real -index $axis $items]
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+      set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted $index-1 $axis]}]
+      if {$gap > $best_gap} {
+        set best_gap $gap
+        set best_split [list [lrange $sorted 0 $index-1] [lrange $sorted $index end]]
+      }
+    }
+  }
+  if {$best_gap <= $reach} {
+    return [list $items]
+  }
+  concat [split_places [lindex $best_split 0] $reach] [split_places [lindex $best_split 1] $reach]
+}
+
+proc load_pins {items} {
+  lmap item $items {sta::find_pin "[[[lindex $item 0] getInst] getName]/[[[lindex $item 0] getMTerm] getName]"}
+}
+
+proc item_centre {items} {
+  centre [lmap item $items {lrange $item 1 2}]
+}
+
+set split_gates {}
+foreach pin $gate_pins {
+  set gate [[sta::sta_to_db_pin $pin] getInst]
+  set gated [[$gate findITerm GCLK] getNet]
+  set items {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend items [concat [list $iterm] [location $iterm]]
+    }
+  }
+  set places [split_places $items $::env(CTS_CLUSTER_DIAMETER)]
+  if {[llength $places] < 2} {
+    continue
+  }
+  lappend split_gates $pin
+  set centres {}
+  foreach place $places {
+    lappend centres [item_centre $place]
+    set leaves {}
+    foreach group [split_places $place [expr {$::env(CTS_CLUSTER_DIAMETER) / 2.0}]] {
+      set count [expr {int(ceil([llength $group] / double($::env(CTS_CLUSTER_SIZE))))}]
+      set xs [lmap item $group {lindex $item 1}]
+      set ys [lmap item $group {lindex $item 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set sorted [lsort -real -index $axis $group]
+      set size [expr {int(ceil([llength $group] / double($count)))}]
+      for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+        lappend leaves [lrange $sorted $first [expr {$first + $size - 1}]]
+      }
+    }
+    set buffer [trunk_buffer [get_nets [$gated getName]] [load_pins $place] [item_centre $place] clock_place]
+    if {[llength $leaves] < 2} {
+      continue
+    }
+    set net [get_nets [[[$buffer findITerm Y] getNet] getName]]
+    foreach leaf $leaves {
+      trunk_buffer $net [load_pins $leaf] [item_centre $leaf] clock_place_leaf [lindex $::env(CTS_BUFFERS) end]
+    }
+  }
+  lassign [centre $centres] x y
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  puts [format "%s: registers in %d places" [$gate getName] [llength $places]]
+}
+
 # gates in groups of neighbours, each group within CTS_GATE_REACH of its centre
+# A gate whose registers were split keeps a group of its own, so that its
+# branch is balanced alone.
 set groups {}
 foreach pin $gate_pins {
   set point [location [sta::sta_to_db_pin $pin]]
   set joined 0
-  for {set index 0} {$index < [llength $groups]} {incr index} {
+  for {set index 0} {$index < [llength $groups] && $pin ni $split_gates} {incr index} {
     lassign [lindex $groups $index] members points
+    if {[lindex $members 0] in $split_gates} {
+      continue
+    }
     lassign [centre $points] x y
     if {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) <= $::env(CTS_GATE_REACH)} {
       lset groups $index [list [concat $members [list $pin]] [concat $points [list $point]]]
@@ -119,7 +205,9 @@ set group 0
 foreach entry $groups {
   lassign $entry pins points
   foreach pin $pins {
-    lappend tree_nets [[[[sta::sta_to_db_pin $pin] getInst] findITerm GCLK] getNet]
+    if {$pin ni $split_gates} {
+      lappend tree_nets [[[[sta::sta_to_db_pin $pin] getInst] findITerm GCLK] getNet]
+    }
   }
   lappend gate_buffers [trunk_buffer [get_nets [$trunk getName]] $pins [centre $points] clock_gates_[incr group]]
 }

@@ -8,6 +8,20 @@ read_db $level_dir/route.odb
 apply_dont_use
 set block [ord::get_db_block]
 
+# An instance that has the name of a net is renamed. The clock tree stage's
+# place buffers can take the name of another place buffer's net, and a SPEF
+# reader then takes that net's nodes for the instance's pins and drops them.
+set net_names [dict create]
+foreach net [$block getNets] {
+  dict set net_names [$net getName] 1
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $net_names [$inst getName]]} {
+    puts "eco: instance [$inst getName] renamed, a net has its name"
+    $inst rename [$inst getName]_cell
+  }
+}
+
 set ::clock_tree_built 1
 read_constraints_extracted func $level_dir/route.spef {SS TT FF}
 
@@ -20,12 +34,16 @@ proc slack_figures {} {
   join $figures "; "
 }
 
-# clock pins over the slew limit less the margin, at TT
+# register clock pins over the slew limit less the margin, at TT
+# Clock gates and banks are left out, since sign-off holds only register pins
+# to the limit. In route 5 the buffer of a gate group was resized for its gates'
+# pins, and once its net was rerouted the gated registers came 25 ps later,
+# which broke hold on their scan links.
 set clock_slew_limit [expr {$::env(CLOCK_SLEW_LIMIT) - $::env(CLOCK_SLEW_MARGIN)}]
 proc slow_clock_drivers {limit} {
   set drivers {}
-  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
-    if {![sta::is_clock $pin]} {
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {![sta::is_clock $pin] || [string match ICG* [get_property [$pin instance] ref_name]]} {
       continue
     }
     sta::redirect_string_begin
@@ -44,6 +62,108 @@ proc slow_clock_drivers {limit} {
     }
   }
   lsort -unique $drivers
+}
+
+# Cells that have V1 cuts of their own (every clock gate, a few XOR cells)
+# break the deck's V1.S.2 where a routed V1 stands less than 23 nm from one of
+# those cuts corner to corner. The router's rules do not hold that spacing,
+# and route 5 left one such pair at a clock gate's CLK pin.
+proc master_cuts {master} {
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  set cuts {}
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] eq "V1"} {
+      lappend cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $cuts
+}
+
+proc placed_cuts {inst cuts} {
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set placed {}
+  foreach cut $cuts {
+    lassign $cut x0 y0 x1 y1
+    switch [$inst getOrient] {
+      R0 { set box [list $x0 $y0 $x1 $y1] }
+      MX { set box [list $x0 [expr {$height - $y1}] $x1 [expr {$height - $y0}]] }
+      MY { set box [list [expr {$width - $x1}] $y0 [expr {$width - $x0}] $y1] }
+      R180 { set box [list [expr {$width - $x1}] [expr {$height - $y1}] [expr {$width - $x0}] [expr {$height - $y0}]] }
+    }
+    lassign $box x0 y0 x1 y1
+    lappend placed [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+  }
+  return $placed
+}
+
+proc routed_cuts {net} {
+  set cuts {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $::odb::dbWireDecoder_TECH_VIA || $opcode == $::odb::dbWireDecoder_VIA} {
+      set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getName] eq "V1"} {
+          lassign $point x y
+          lappend cuts [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+      }
+    } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      set point [$decoder getPoint]
+    }
+  }
+  return $cuts
+}
+
+# cells with a routed V1 too near one of their own cuts, in 1 um bins
+proc v1_conflicts {} {
+  set block [ord::get_db_block]
+  set bins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach cut [routed_cuts $net] {
+      dict lappend bins [list [expr {[lindex $cut 0] / 1000}] [expr {[lindex $cut 1] / 1000}]] $cut
+    }
+  }
+  set masters [dict create]
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![dict exists $masters $master]} {
+      dict set masters $master [master_cuts $master]
+    }
+    foreach own [placed_cuts $inst [dict get $masters $master]] {
+      lassign $own x0 y0 x1 y1
+      foreach column [list [expr {$x0 / 1000 - 1}] [expr {$x0 / 1000}] [expr {$x0 / 1000 + 1}]] {
+        foreach row [list [expr {$y0 / 1000 - 1}] [expr {$y0 / 1000}] [expr {$y0 / 1000 + 1}]] {
+          if {![dict exists $bins [list $column $row]]} {
+            continue
+          }
+          foreach cut [dict get $bins [list $column $row]] {
+            lassign $cut cx0 cy0 cx1 cy1
+            set dx [expr {max($cx0 - $x1, $x0 - $cx1)}]
+            set dy [expr {max($cy0 - $y1, $y0 - $cy1)}]
+            if {$dx >= 0 && $dy >= 0 && hypot($dx, $dy) < 23} {
+              puts "V1 at ([expr {$cx0 / 1000.0}], [expr {$cy0 / 1000.0}]) within [format %.0f [expr {hypot($dx, $dy)}]] nm of a cut of [$inst getName]"
+              lappend found [$inst getName]
+            }
+          }
+        }
+      }
+    }
+  }
+  lsort -unique $found
 }
 
 # snapshot of masters, places and connections before the edits
@@ -71,6 +191,18 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 set before [slack_figures]
 puts "before: $before"
 global_route -start_incremental
+
+# A cell in V1 conflict is mirrored in its row, so that the router reaches
+# its pins from other tracks, and its nets are routed again below.
+set conflicts_before [v1_conflicts]
+set mirrored {}
+foreach name $conflicts_before {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+  $inst setLocation $x $y
+  lappend mirrored $name
+}
 
 # Clock leaves over the slew limit get the next larger driver of their kind.
 set drivers {
@@ -130,10 +262,10 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "eco: [llength $changed] new or resized cells, $resized_clock clock drivers resized"
+puts "eco: [llength $changed] new or resized cells, $resized_clock clock drivers resized, [llength $mirrored] cells mirrored"
 
 # Every net whose pins changed, moved or were resized loses its wires.
-set moved {}
+set moved $mirrored
 foreach inst $changed {
   lappend moved [$inst getName]
 }
@@ -175,7 +307,7 @@ proc eco_route {} {
   global level_dir
   detailed_route -output_drc $level_dir/reports/eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 }
-if {[llength $changed] && [catch eco_route message]} {
+if {[llength $changed] + [llength $mirrored] > 0 && [catch eco_route message]} {
   if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> name]} {
     error $message
   }
@@ -205,6 +337,7 @@ if {$markers > 0} {
 }
 
 save_checkpoint eco
+set conflicts_after [v1_conflicts]
 
 # parasitics of the patched layout
 define_process_corner -ext_model_index 0 X
@@ -222,4 +355,5 @@ puts $out "before: $before"
 puts $out "after: $after"
 puts $out "[llength $changed] new or resized cells, $resized_clock clock drivers resized, $rerouted nets rerouted"
 puts $out "clock drivers over [format %.0f $clock_slew_limit] ps at TT after: [llength $slow]"
+puts $out "cells in V1 conflict: [llength $conflicts_before] before, [llength $conflicts_after] after"
 close $out

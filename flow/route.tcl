@@ -16,9 +16,16 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 # global route
 global_route -congestion_report_file $level_dir/reports/route_congestion.rpt -verbose
 
-# timing on the global routes, read after the constraints, which drop parasitics
+# timing on the global routes
+# The constraints are read again once the global routes are estimated, so
+# that the port budgets take their reference register from routed clock
+# arrivals. Read before any parasitics, they took it from bare arrivals, and
+# hold repair then buffered about 70 input paths that met hold (upd_key,
+# cfg_wdata), at the cost of setup on the same paths.
 set ::clock_tree_built 1
 read_constraints func
+estimate_parasitics -global_routing
+read_sdc constraints/$level.sdc
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -77,6 +84,10 @@ save_checkpoint route
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $level_dir/route.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $level_dir/route.spef
+}
+read_sdc constraints/$level.sdc
 foreach corner {SS FF} {
   read_spef -corner $corner $level_dir/route.spef
 }
