@@ -18,6 +18,9 @@ ceq_MACROS = fakeram7_256x256 fakeregfile_128x64
 ceq_BLACKBOXES = ceq_port
 ceq_INNER_MACROS = $(ceq_port_MACROS)
 ceq_KEEP_MODULES =
+# logic behind the partitions' outputs, mapped for delay first
+ceq_LATE_CELLS = u_port*
+LATE_DELAY = 300
 
 # floorplan
 ceq_port_UTILIZATION = 52

@@ -57,6 +57,14 @@ set abc_libs {}
 foreach lib $cell_libs {
   lappend abc_libs -liberty $lib
 }
+# The partitions' outputs reach the top late in the cycle, after the
+# partition's clock latency and its wire to the pin, so the logic they drive
+# is mapped for delay ahead of the rest.
+if {[info exists ::env(LATE_CELLS)] && $::env(LATE_CELLS) ne ""} {
+  select -set late_cone c:$::env(LATE_CELLS) %co1 %coe* c:$::env(LATE_CELLS) %d
+  tee -o $out/late_cone.rpt select -list @late_cone
+  abc -D $::env(LATE_DELAY) {*}$abc_libs {*}$dont_use @late_cone
+}
 abc -D $::env(CLOCK_PERIOD) {*}$abc_libs {*}$dont_use
 splitnets
 opt_clean -purge

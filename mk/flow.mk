@@ -13,7 +13,7 @@ views_lib = $(foreach view,$($(LEVEL)_VIEWS),build/$(view)/views/$(view)_$(CORNE
 # environment of each stage, hashed into its stamp
 common_env = LEVEL='$(LEVEL)' PLATFORM_DIR='$(PLATFORM_DIR)' MACROS='$($(LEVEL)_MACROS)' \
   VIEWS='$($(LEVEL)_VIEWS)' DONT_USE_CELLS='$(DONT_USE_CELLS)'
-synth_env = $(common_env) INNER_MACROS='$($(LEVEL)_INNER_MACROS)' RTL_FILES='$($(LEVEL)_RTL)' BLACKBOXES='$($(LEVEL)_BLACKBOXES)' \
+synth_env = $(common_env) LATE_CELLS='$($(LEVEL)_LATE_CELLS)' LATE_DELAY='$(LATE_DELAY)' INNER_MACROS='$($(LEVEL)_INNER_MACROS)' RTL_FILES='$($(LEVEL)_RTL)' BLACKBOXES='$($(LEVEL)_BLACKBOXES)' \
   KEEP_MODULES='$($(LEVEL)_KEEP_MODULES)' SYNTH_VT='$(SYNTH_VT)' CLOCK_PERIOD='$(CLOCK_PERIOD)'
 floorplan_env = $(common_env) TIMING_VT='$(TIMING_VT)' CORNER='$(CORNER)' \
   TAP_DISTANCE='$(TAP_DISTANCE)' MACRO_HALO='$(MACRO_HALO)'
