@@ -7,8 +7,8 @@ and the floorplan stage swaps each one for the scan flop
 ``ICGx1_ASAP7_75t_L`` cells whose SE pin takes ``scan_en`` in the RTL, so every
 gated register is clocked while shifting. The chains are stitched after
 placement by ``flow/scan.tcl``, which orders the flops of each chain by their
-placed location, and the partition's chains are ordered again by clock
-arrival once its tree is built. The stage reads ``build/LEVEL/place.odb`` and writes
+placed location, and the chains of the clk domain are ordered again by
+clock arrival once each level's tree is built. The stage reads ``build/LEVEL/place.odb`` and writes
 ``build/LEVEL/scan.odb``, which the clock tree stage reads, and the netlist
 ``build/LEVEL/scan/LEVEL.v``.
 
@@ -92,11 +92,14 @@ output reaches only that flop and no chain ends on it. The second stage is
 found as the flop whose D input the first stage's output reaches through
 inverters and buffers.
 
-Order by clock arrival in the partition
----------------------------------------
+Order by clock arrival
+----------------------
 
-Once the partition's clock tree is built and balanced, and before hold
-repair, ``flow/scan_order.tcl`` stitches both partition chains again. Each
+Once a level's clock tree is built and balanced, and before hold repair,
+``flow/scan_order.tcl`` stitches its chains again: both partition chains,
+and the top's part of core chains 0 to 7, which ends at a partition's
+``scan_in`` pin instead of a port. Chain 8 runs in ``reg_clk`` and keeps its
+location order. Each
 chain keeps its flops, its ports and its synchronizer pairs. It is grown from
 its ``scan_in`` pin, one flop at a time: the next flop is the one within
 15 um of the last whose cost is lowest. The cost is the link's length in um

@@ -20,6 +20,12 @@ proc distance {from to} {
   expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
 
+# A chain ends at its scan_out port, or at the scan input of a partition,
+# where the top's part of a core chain hands over.
+if {![info exists scan_chains]} {
+  set scan_chains {0 1}
+}
+
 # scan loads of a net through buffers, and the buffers passed
 proc scan_loads {net} {
   set loads {}
@@ -38,7 +44,9 @@ proc scan_loads {net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      if {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+        lappend loads $iterm
+      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         lappend loads $iterm
       } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
         lappend buffers $inst
@@ -64,9 +72,10 @@ proc leaf_links {order} {
 
 # present chains, from scan_in to scan_out
 set old_orders [dict create]
+set chain_ends [dict create]
 set stitch_buffers [dict create]
 set wire_before 0.0
-foreach chain {0 1} {
+foreach chain $scan_chains {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set last [port_centre "scan_in\[$chain\]"]
   set order {}
@@ -79,7 +88,8 @@ foreach chain {0 1} {
       error "chain $chain: [llength $loads] scan loads on [$net getName]"
     }
     set load [lindex $loads 0]
-    if {[string match *dbBTerm* $load]} {
+    if {[string match *dbBTerm* $load] || [[[$load getInst] getMaster] isBlock]} {
+      dict set chain_ends $chain $load
       break
     }
     set inst [$load getInst]
@@ -256,16 +266,16 @@ dict for {chain order} $orders {
     set last [inst_centre $inst]
   }
 
-  # the buffer at scan_out, or the port itself, moves to the new last flop
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set driver [[$port getNet] getFirstOutput]
+  # the buffer before the chain's end, or the end itself, moves to the new last flop
+  set end [dict get $chain_ends $chain]
+  set driver [[$end getNet] getFirstOutput]
   if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set input [[$driver getInst] findITerm A]
     $input disconnect
     $input connect $net
   } else {
-    $port disconnect
-    $port connect $net
+    $end disconnect
+    $end connect $net
   }
   puts [format "chain %d: %d flops, %d of %d links within a leaf, before %d" $chain [llength $order] \
     [leaf_links $order] [expr {[llength $order] - 1}] [leaf_links [dict get $old_orders $chain]]]

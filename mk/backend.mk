@@ -13,6 +13,7 @@ HOLD_MARGIN = 10
 ceq_port_CTS_SCRIPT = flow/cts.tcl
 ceq_CTS_SCRIPT = flow/ceq/cts.tcl
 ceq_port_CTS_SOURCES = flow/scan_order.tcl
+ceq_CTS_SOURCES = flow/scan_order.tcl
 CTS_TRUNK_SPACING = 160
 CTS_REGISTER_REACH = 50
 # Mean clock arrival at ceq_port's registers from its clk pin, at SS and FF.

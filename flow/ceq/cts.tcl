@@ -577,6 +577,11 @@ report_clock_latency -scenes SS -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# the eight core chains stitched again by clock arrival, as in the partition
+# Chain 8 runs in reg_clk and keeps its order.
+set scan_chains {0 1 2 3 4 5 6 7}
+source flow/scan_order.tcl
+
 # hold endpoints before repair
 report_checks -path_delay min -scenes FF -group_path_count 400 -endpoint_path_count 1 -format end -digits 1 \
   > $level_dir/reports/cts_hold_unrepaired.rpt
