@@ -76,15 +76,19 @@ set_output_delay {*}$register -max 3600 $register_outputs
 set_output_delay {*}$register -min 0 $register_outputs
 
 # scan chains 0 to 7 in clk, chain 8 in reg_clk
+# The scan ports carry no data in the functional mode, and the chains end in
+# partitions up to 700 um from their pins, so the outside takes a tenth of the
+# cycle there and four tenths in shift.
+set scan_share [expr {$mode eq "shift" ? 0.4 : 0.1}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-set_input_delay {*}$core -max [expr {0.4 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core -max [expr {$scan_share * $core_period}] $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_output_delay {*}$core -max [expr {0.4 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core -max [expr {$scan_share * $core_period}] $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$register -max [expr {0.4 * $register_period}] [get_ports {scan_in[8]}]
+set_input_delay {*}$register -max [expr {$scan_share * $register_period}] [get_ports {scan_in[8]}]
 set_input_delay {*}$register -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$register -max [expr {0.4 * $register_period}] [get_ports {scan_out[8]}]
+set_output_delay {*}$register -max [expr {$scan_share * $register_period}] [get_ports {scan_out[8]}]
 set_output_delay {*}$register -min 0 [get_ports {scan_out[8]}]
 
 # test controls, timed only where the flow leaves them live

@@ -46,6 +46,12 @@ set top_outputs [get_ports {upd_ready rel_valid rel_slot* rd_req_valid rd_req_sl
 set_output_delay {*}$outside -max [expr {0.55 * $period}] $top_outputs
 set_output_delay {*}$outside -min 0 $top_outputs
 
+# The read request feeds the top's bank schedule, which needs about 800 ps
+# after the partition pin, so the request leaves the partition within 0.30
+# of the cycle.
+set read_request [get_ports {rd_req_valid rd_req_slot* rd_req_row rd_req_rows}]
+set_output_delay {*}$outside -max [expr {0.70 * $period}] $read_request
+
 # read return, from the top's crossbar registers in the middle of the die
 set read_return [get_ports {rd_rsp_valid rd_rsp_data*}]
 set_input_delay {*}$outside -max [expr {0.60 * $period}] $read_return
@@ -54,7 +60,10 @@ set_input_delay {*}$outside -min 0 $read_return
 # egress, wired to the top's ports: the top's budget plus 60 ps of top wiring
 set egress_inputs [get_ports {eg_ready eg_pause*}]
 set_input_delay {*}$outside -max [expr {0.35 * $period + 60}] $egress_inputs
-set_input_delay {*}$outside -min 0 $egress_inputs
+# The top's registers can lead the partition's by about 60 ps at FF, and the
+# egress nets cross the top with no row for a hold cell, so the partition
+# takes its egress inputs 70 ps before its own mean arrival.
+set_input_delay {*}$outside -min -70 $egress_inputs
 
 set egress_outputs [get_ports {eg_valid eg_data* eg_last eg_queue*}]
 set_output_delay {*}$outside -max [expr {0.50 * $period + 60}] $egress_outputs

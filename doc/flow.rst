@@ -83,6 +83,19 @@ own. Placed from one RTL, the kept units gave a worst slack of -473 ps and
 the flattened netlist -1,111 ps, with 21 times the total negative slack. Wrappers,
 counters and FIFOs are flattened into their units.
 
+At the top level, the partitions' outputs reach the top late in the cycle:
+after the partition's clock latency and its path to the pin (about 380 ps
+from its clock pin at SS on the finished partition's view), and after about
+300 ps of buffered wire from an outer partition to the middle of the die.
+ABC sees them at time zero and maps their logic for area. The combinational
+fan-out of the partition instances (about 1,500 gates, listed in
+``synth/late_cone.rpt``) is therefore mapped first on its own, for a delay of
+300 ps (``LATE_DELAY``), and the rest of the design for 1,200 ps. On the same
+views and floorplan, the placed slack of the read request from ``u_port3``
+into ``bank_busy`` went from -33.2 ps to +21.4 ps with an ideal clock, for
+0.1% more cell area (``runs/ceq_route.rst``). The partition's netlist is
+unchanged, since the step applies only where ``ceq_LATE_CELLS`` names cells.
+
 Registers keep their RTL names: nets are split into bits and each flop is
 renamed after the register that it drives, before flop mapping. Constant
 drivers become one tie cell for each load during placement.
@@ -150,11 +163,15 @@ fraction is applied to the period of the mode.
      - south
      - 660 ps (55%)
      - 504 ps
-   * - ``upd_ready``, ``rel_valid``, ``rel_slot``, ``rd_req_valid``,
-       ``rd_req_slot``, ``rd_req_row``, ``cfg_ack``, ``cfg_rdata``
+   * - ``upd_ready``, ``rel_valid``, ``rel_slot``, ``cfg_ack``,
+       ``cfg_rdata``
      - south
      - 660 ps (55%)
      - 504 ps
+   * - ``rd_req_valid``, ``rd_req_slot``, ``rd_req_row``, ``rd_req_rows``
+     - south
+     - 840 ps (70%)
+     - 324 ps
    * - ``rd_rsp_valid``, ``rd_rsp_data``
      - south
      - 720 ps (60%)
@@ -174,7 +191,13 @@ fraction is applied to the period of the mode.
 
 The read return gets the larger outside share because the top's return
 register stands at the crossbar in the middle of the die, with no register
-near the partition. Minimum delays are 0. Every input, ``clk`` included, is
+near the partition. The read request gets 70% outside because the top's
+bank schedule takes about 740 ps after the partition pin, wire included
+(``runs/ceq_route.rst``), so the request must leave from a flop near the
+pin. Minimum delays are 0, except on the egress inputs, which are held
+70 ps before the partition's mean arrival. The top's registers lead the
+partition's by up to about 60 ps at FF, and the egress nets cross the top
+with no row for a hold cell, so the partition carries that hold delay. Every input, ``clk`` included, is
 driven by a ``BUFx4_ASAP7_75t_R`` and every output carries 5 fF, as the top
 presents them. The partition's timing views are written from constraints of
 their own without any driving cell, because one on the clock would be counted

@@ -157,9 +157,15 @@ Scan chains
      - ``reg_clk``
      - the register port's ``reg_clk`` flops
 
-The chains are stitched by location at each level. Their lengths come from
-the flow's scan report and are recorded in the run records. Both clocks must
-pulse during shift, since chain 8 is on ``reg_clk``.
+The chains are stitched by location at each level and ordered again by
+clock arrival once the clock tree is built, chain 8 excepted. Their lengths
+come from the flow's scan report and are recorded in the run records. Both
+clocks must pulse during shift, since chain 8 is on ``reg_clk``.
+
+In the shift mode the scan ports have 40% of the 10 ns cycle outside the
+block. In the functional mode they carry no data, and the block leaves them
+10% of the cycle outside, since the core chains end in partitions up to
+700 um from their ports.
 
 Power
 -----

@@ -45,8 +45,16 @@ reason = "scan chains are stitched after placement; the RTL leaves scan_in unrea
 # which the locked limits leave to the project
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+# the scan ports carry no data in the functional mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 10]
+output_pct = [0, 10]
 
 [[timing.port]]
 name = ["test_mode", "scan_en"]
