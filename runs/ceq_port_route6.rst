@@ -168,6 +168,49 @@ bookkeeping: the three rows of ``signoff/pending`` have nothing left under
 them, and ``runs/signoff.csv`` still holds the figures of sign-off 3. The lock
 check had nothing to compare from the working copy where the run was made.
 
+Sign-off 4
+----------
+
+With the pending rows removed, ``make signoff-port`` (6 threads, ``--record``)
+ran on the same database from a checkout of commit 40fc5f0, in which the
+partition's flow files are those of route 6. Finishing was up to date and
+only the views were written again. The run took 31 minutes::
+
+    PASS  slack        36 of 36 items passed, 290 s
+    PASS  clocks       10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 45 of the die's 225 windows; --seed draws others
+    PASS  lvs          7 of 7 items passed
+    N/A   record       24 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ceq_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table:: Sign-off 4 figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, SS and TT and FF (functional)
+     - +19.2, +150.0, +218.8 ps
+   * - hold slack, FF and TT and SS
+     - +3.9, +12.3, +22.5 ps
+   * - clock latency at SS, skew, port skew
+     - 259.0 ps, 85.4 ps, 42.9 ps
+   * - clock slew at TT
+     - 52.1 ps
+   * - power at TT (workload), SRAM share
+     - 37.1 mW, 28.4 mW
+   * - static IR drop
+     - 0.50% (3.5 mV)
+   * - cells placed, utilization
+     - 39,114, 54.5%
+   * - lines and branches covered, mutants caught
+     - 100.0%, 99.2%, 27 of 30 and 19 of 20
+
+The partition is signed off at that commit. The later commit a2a98f8
+changes its constraints (the read request leaves within 0.30 of the cycle,
+the egress inputs are held 70 ps early), and those take effect at its next
+build, which has not run.
+
 Not settled
 -----------
 

@@ -251,3 +251,53 @@ written by ``signoff run --record`` from ``make signoff-port``.
      - 1 (V1.S.2)
      - 5,958, 39,956
      - ceq_port_route
+   * - route 6
+     - ``ceq_port``
+     - gate registers split into places, route-stage reference from routed arrivals, repair of register clock slew only and V1 spacing; routed clean
+     - +17.4
+     - 0
+     - -6.4 (FF)
+     - 0
+     - 0
+     -
+     - ceq_port_route6
+   * - run 16a
+     - ``ceq``
+     - placement on the finished partition's views, one ABC mapping (comparison)
+     - -133.8
+     - -411.4
+     -
+     -
+     -
+     - 4,794, 45,230
+     - ceq_route
+   * - run 16
+     - ``ceq``
+     - partition outputs' logic mapped for delay first; tree; global route stopped, not converging
+     - -103.5
+     - -3,022
+     - -13.5 (FF)
+     - 59,670 (first pass)
+     -
+     - 4,810, 45,413 placed
+     - ceq_route
+   * - run 17
+     - ``ceq``
+     - top chains by clock arrival, scan ports 10% outside in the functional mode; tree
+     - -81.1
+     - -1,926
+     - -13.2 (FF)
+     - 60,960 (first pass)
+     -
+     -
+     - ceq_route
+   * - sign-off 4
+     - ``ceq_port``
+     - route 6 at commit 40fc5f0, whole sign-off run: SIGNOFF PASS, 27 checks pass
+     - +19.2
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 (45 of 225 windows)
+     - 5,892, 39,114
+     - ceq_port_route6
