@@ -260,10 +260,13 @@ The partitions' registers lie the partition latency behind their clock pins.
 The stage reads that latency from the partition's timing view, as the mean of
 the earliest and latest register that its clock tree paths give. A view
 written before the partition's tree has none, and ``PORT_CLOCK_LATENCY`` then
-stands in. Delay buffers at the root bring the mean arrival of each branch to
-that of the partitions' registers: a chain behind the leaf root for the delay
-that every branch needs, and a short chain in front of each branch buffer for
-the rest. The delay of one buffer is measured on the branch that needs most,
+stands in. Delay buffers bring the mean arrival of each branch to that of
+the partitions' registers: a chain behind the leaf root for the delay that
+every branch needs, and a short chain at the far end of each branch, ahead of
+its leaf tree or gates, for the rest. The per-branch chains once stood in
+front of each branch buffer at the root, where about 370 buffers and their
+nets asked the global router for 2,000 tracks in a gcell with 20
+(``runs/ceq_route.rst``). The delay of one buffer is measured on the branch that needs most,
 and the counts are corrected once the buffers have legal places. The long
 wires of the H-tree speed up less from SS to FF than buffer chains do, so a
 branch balanced at SS would be early at FF (by about 47 ps in the trial

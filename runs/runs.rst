@@ -301,3 +301,13 @@ written by ``signoff run --record`` from ``make signoff-port``.
      - 0 (45 of 225 windows)
      - 5,892, 39,114
      - ceq_port_route6
+   * - run 18
+     - ``ceq``
+     - delay buffers at the branch ends; global route converged (28 extra rounds); repair and detailed route not finished
+     - -79.6
+     - -2,207
+     - -12.5 (FF)
+     - 0
+     -
+     -
+     - ceq_route

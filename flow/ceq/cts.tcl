@@ -338,9 +338,9 @@ foreach kind {registers gates banks} pins [list $flop_pins $gate_pins $far_bank_
     set group_net [lindex [buffered_wire [output_net $branch_buffer] $members $path $name] end]
     if {$kind eq "registers"} {
       lappend tree_nets $group_net
-      lappend branches [list $branch_buffer $members 0]
+      lappend branches [list $branch_buffer $members 0 [$group_net getName] $point]
     } elseif {$kind eq "banks"} {
-      lappend branches [list $branch_buffer $members -$::env(CTS_BANK_LEAD)]
+      lappend branches [list $branch_buffer $members -$::env(CTS_BANK_LEAD) [$group_net getName] $point]
     } else {
       set gated {}
       foreach pin $members {
@@ -348,7 +348,7 @@ foreach kind {registers gates banks} pins [list $flop_pins $gate_pins $far_bank_
         lappend tree_nets [[sta::sta_to_db_pin $gclk] getNet]
         set gated [concat $gated [get_pins -of_objects [get_nets -of_objects $gclk] -filter "direction == input"]]
       }
-      lappend branches [list $branch_buffer $gated 0]
+      lappend branches [list $branch_buffer $gated 0 [$group_net getName] $point]
     }
   }
 }
@@ -399,16 +399,22 @@ proc buffers_wanted {steps} {
   }
 }
 
+# A branch's delay buffers go at its far end, ahead of its leaf tree or
+# gates. Placed at the root, the 371 buffers of run 16 and their nets asked
+# for 2,000 tracks where 20 were free, and the global route did not converge.
 set delay_cell [lindex $::env(CTS_BUFFERS) 0]
 set trims [lmap branch $branches {expr 0}]
 proc add_delay {index count} {
-  global branches trims delay_cell root_point
-  set input [get_pins [[lindex $branches $index 0] getName]/A]
+  global branches trims delay_cell
+  lassign [lindex $branches $index] buffer pins lead end point
   for {set added 0} {$added < $count} {incr added} {
-    set net [[sta::sta_to_db_pin $input] getNet]
-    clock_buffer $delay_cell [get_nets [$net getName]] $input $root_point clock_delay_${index}_[lindex $trims $index]
+    set net [get_nets $end]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set delay [clock_buffer $delay_cell $net $loads $point clock_delay_${index}_[lindex $trims $index]]
+    set end [[output_net $delay] getName]
     lset trims $index [expr {[lindex $trims $index] + 1}]
   }
+  lset branches $index 3 $end
 }
 
 set gaps [branch_gaps SS]

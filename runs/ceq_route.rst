@@ -1,0 +1,270 @@
+Top level on the finished partition (runs 16 and 17)
+====================================================
+
+Runs 16 and 17 build the top from synthesis on the views of the finished
+partition (route 5 after its repair stage, the database of sign-off 3), one
+corner a session, and take it towards routing with ``make LEVEL=ceq place
+cts route``. Runs 14 and 15 (``runs/ceq_clock_trial.rst``) had used views of
+the partition's tree stage.
+
+Synthesis and placement
+-----------------------
+
+The worst path of run 15 ran from a partition's ``rd_req_valid`` into
+``bank_busy``. Yosys maps the top with ABC for a 1,200 ps target, and ABC
+takes the partition outputs as arriving at time zero, so the logic behind
+them was mapped for area (18 levels, 620 ps). Run 16 maps the combinational
+fan-out of the four partition instances first and on its own for 300 ps
+(1,501 gates), then the rest for 1,200 ps. A placement of the same views and
+floorplan without that step (run 16a) gives the comparison, at SS with an
+ideal clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 16a, one mapping
+     - run 16, partition outputs first
+   * - ``u_port3/rd_req_valid`` to ``bank_busy``
+     - -33.2 ps
+     - +21.4 ps
+   * - ``u_port0/rd_req_valid`` to ``bank_busy``
+     - +20.8 ps
+     - +60.6 ps
+   * - cells placed, cell area
+     - 45,230, 4,794 um2
+     - 45,413, 4,810 um2
+
+The placed WNS (-164.4 ps in run 16, -133.8 ps in run 16a) is on
+``scan_in[7]`` into ``u_port3``, a path that exists only before the scan
+stage joins the top's flops into the chains.
+
+The partition's read request
+----------------------------
+
+With an ideal clock the view's clock-to-output arc is taken without the
+partition's own latency. With the tree built it is taken whole, and the
+finished partition's view gives 634 to 705 ps from its clock pin to
+``rd_req_valid`` at SS over its load range (about 700 ps at the 17 fF that the
+top hangs on it), of which about 260 ps is the partition's clock latency. The
+request is a flop inside the partition, so about 440 ps is spent between that
+flop and the pin: the flop sits in the egress logic in the north half, drives
+the egress rule as well as the port, and reaches the south edge with a
+slew of 104 to 140 ps. The partition's constraints allowed it, since every
+output towards the top had 0.55 of the cycle outside (540 ps after the
+partition's mean clock arrival).
+
+The top needs about 740 ps after the pin (300 ps of buffered wire from an
+outer partition to the bank schedule, then the schedule), plus 60 ps of
+setup and uncertainty. The read request therefore gets 0.70 of the cycle
+outside in the partition's constraints: it must leave the partition within
+360 ps of the mean arrival, about 620 ps after the partition's clock pin.
+That is a new budget split between the levels and needs no change of the
+RTL. It takes effect at the next partition build.
+
+Clock tree (run 16)
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 16
+   * - WNS, TNS at SS after setup repair
+     - -103.5 ps, -3,022 ps (176 endpoints)
+   * - worst hold at FF after hold repair
+     - -13.5 ps (``u_port0/eg_pause[19]``)
+   * - hold buffers
+     - 4,881
+   * - partition pins at SS, trunk and H-tree
+     - 413.0 ps, 271.5 and 141 ps
+   * - partition registers, top registers at SS
+     - 672.7 ps (latency 259.7 ps from the view), 682.6 ps
+   * - the same at FF
+     - 472.9 ps, 450.3 ps
+
+The worst setup path runs from ``g_read[1].u_queue.head_bank`` through the
+bank schedule's grant and address logic to ``addr_in`` of bank 0, at the west
+end. The flop is clocked at 744 ps (late derate) and bank 0 at 593 ps (early
+derate), against a 20 ps lead that the tree gives the banks on average. The
+logic is 24 levels and 180 ps of wire::
+
+    744.0  g_read[1].u_queue.head_bank[2]$_DFF_P_/CLK
+   1850.9  u_message_buffer.g_bank[0].u_bank.u_macro/addr_in[4]
+   1747.4  data required time
+   -103.5  slack (VIOLATED)
+
+``scan_out[7]`` missed by 81.8 ps. The chain ends in ``u_port3`` at the east
+end and its port is at the southwest corner, about 700 um away, and the
+functional mode gave the scan ports 0.4 of the cycle outside, as the shift
+mode does.
+
+Hold repair at FF, by the pin that each chain of hold buffers ends on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - chains
+   * - ``u_write_buffer.entry_data`` SI (shift links)
+     - 867
+   * - ``u_write_buffer.entry_data`` D (``in_data``)
+     - 732
+   * - ``rd_rsp_data`` SI (shift links)
+     - 444
+   * - ``u_ingress.g_record`` SI (shift links)
+     - 320
+   * - logic inputs and port buffers
+     - about 1,270
+
+Most of the delay sits on scan shift links. The top's chains follow location
+only, and neighbouring flops on different gated branches are clocked tens of
+ps apart.
+
+Global route (run 16)
+---------------------
+
+The route stage's global route did not converge. A global route of the same
+database with no extra rounds gives where the overflow lies::
+
+    Layer   Resource   Demand    Usage   Overflow
+    M2      1615035    328594   20.35%     16230
+    M4      2537996    484143   19.08%     38569
+    M6      2084594    553381   26.55%      3423
+    Total  12721546   1738349   13.66%     59670
+
+Every large overflow is on a horizontal layer, and 83,800 of the overflow
+units (per gcell edge, summed) lie in one 80 by 20 um region, the strip
+between the middle banks and partitions at x = 280 to 360 um. That region
+holds 1,028 hold buffers, 761 of the crossbar's return registers, about 370
+delay buffers of the clock branches, which stand at the tree's root in the
+same strip, and ingress record logic. Run 10 had routed the placed top
+without overflow; the tree and its hold buffers filled the strip.
+
+After 50 extra rounds the router dropped the non-default rules of the clock
+nets (GRT-0273) and started again. The run was stopped in the second set of
+rounds, after about 40 minutes.
+
+Chains by clock arrival (run 17)
+--------------------------------
+
+Run 17 repeats run 16 with the top's core chains stitched again by clock
+arrival before hold repair (``flow/scan_order.tcl``, now shared with the
+partition) and with the scan ports given 10% of the cycle outside in the
+functional mode. The placement is new, since the constraints changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 16
+     - run 17
+   * - placed WNS, TNS (ideal clock)
+     - -164.4 ps, -381.2 ps
+     - -8.7 ps, -34.4 ps
+   * - shift links inside one leaf net, chains 0 to 7
+     - 121 to 242 of 546
+     - 415 to 451 of 546
+   * - hold buffers
+     - 4,881
+     - 2,579
+   * - hold buffer chains ending on SI (write buffer, return registers,
+       ingress records)
+     - 867, 444, 320
+     - 114, 41, 55
+   * - WNS, TNS at SS after the tree
+     - -103.5 ps, -3,022 ps
+     - -81.1 ps, -1,926 ps
+   * - worst hold at FF
+     - -13.5 ps
+     - -13.2 ps
+   * - global route overflow, no extra round
+     - 59,670
+     - 60,960
+
+The stitch wiring grew from 12,352 to 12,997 um. The worst setup path is
+still the bank schedule into ``addr_in`` of bank 0, now from
+``g_read[2].u_queue.head_valid``, and the worst hold path is still the egress
+pause inputs, which the partition's next build takes over.
+
+The overflow did not move. Nearly all of it lay in a few gcells at
+x = 310 to 320 um, y = 141 to 148 um, with a usage of up to 2,013 tracks
+against a capacity of 20. Every net named there is a net of the branch
+delay chains (``clock_delay_*``), with a few crossbar nets. The tree stage
+puts each branch's delay buffers in front of its branch buffer, all 371 of
+them at the tree's root, and legalization packs them into a few rows.
+
+A probe took run 17's database, moved each branch's delay chain from the
+root to the far end of its branch, ahead of the leaf tree (371 buffers on
+42 branches), and routed it globally with no extra round. The overflow
+summed over the reported gcells fell from about 103,000 to 24,950, and the
+largest in one gcell from 1,993 to 192. The router's own table of layer
+totals hardly moved (59,252 against 60,960), while the largest overflow on
+one gcell edge fell from 28 to 18 horizontally and from 31 to 12
+vertically. What remains lies over the middle bank pairs
+(x = 200 to 280 and 360 to 440 um) and along the strip under the east
+partitions, spread thinly, like the overflow that extra rounds cleared in
+run 10. The tree stage now places the delay buffers that way (run 18).
+
+Delay buffers at the branch ends (run 18)
+-----------------------------------------
+
+Run 18 repeats the tree stage of run 17 on the same placement, with each
+branch's delay buffers at the far end of the branch (``flow/ceq/cts.tcl``).
+The other figures of the stage barely moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 17
+     - run 18
+   * - delay buffers (shared, at branch ends or in front)
+     - 1, 371 in front
+     - 2, 289 at the ends
+   * - WNS, TNS at SS
+     - -81.1 ps, -1,926 ps
+     - -79.6 ps, -2,207 ps
+   * - worst hold at FF, hold buffers
+     - -13.2 ps, 2,579
+     - -12.5 ps, 2,785
+   * - top registers at SS and FF (partition registers 672.8 and 472.8 ps)
+     - 683.4 ps, 451.1 ps
+     - 688.1 ps, 456.9 ps
+   * - global route, first pass: largest overflow on a gcell edge, H and V
+     - 28, 31
+     - 18, 12
+   * - global route of the route stage
+     - not converging (run 16)
+     - no overflow after 28 extra rounds, 59 minutes, 1,386 mm
+
+The route stage's global route converged::
+
+    [INFO GRT-0096] Final congestion report:
+    Total         12721503       2210546           17.38%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1386391 um
+    [INFO GRT-0303] Global routing runtime = 00:58:50
+
+Run 18 used the route stage as it stood before commit 40fc5f0, which reads
+the constraints again after the global-route estimate. Its repair on the
+global routes and its detailed route were still running when this record
+was written, and the top has no routed database, GDS or sign-off run yet.
+
+Open at the top after run 18:
+
+- Setup at SS: -79.6 ps after the tree, on the bank schedule's grant and
+  address logic into ``addr_in`` of bank 0, from
+  ``g_read[2].u_queue.head_valid`` clocked at 755 ps to the bank at 611 ps
+  (late and early derates). The top's branches spread
+  by about 48 ps at SS (656 to 704 ps, mean of each branch), and the far
+  banks stand 180 ps of wire from the schedule.
+- Hold at FF: -12.5 ps on the egress pause inputs, which the partition's
+  next build takes over with its new budget.
+- Insertion delay: 688 ps at SS to the top's registers and 673 ps to the
+  partitions', against 595 ps. The trunk takes 273 ps against 200, and the
+  partition 260 ps against 180.
+- 910 hold buffer chains end on ``u_write_buffer.entry_data`` D pins: the
+  ``in_data`` inputs have a minimum delay of 0 from the reference register,
+  and the write buffer's gated branches are clocked after it.
+- The global route needs 28 extra rounds (59 minutes) to clear the overflow
+  over the middle bank pairs and under the east partitions.
