@@ -331,10 +331,14 @@ within about 490 um, inside the read return's outside budget of 720 ps.
        cycle. Each port's holding register now adds a release of the slot
        that it already holds to that register's amount, and a run of one
        slot takes one place of the bank. Both changes together give 128
-       bits a cycle on every port in the pattern. Open: four ports that
+       bits a cycle on every port in the pattern. Not fixed: four ports that
        release a different slot of one regfile bank with every message
        still share one bank operation a cycle (*Specification*, section
-       *Slot manager*).
+       *Slot manager*). Each regfile bank does one read-modify-write a
+       cycle, and slot s has its word in bank s mod 8, as the plan fixes
+       the memories, so no change short of a new slot manager serves
+       that pattern. It lasts at most while the 128 slots of one bank
+       drain, and the RTL is frozen with it.
      - ``test=banks``, phase ``bank_pattern``: 128.000 bits a cycle
    * - DR-17
      - medium

@@ -907,3 +907,19 @@ in the twelve runs in which the outcome differed.
 The slot ownership protocol and the enqueue pipeline are model-checked
 before the RTL, and a Python reference model follows this specification at
 transaction level. Both are described in *Models*.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 9d67f85, the last commit that changed
+``rtl/``. The freeze was declared after the partition's sign-off 4 and the
+top's runs 16 to 18, in which no miss called for a change of the RTL: the
+read request path was closed by a new budget split between the levels, the
+top's routing congestion by the clock tree, and the remaining top-level
+misses lie in the clock tree and in synthesis (``runs/ceq_route.rst``). The
+bench covers 99.5% of the lines and 99.0% of the branches of the whole
+design, and CI runs coverage. The open throughput case of DR-16 in *Design
+review* is a limit of the slot manager's memories and stays as it is. From
+the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, recorded in ``runs/``.
+

@@ -246,9 +246,18 @@ The route stage's global route converged::
     [INFO GRT-0303] Global routing runtime = 00:58:50
 
 Run 18 used the route stage as it stood before commit 40fc5f0, which reads
-the constraints again after the global-route estimate. Its repair on the
-global routes and its detailed route were still running when this record
-was written, and the top has no routed database, GDS or sign-off run yet.
+the constraints again after the global-route estimate. On the converged
+global routes that stage read -914.5 ps of setup and -465.1 ps of hold,
+against -79.6 and -12.5 ps after the tree. A global route of the same
+database with no extra round, timed with the constraints read after the
+estimate, gives -181.4 and -16.9 ps, with bank 0 clocked at 541 ps against
+611 ps after the tree. The global router reads no constraints before it
+routes, so it knows no clock net, and its 28 rounds of detours took clock
+nets as well. The next run is to read the constraints before the global
+route, so that clock nets are routed first and on M4 to M7 only. The repair
+and detailed route of run 18 were still running when this record was
+written, and were stopped with the session, so the top has no routed
+database, GDS or sign-off run yet.
 
 Open at the top after run 18:
 
@@ -257,7 +266,10 @@ Open at the top after run 18:
   ``g_read[2].u_queue.head_valid`` clocked at 755 ps to the bank at 611 ps
   (late and early derates). The top's branches spread
   by about 48 ps at SS (656 to 704 ps, mean of each branch), and the far
-  banks stand 180 ps of wire from the schedule.
+  banks stand 180 ps of wire from the schedule. With the bank clocked 20 ps
+  ahead of the flop, as the tree aims, about 20 ps would still be missing.
+  ABC maps that logic for the whole 1,200 ps and sees neither the wire nor
+  the bank's 50 ps setup.
 - Hold at FF: -12.5 ps on the egress pause inputs, which the partition's
   next build takes over with its new budget.
 - Insertion delay: 688 ps at SS to the top's registers and 673 ps to the
