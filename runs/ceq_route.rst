@@ -252,9 +252,11 @@ against -79.6 and -12.5 ps after the tree. A global route of the same
 database with no extra round, timed with the constraints read after the
 estimate, gives -181.4 and -16.9 ps, with bank 0 clocked at 541 ps against
 611 ps after the tree. The global router reads no constraints before it
-routes, so it knows no clock net, and its 28 rounds of detours took clock
-nets as well. The next run is to read the constraints before the global
-route, so that clock nets are routed first and on M4 to M7 only. The repair
+routes, so it knows no clock net (``GRT-0019 Found 0 clock nets``), and its
+28 rounds of detours can move clock nets like any other. That is the likely
+cause, and it is not yet shown. The next run is to read the constraints
+before the global route, so that clock nets are routed first and on M4 to
+M7 only. The repair
 and detailed route of run 18 were still running when this record was
 written, and were stopped with the session, so the top has no routed
 database, GDS or sign-off run yet.

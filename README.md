@@ -71,9 +71,10 @@ bench).
 Open, in the order they block sign-off:
 
 - The top has no detailed route, GDS or sign-off run. Its route stage read
-  -914.5 ps of setup and -465.1 ps of hold on the converged global routes:
-  the global router reads no constraints, knows no clock net, and detoured
-  clock nets with the rest (`runs/ceq_route.rst`, run 18).
+  -914.5 ps of setup and -465.1 ps of hold on the converged global routes.
+  The global router reads no constraints and knows no clock net, so its
+  detours can take clock nets; that likely cause is not yet shown
+  (`runs/ceq_route.rst`, run 18).
 - The top misses setup by 79.6 ps after its tree, on the bank schedule's
   grant and address logic into bank 0, with the launching flop clocked
   about 76 ps after the bank, and hold by 12.5 ps at FF on the egress pause
