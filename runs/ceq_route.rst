@@ -253,8 +253,9 @@ database with no extra round, timed with the constraints read after the
 estimate, gives -181.4 and -16.9 ps, with bank 0 clocked at 541 ps against
 611 ps after the tree. The global router reads no constraints before it
 routes, so it knows no clock net (``GRT-0019 Found 0 clock nets``), and its
-28 rounds of detours can move clock nets like any other. That is the likely
-cause, and it is not yet shown. The next run is to read the constraints
+28 rounds of detours can move clock nets like any other. With the
+constraints read first, a global route of the same database finds 766 clock
+nets. That is the likely cause, and it is not yet shown. The next run is to read the constraints
 before the global route, so that clock nets are routed first and on M4 to
 M7 only. The repair
 and detailed route of run 18 were still running when this record was
