@@ -41,3 +41,10 @@ by clock arrival, the partition's sign-off run and its pending list) passed
 all eleven steps, in about 26 minutes each. Both ran at a lower priority
 beside a 12-thread routing run of the partition, and ``bench`` took 572 and
 733 seconds of it, against 8 minutes before the two new bench phases.
+
+A clean run of commit 5a805d1 (the read-meets-event bench phase, the
+partition's route 6 flow, the top's synthesis step for the partition
+outputs, chain order and branch delay placement, and the new budget split)
+passed all eleven steps in about 25 minutes, at a lower priority beside an
+8-thread routing run of the top; ``bench`` took 739 seconds of it. The
+commits after it change only documents and records.
