@@ -229,8 +229,14 @@ module ceq_bank_schedule
     end
   end
 
+  // The checks start with the first reset: before it the state is not
+  // defined, and a top that resets through a pipeline reaches here late.
+  // The flag has no load outside the checks and synthesis removes it.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) checks_armed <= 1'b1;
+    if (checks_armed && rst_n) begin
       assert ((read_enable & ~bank_busy) == '0) else $error("bank read in a cycle marked free for writes");
     end
   end

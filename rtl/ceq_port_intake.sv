@@ -111,8 +111,14 @@ module ceq_port_intake
     end
   end
 
+  // The checks start with the first reset: before it the state is not
+  // defined, and a top that resets through a pipeline reaches here late.
+  // The flag has no load outside the checks and synthesis removes it.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) checks_armed <= 1'b1;
+    if (checks_armed && !reset) begin
       assert (!(work_valid && work_mask == '0)) else $error("update with an empty mask");
     end
   end

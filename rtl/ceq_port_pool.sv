@@ -227,8 +227,14 @@ module ceq_port_pool
     end
   end
 
+  // The checks start with the first reset: before it the state is not
+  // defined, and a top that resets through a pipeline reaches here late.
+  // The flag has no load outside the checks and synthesis removes it.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) checks_armed <= 1'b1;
+    if (checks_armed && !reset) begin
       assert (!(slip_valid && write_valid)) else $error("pool write slipped twice");
       assert (!(consume_fresh && fresh_count == '0)) else $error("fresh entry taken from an empty buffer");
     end
