@@ -173,6 +173,12 @@ proc pair_synchronizers {orders} {
   return $orders
 }
 
+# a partition's scan_out pin beside the given scan_in pin
+proc return_pin {end_pin} {
+  set partition [$end_pin getInst]
+  $partition findITerm [string map {scan_in scan_out} [[$end_pin getMTerm] getName]]
+}
+
 # ordered flops and ends of each chain
 set orders [dict create]
 set ends [dict create]
@@ -187,7 +193,9 @@ if {$level eq "ceq_port"} {
     dict set ends $chain {}
   }
 } else {
-  # chain i runs through top flops into chain i mod 2 of partition i / 2
+  # Chain i enters chain i mod 2 of partition i / 2 first and then runs through top flops
+  # to its output port, so that the partition's scan_in pin stays on the top's scan_in
+  # port as the RTL connects it.
   set partitions {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "ceq_port"} {
@@ -204,7 +212,8 @@ if {$level eq "ceq_port"} {
   }
   set shares [split_by_x [dict get $flops clk] $anchors]
   for {set chain 0} {$chain < 8} {incr chain} {
-    dict set orders $chain [serpentine [dict get $shares $chain] 1 [port_centre "scan_in\[$chain\]"]]
+    set return_pin [return_pin [dict get $ends $chain]]
+    dict set orders $chain [serpentine [dict get $shares $chain] 0 [centre [$return_pin getBBox]]]
   }
 
   # the reg_clk domain has a chain of its own, so no chain changes clock
@@ -225,13 +234,16 @@ if {$chained != $scan_flops} {
 }
 
 # The chain's first net is the one that reaches the old load of scan_in, an input buffer
-# where the placer added one, else the port's own net.
+# where the placer added one, else the port's own net. A chain that enters a partition
+# starts at the partition's scan_out pin instead, and its scan_in pin keeps its net.
 proc chain_input {chain end_pin} {
   set block [ord::get_db_block]
-  if {$end_pin ne {} && [$end_pin getNet] ne "NULL"} {
-    set net [$end_pin getNet]
-    $end_pin disconnect
-    return $net
+  if {$end_pin ne {}} {
+    set return_pin [return_pin $end_pin]
+    if {[$return_pin getNet] eq "NULL"} {
+      $return_pin connect [odb::dbNet_create $block "[[$end_pin getInst] getName]_scan_out$chain"]
+    }
+    return [$return_pin getNet]
   }
   [$block findBTerm "scan_in\[$chain\]"] getNet
 }
@@ -293,7 +305,11 @@ set wire_length 0.0
 foreach chain $chains {
   lassign $chain index order end_pin port
   set net [chain_input $index $end_pin]
-  lassign [port_centre "scan_in\[$index\]"] last_x last_y
+  if {$end_pin ne {}} {
+    lassign [centre [[return_pin $end_pin] getBBox]] last_x last_y
+  } else {
+    lassign [port_centre "scan_in\[$index\]"] last_x last_y
+  }
   foreach member $order {
     lassign $member inst x y
     set scan_input [$inst findITerm SI]
@@ -305,18 +321,10 @@ foreach chain $chains {
     set last_y $y
   }
 
-  if {$end_pin ne {}} {
-    $end_pin connect $net
-    set partition [$end_pin getInst]
-    set return_pin [$partition findITerm [string map {scan_in scan_out} [[$end_pin getMTerm] getName]]]
-    if {[$return_pin getNet] eq "NULL"} {
-      $return_pin connect [odb::dbNet_create $block "[$partition getName]_scan_out$index"]
-    }
-    set net [$return_pin getNet]
-  }
   replace_tie $port $net
-  puts [format "chain %d: %d flops to %s" $index [llength $order] \
-    [expr {$end_pin eq {} ? $port : "[[$end_pin getInst] getName]/[[$end_pin getMTerm] getName]"}]]
+  puts [format "chain %d: %s, %d flops to %s" $index \
+    [expr {$end_pin eq {} ? "from its port" : "from [[$end_pin getInst] getName]/[[$end_pin getMTerm] getName]"}] \
+    [llength $order] $port]
 }
 puts [format "stitch wiring %.0f um, %.2f um a flop" $wire_length [expr {$wire_length / $chained}]]
 

@@ -20,8 +20,9 @@ proc distance {from to} {
   expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
 
-# A chain ends at its scan_out port, or at the scan input of a partition,
-# where the top's part of a core chain hands over.
+# A chain runs from its scan_in port to its scan_out port. A core chain of
+# the top enters its partition first, and its own flops start at the
+# partition's scan_out pin.
 if {![info exists scan_chains]} {
   set scan_chains {0 1}
 }
@@ -75,9 +76,20 @@ set old_orders [dict create]
 set chain_ends [dict create]
 set stitch_buffers [dict create]
 set wire_before 0.0
+set chain_starts [dict create]
 foreach chain $scan_chains {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set last [port_centre "scan_in\[$chain\]"]
+  set loads [lindex [scan_loads $net] 0]
+  if {[llength $loads] == 1 && ![string match *dbBTerm* [lindex $loads 0]]
+      && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+    set pin [lindex $loads 0]
+    set return_pin [[$pin getInst] findITerm [string map {scan_in scan_out} [[$pin getMTerm] getName]]]
+    set net [$return_pin getNet]
+    set box [$return_pin getBBox]
+    set last [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+  }
+  dict set chain_starts $chain $last
   set order {}
   while {1} {
     lassign [scan_loads $net] loads buffers
@@ -88,9 +100,12 @@ foreach chain $scan_chains {
       error "chain $chain: [llength $loads] scan loads on [$net getName]"
     }
     set load [lindex $loads 0]
-    if {[string match *dbBTerm* $load] || [[[$load getInst] getMaster] isBlock]} {
+    if {[string match *dbBTerm* $load]} {
       dict set chain_ends $chain $load
       break
+    }
+    if {[[[$load getInst] getMaster] isBlock]} {
+      error "chain $chain: enters [[$load getInst] getName] after its first flop"
     }
     set inst [$load getInst]
     lappend order $inst
@@ -192,7 +207,7 @@ dict for {chain old_order} $old_orders {
   }
 
   set order {}
-  set position [port_centre "scan_in\[$chain\]"]
+  set position [dict get $chain_starts $chain]
   set previous {}
   while {[dict size $grid] > 0} {
     lassign $position x y
@@ -252,11 +267,11 @@ dict for {chain old_order} $old_orders {
 
 # stitching
 # The first flop takes the net that reached the old first one, behind any
-# input buffer of the port.
+# input buffer of the port or the partition's scan_out pin.
 set wire_after 0.0
 dict for {chain order} $orders {
   set net [[[lindex [dict get $old_orders $chain] 0] findITerm SI] getNet]
-  set last [port_centre "scan_in\[$chain\]"]
+  set last [dict get $chain_starts $chain]
   foreach inst $order {
     set input [$inst findITerm SI]
     $input disconnect
