@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/parasitics.tcl
+source flow/steps.tcl
 
 # The typical corner is loaded for the clock slew limit, which sign-off
 # applies there.
@@ -304,15 +305,18 @@ foreach round {1 2 3 4 5} {
 }
 set_max_transition $data_slew_limit [current_design]
 
-# slew, capacitance and fanout, then setup and hold
+# slew, capacitance and fanout, then setup and hold, unless the level has a
+# repair of its own
 # scan_en is released for hold repair as in the clock tree stage.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-set_false_path -hold -to [get_pins -hierarchical */SE]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-unset_path_exceptions -hold -to [get_pins -hierarchical */SE]
-set_case_analysis 0 [get_ports scan_en]
+if {![level_step repair]} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -hold -to [get_pins -hierarchical */SE]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  unset_path_exceptions -hold -to [get_pins -hierarchical */SE]
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # new and resized cells are legalized around the fixed rest
 set changed {}

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/steps.tcl
 
 read_timing_libraries $::env(CORNER)
 read_db $level_dir/pdn.odb
@@ -21,6 +22,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
+level_step port_buffers
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 

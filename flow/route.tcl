@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/steps.tcl
 
 read_timing_libraries {SS FF}
 read_db $level_dir/cts.odb
@@ -34,6 +35,7 @@ read_sdc constraints/$level.sdc
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+level_step global_routes
 
 # incremental repair, then the moved cells rerouted
 # scan_en is released for hold repair as in the clock tree stage.
@@ -65,6 +67,8 @@ if {[check_antennas]} {
   repair_antennas -iterations 5
   check_placement -verbose
 }
+
+level_step before_detailed_route
 
 # detailed route
 # a marker report after every iteration, so a run that does not converge

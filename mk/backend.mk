@@ -110,7 +110,7 @@ $(level_dir)/cts.odb: $(stamp_dir)/cts
 
 # global and detailed routing, and the extracted parasitics of the result
 $(stamp_dir)/route: $(level_dir)/cts.odb FORCE
-	@flow/stamp.sh $@ $< flow/common.tcl flow/route.tcl constraints/$(LEVEL).sdc $(views_lib) -- $(route_env)
+	@flow/stamp.sh $@ $< flow/common.tcl flow/steps.tcl $(level_steps) flow/route.tcl constraints/$(LEVEL).sdc $(views_lib) -- $(route_env)
 
 $(level_dir)/route.odb: $(stamp_dir)/route
 	$(route_env) $(openroad_run) -log $(log_dir)/route.log flow/route.tcl
@@ -118,7 +118,7 @@ $(level_dir)/route.odb: $(stamp_dir)/route
 
 # repair of the routed layout at every corner, and the changed nets rerouted
 $(stamp_dir)/eco: $(level_dir)/route.odb FORCE
-	@flow/stamp.sh $@ $< $(level_dir)/route.spef flow/common.tcl flow/parasitics.tcl flow/eco.tcl constraints/$(LEVEL).sdc \
+	@flow/stamp.sh $@ $< $(level_dir)/route.spef flow/common.tcl flow/parasitics.tcl flow/steps.tcl $(level_steps) flow/eco.tcl constraints/$(LEVEL).sdc \
 	  $(views_lib) \
 	  -- $(eco_env)
 

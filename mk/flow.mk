@@ -7,6 +7,9 @@ stamp_dir = $(level_dir)/stamps
 log_dir = $(level_dir)/logs
 openroad_run = openroad -no_init -no_splash -threads $(THREADS) -exit
 
+# a level's own steps in the shared stage scripts (flow/steps.tcl)
+level_steps = $(wildcard flow/$(LEVEL)/steps.tcl)
+
 views_lef = $(foreach view,$($(LEVEL)_VIEWS),build/$(view)/views/$(view).lef)
 views_lib = $(foreach view,$($(LEVEL)_VIEWS),build/$(view)/views/$(view)_$(CORNER).lib)
 
@@ -56,7 +59,7 @@ $(level_dir)/pdn.odb: $(stamp_dir)/pdn
 
 # placement and its timing report
 $(stamp_dir)/place: $(level_dir)/pdn.odb FORCE
-	@flow/stamp.sh $@ $< flow/common.tcl flow/place.tcl constraints/$(LEVEL).sdc $(views_lib) \
+	@flow/stamp.sh $@ $< flow/common.tcl flow/steps.tcl $(level_steps) flow/place.tcl constraints/$(LEVEL).sdc $(views_lib) \
 	  -- $(place_env)
 
 $(level_dir)/place.odb: $(stamp_dir)/place
