@@ -33,6 +33,11 @@ ceq_port_MAX_LAYER = M6
 ceq_MAX_LAYER = M7
 MIN_LAYER = M2
 MIN_CLOCK_LAYER = M4
+# The top's clock nets run long (trunk and H-tree over 300 um). On M5 to M7
+# the partition pins came 50 to 78 ps earlier than on M4 to M7, on run 23's
+# global routes (probe 23c, runs/ceq_route.rst).
+ceq_MIN_CLOCK_LAYER = M5
+min_clock_layer = $(or $($(LEVEL)_MIN_CLOCK_LAYER),$(MIN_CLOCK_LAYER))
 
 # placement
 TIMING_VT = L R

@@ -22,7 +22,7 @@ floorplan_env = $(common_env) TIMING_VT='$(TIMING_VT)' CORNER='$(CORNER)' \
   TAP_DISTANCE='$(TAP_DISTANCE)' MACRO_HALO='$(MACRO_HALO)'
 pdn_env = $(common_env) MACRO_HALO='$(MACRO_HALO)'
 place_env = $(common_env) TIMING_VT='$(TIMING_VT)' CORNER='$(CORNER)' PLACE_DENSITY='$(PLACE_DENSITY)' \
-  MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' MIN_CLOCK_LAYER='$(MIN_CLOCK_LAYER)'
+  MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' MIN_CLOCK_LAYER='$(min_clock_layer)'
 check_env = $(place_env) MACRO_HALO='$(MACRO_HALO)' UTILIZATION='$($(LEVEL)_UTILIZATION)' UTILIZATION_TOLERANCE='$(UTILIZATION_TOLERANCE)'
 
 .PHONY: synth floorplan pdn place views ci-flow check-floorplan check-floorplan-fault ci-flow-fault flow-clean FORCE

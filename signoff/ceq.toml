@@ -43,6 +43,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL leaves scan_in unread and ties scan_out low"
 
+# crossings of the top (Specification, sections Clocks and resets and
+# Register port): two resets, the register port's handshake in both
+# directions, and the data that each side holds while the other samples it
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "asynchronous reset inputs; each enters a two-flop synchroniser of its own clock (u_reset.u_core_sync, u_reset.u_reg_sync), whose output alone resets the logic"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request"]
+reason = "the register port's request, a level in reg_clk held until the acknowledge returns, enters clk through u_reg_port.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ack"]
+reason = "the core's acknowledge, a flop in clk held until the request falls, enters reg_clk through u_reg_port.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_we", "u_reg_port.request_address", "u_reg_port.request_wdata"]
+reason = "request fields, loaded in reg_clk only when a request starts and held until it is acknowledged; the core takes them on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_rdata"]
+reason = "read data, held in clk while the acknowledge is high; reg_rdata takes it on the synchronised acknowledge"
+
 # budgets of the scan and test ports, and of every port in the shift mode,
 # which the locked limits leave to the project
 [[timing.port]]
