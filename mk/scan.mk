@@ -46,6 +46,17 @@ $(level_dir)/reports/scan_chains_final.rpt: $(stamp_dir)/scan_check_final
 scan-check: $(scan_report)
 	@cat $<
 
+# the check must fail on a top whose chain 0 takes a top flop before its partition
+.PHONY: scan-check-fault
+scan-check-fault: $(level_dir)/scan.odb
+	@mkdir -p build/scan/check_fault
+	$(scan_env) ODB=$< FAULT_ODB=build/scan/check_fault/late.odb $(openroad_run) -log build/scan/check_fault/fault.log \
+	  tests/scan/late_partition.tcl
+	! $(scan_env) $(scan_port_env) ODB=build/scan/check_fault/late.odb REPORT=build/scan/check_fault/chains.rpt \
+	  $(openroad_run) -log build/scan/check_fault/check.log tests/scan/check_chains.tcl
+	@grep -q "FAIL chain 0: enters u_port0/scan_in\[0\] after 1 top flops, not first" build/scan/check_fault/check.log
+	@echo "scan-check-fault: the chain that enters its partition late was caught"
+
 # shift simulation of the netlist, cells modelled from their Liberty functions
 scan_sim_dir = build/scan/$(LEVEL)$(if $(scan_final),_final)
 scan_bench = $(if $(filter ceq,$(LEVEL)),scan_top_tb,scan_port_tb)

@@ -229,14 +229,17 @@ module ceq_bank_schedule
     end
   end
 
-  // The checks start with the first reset: before it the state is not
-  // defined, and a top that resets through a pipeline reaches here late.
-  // The flag has no load outside the checks and synthesis removes it.
-  logic checks_armed = 1'b0;
+  // the unit's checks start once it has been reset (ceq_port_checks_on)
+  logic checks_on;
+
+  ceq_port_checks_on u_checks_on (
+    .clk(clk),
+    .reset(!rst_n),
+    .on(checks_on)
+  );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) checks_armed <= 1'b1;
-    if (checks_armed && rst_n) begin
+    if (checks_on && rst_n) begin
       assert ((read_enable & ~bank_busy) == '0) else $error("bank read in a cycle marked free for writes");
     end
   end

@@ -451,14 +451,17 @@ module ceq_port_egress
     end
   end
 
-  // The checks start with the first reset: before it the state is not
-  // defined, and a top that resets through a pipeline reaches here late.
-  // The flag has no load outside the checks and synthesis removes it.
-  logic checks_armed = 1'b0;
+  // the unit's checks start once it has been reset (ceq_port_checks_on)
+  logic checks_on;
+
+  ceq_port_checks_on u_checks_on (
+    .clk(clk),
+    .reset(reset),
+    .on(checks_on)
+  );
 
   always_ff @(posedge clk) begin
-    if (reset) checks_armed <= 1'b1;
-    if (checks_armed && !reset) begin
+    if (checks_on && !reset) begin
       for (int row = 0; row < ROWS; row++) begin
         assert (!(first_waiting[row] && !first_excused[row] && first_age[row] > 4'd12)) else $error("first beat later than 12 cycles after the decision");
       end

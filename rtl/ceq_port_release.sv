@@ -101,14 +101,17 @@ module ceq_port_release (
   assign enqueue_space = enqueue_reserved < 3'(ENQUEUE_DEPTH);
   assign dequeue_space = dequeue_reserved < 4'(DEQUEUE_DEPTH);
 
-  // The checks start with the first reset: before it the state is not
-  // defined, and a top that resets through a pipeline reaches here late.
-  // The flag has no load outside the checks and synthesis removes it.
-  logic checks_armed = 1'b0;
+  // the unit's checks start once it has been reset (ceq_port_checks_on)
+  logic checks_on;
+
+  ceq_port_checks_on u_checks_on (
+    .clk(clk),
+    .reset(reset),
+    .on(checks_on)
+  );
 
   always_ff @(posedge clk) begin
-    if (reset) checks_armed <= 1'b1;
-    if (checks_armed && !reset) begin
+    if (checks_on && !reset) begin
       assert (enqueue_count <= enqueue_reserved) else $error("enqueue release without a reservation");
       assert (dequeue_count <= dequeue_reserved) else $error("dequeue release without a reservation");
     end

@@ -102,6 +102,7 @@ foreach bterm [lsort -dictionary $inputs] {
   set flops 0
   set clocks {}
   set hop -
+  set flops_before_hop 0
   set length {}
   set last {}
   set output -
@@ -120,6 +121,7 @@ foreach bterm [lsort -dictionary $inputs] {
     if {[[$inst getMaster] isBlock]} {
       set pin [[$load getMTerm] getName]
       set hop "[$inst getName]/$pin"
+      set flops_before_hop $flops
       regexp {\[([0-9]+)\]} $pin -> inner
       if {[dict exists $partition_lengths $inner]} {
         set length [dict get $partition_lengths $inner]
@@ -152,6 +154,11 @@ foreach bterm [lsort -dictionary $inputs] {
   }
   if {$hop ne $partition_pin} {
     fail "chain $chain: enters partition pin $hop in place of $partition_pin"
+  }
+  # a core chain enters its partition first, so that the partition's scan_in
+  # pin stays on the top's scan_in port as in the RTL
+  if {$hop ne "-" && $flops_before_hop > 0} {
+    fail "chain $chain: enters $hop after $flops_before_hop top flops, not first"
   }
   if {[llength $clocks] > 1} {
     fail "chain $chain: crosses clocks [join $clocks {, }] without a lockup latch"
