@@ -43,7 +43,7 @@ define flat_sessions
 	@for corner in SS FF; do grep -E "^(PASS|FAIL|[a-z].*: [0-9]+ passed)" $(2)/$(3)_$$corner.log || true; done
 endef
 
-.PHONY: flat-timing clock-tree-report slvt-share floorplan-figures measure measure-faults
+.PHONY: flat-timing clock-tree-report slvt-share floorplan-figures partition-ports measure measure-faults
 
 flat-timing:
 	$(call flat_sessions,measure/flat_timing.tcl,$(measure_dir)/flat_timing,func)
@@ -89,8 +89,26 @@ floorplan-figures:
 	$(call floorplan_run,channels,$(top_floorplan_odb),$(measure_dir)/floorplan/channels.log)
 	@$(measure_tally) floorplan-figures $(measure_dir)/floorplan/utilization.log $(measure_dir)/floorplan/channels.log
 
+# Top ports that meet only partition pins: one pin each, a short wire, and a
+# buffer behind the pin inside the partition. This stands in for sign-off's
+# port-buffer rule at the top, which cannot see into a partition.
+PORT_REACH = 5
+ports_dir = $(measure_dir)/partition_ports
+ports_top_odb = $(firstword $(wildcard build/ceq/final/ceq.odb) build/ceq/place.odb)
+ports_port_odb = $(firstword $(wildcard build/ceq_port/final/ceq_port.odb) build/ceq_port/place.odb)
+ports_env = LEVEL=ceq PLATFORM_DIR='$(PLATFORM_DIR)' REACH=$(PORT_REACH)
+
+$(ports_dir)/record.txt: $(ports_port_odb)
+	@mkdir -p $(@D)
+	$(ports_env) PASS=partition ODB=$< RECORD=$@ $(measure_openroad) -log $(ports_dir)/record.log measure/partition_ports.tcl
+
+partition-ports: $(ports_dir)/record.txt
+	$(ports_env) PASS=top ODB=$(ports_top_odb) RECORD=$< REPORT=$(ports_dir)/partition_ports.rpt \
+	  $(measure_openroad) -log $(ports_dir)/top.log measure/partition_ports.tcl
+	@cat $(ports_dir)/partition_ports.rpt
+
 measure:
-	@status=0; for target in flat-timing clock-tree-report slvt-share floorplan-figures; do \
+	@status=0; for target in flat-timing clock-tree-report slvt-share floorplan-figures partition-ports; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || status=1; \
 	done; exit $$status
 
@@ -113,8 +131,12 @@ define measure_fault_odb
 	FAULT=tests/cases/$(1).tcl ODB=$(2) OUT=$(measure_fault_dir)/$(1).odb $(measure_fault_tool) -log $(measure_fault_dir)/$(1).make.log flow/fault.tcl > /dev/null
 endef
 
-measure-faults:
+measure-faults: $(ports_dir)/record.txt
 	@mkdir -p $(measure_fault_dir)
+	sed -e 's/ BUF[^ ,]*$$/ AND2x2_ASAP7_75t_R/' $< > $(measure_fault_dir)/ports_record.txt
+	$(call measure_expect_failure,measure_port_unbuffered,$(measure_fault_dir)/ports_unbuffered.log,buffer,\
+	  $(ports_env) PASS=top ODB=$(ports_top_odb) RECORD=$(measure_fault_dir)/ports_record.txt \
+	  REPORT=$(measure_fault_dir)/ports_unbuffered.rpt $(measure_openroad) measure/partition_ports.tcl)
 	$(call measure_expect_failure,measure_missing_spef,$(measure_fault_dir)/missing_spef.log,input,\
 	  $(call flat_env,func,SS,$(FLAT_SDC)) PORT_SPEF=$(measure_fault_dir)/missing.spef OUT=$(measure_fault_dir) $(measure_sta) measure/flat_timing.tcl)
 	$(call measure_expect_failure,measure_clock_latency,$(measure_fault_dir)/clock_latency_timing.log,hold,\
