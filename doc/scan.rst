@@ -42,8 +42,8 @@ Chains
    * - ``ceq``
      - i (0 to 7)
      - ``scan_in[i]``, ``scan_out[i]``
-     - an eighth of the top's ``clk`` flops, then chain i mod 2 of partition
-       ``u_port``\ (i / 2)
+     - chain i mod 2 of partition ``u_port``\ (i / 2), then an eighth of the
+       top's ``clk`` flops
      - ``clk``
    * - ``ceq``
      - 8
@@ -65,7 +65,7 @@ The flops of a domain are sorted by x and cut into equal shares, one for each
 chain. The shares are handed to the chains in the order of their anchor pins
 from west to east. The anchor is the chain's ``scan_in`` pin in the partition
 and the partition pin that the chain enters at the top, so the westmost top
-share feeds ``u_port0``.
+share follows ``u_port0``.
 
 Within a share the flops are taken in horizontal bands, west to east in one
 band and east to west in the next. For n flops spread evenly over an area A,
@@ -75,15 +75,22 @@ uses, with one row as the least height. This gives about 1.6 um of wire per
 flop in the partition. At the top it is about 3 um. There the scan pins sit in
 the southwest corner, far from most shares, and a share can hold two groups
 of flops in different channels, which every band then joins. The nets from
-the partitions' ``scan_out`` pins back to the top's pins add about 3.5 mm.
+the top's ``scan_in`` pins to the partitions' ``scan_in`` pins, and from the
+last flop of each share back to the ``scan_out`` pins, run between the
+southwest corner and the partitions.
 
 Both partition chains have their ports on the south edge (``scan_in[0]`` and
 ``scan_out[0]`` at the west end of the western pin row, ``scan_in[1]`` and
 ``scan_out[1]`` at the east end of the eastern one). Each partition chain
 therefore runs north through one column of its share and south through the
 other, starting in the column nearer its ``scan_in`` pin. The top's core
-chains run north through their share and finish at the partition pin on the
-partition's south edge. Chain 8 turns like a partition chain, since its ports
+chains enter their partition first, as the RTL connects the partition's
+``scan_in`` pins to the top's ``scan_in`` ports, leave it at its ``scan_out``
+pin on the partition's south edge, and run south through their share to the
+``scan_out`` port. Until sign-off 7 they ran through the share first and into
+the partition last; the partitions' ``scan_in`` pins were then fed by top
+flops, which the equivalence and RTL checks of sign-off take as a change of
+the design, since ``[[inserted]]`` names top ports only (runs/ceq_route.rst). Chain 8 turns like a partition chain, since its ports
 and the register block are both in the southwest.
 
 The first stage of a two-flop synchronizer (``stage1`` in ``ceq_sync``) is
@@ -97,11 +104,12 @@ Order by clock arrival
 
 Once a level's clock tree is built and balanced, and before hold repair,
 ``flow/scan_order.tcl`` stitches its chains again: both partition chains,
-and the top's part of core chains 0 to 7, which ends at a partition's
-``scan_in`` pin instead of a port. Chain 8 runs in ``reg_clk`` and keeps its
+and the top's part of core chains 0 to 7, which starts at a partition's
+``scan_out`` pin instead of a port. Chain 8 runs in ``reg_clk`` and keeps its
 location order. Each
 chain keeps its flops, its ports and its synchronizer pairs. It is grown from
-its ``scan_in`` pin, one flop at a time: the next flop is the one within
+its ``scan_in`` pin (at the top, from the partition's ``scan_out`` pin), one
+flop at a time: the next flop is the one within
 15 um of the last whose cost is lowest. The cost is the link's length in um
 plus 1 um for every picosecond of derated skew over 3 ps, where the derated
 skew is the capture flop's clock arrival at FF less the launch flop's, plus
@@ -123,9 +131,9 @@ Stitching
 
 Each flop's SI pin is connected to the QN net of the flop before it. The
 chain's first SI pin takes the net that the ``scan_in`` port drives (through
-its input buffer where placement added one). At the top, the last top flop of
-chain i drives the partition's ``scan_in`` pin in place of the port, and the
-partition's ``scan_out`` pin then drives ``scan_out[i]``.
+its input buffer where placement added one). At the top, the partition's
+``scan_in`` pin keeps the port's net, the partition's ``scan_out`` pin drives
+the first top flop of chain i, and the last one drives ``scan_out[i]``.
 
 The RTL ties every ``scan_out`` low. The stage follows each ``scan_out`` port
 back through buffers to its tie cell, removes the tie and connects the chain
@@ -155,12 +163,17 @@ it after the stage. It fails when:
 - a chain ends at another output than its own ``scan_out``, or enters a flop
   twice;
 - a top chain i does not pass through ``scan_in[i mod 2]`` of ``u_port``\ (i / 2),
-  or chain 8 enters a partition;
+  passes a top flop before it, or chain 8 enters a partition;
 - a chain passes flops of two clock ports, or ends on a synchronizer's first
   stage;
 - a flop is not a scan flop, or is in no chain;
 - the SE pin of a scan flop or clock gate is not driven from ``scan_en``;
 - the design holds a latch other than the clock gates.
+
+``make LEVEL=ceq scan-check-fault`` moves the first top flop of chain 0
+ahead of ``u_port0`` in a copy of the stitched top
+(``tests/scan/late_partition.tcl``), and the target fails unless the check
+reports that chain as entering its partition late.
 
 The memories are macros and have no scan. They are counted in the report and
 are outside every chain, as are the partitions at the top, whose chains are

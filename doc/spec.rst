@@ -362,7 +362,7 @@ test enable on ``scan_en``, and gated registers shift with the rest.
      - path
    * - 0 to 7
      - ``clk``
-     - ``scan_in[i]``, top flops, then chain i mod 2 of partition i/2,
+     - ``scan_in[i]``, chain i mod 2 of partition i/2, then top flops,
        ``scan_out[i]``
    * - 8
      - ``reg_clk``
@@ -922,4 +922,17 @@ design, and CI runs coverage. The open throughput case of DR-16 in *Design
 review* is a limit of the slot manager's memories and stays as it is. From
 the freeze on, an RTL change needs a reason from a report, a review or a
 failing test, recorded in ``runs/``.
+
+Changes since the freeze:
+
+- Commit bd10d43 (reason: the gate-level simulation of sign-off 7 at the
+  top, ``runs/ceq_rebuild.rst``). The RTL's assertions start only after four
+  cycles of reset in a row (``ceq_port_checks_on``), where they started at
+  once or after reset. The top's reset pipeline starts at random and gave
+  the partition false reset pulses in the first cycles, so an assertion of
+  ``u_port0`` fired at 1 ns from random starts. The new registers feed only
+  assertions, which synthesis ignores, and synthesis removes them: the
+  partition keeps its 7,634 flops. Its gate mapping still moved (32,191
+  cells against 32,126 from the RTL before the change), so the partition
+  was built and signed off again.
 
