@@ -1,0 +1,89 @@
+Rebuild from the repository: partition route 8 and the top's run 24
+==================================================================
+
+The build results of earlier sessions (every stage of both levels, sign-off
+6 and 7) were gone at the start of this session, since the machine had been
+replaced. Both levels are built again by make from the committed files.
+Before the rebuild, the changes that sign-off 7 called for and that touch
+the partition went in, so that the partition is built and signed off once.
+
+Changes ahead of the rebuild
+----------------------------
+
+- RTL (commit bd10d43, reason: sign-off 7's gate-level simulation of the
+  top). Every run failed at the first edge on an assertion of
+  ``u_port0.u_release``. The top resets its partitions through a
+  synchronizer and a pipeline register (``u_reset``), which start at random
+  in that check, and the partition saw a false reset pulse in the first
+  cycles. A first version armed the assertions at the first reset (commit
+  c6c01c9): the synthesised top then passed from two random starts and from
+  all ones, and failed from the third start at 2 ns in
+  ``u_port0.u_egress`` (read return without a request), after a one-cycle
+  false pulse. The assertions now start after four cycles of reset in a row
+  (``ceq_port_checks_on``); the top's gate-level simulation of its
+  synthesised netlist then passes all 12 runs from every start (``signoff
+  run --only gatesim`` on the top's synthesised netlist; its final netlist
+  did not exist yet, which that run reports as open). The bench passes at
+  both levels; coverage and mutants of the whole design pass (``--only
+  coverage,mutants``, 830 s); ``make xprop`` and ``make xprop-fault`` pass.
+  Synthesis removes the new registers, but ABC maps the partition
+  differently: 32,191 cells against 32,126 from the RTL at 3b4679c, with
+  the same 7,634 flops.
+- Scan order at the top (commit 322b3e4, reason: sign-off 7's equivalence
+  and RTL checks). Each core chain enters its partition first and then runs
+  through its share of top flops to its ``scan_out`` port, so the
+  partitions' ``scan_in`` pins stay on the top's ``scan_in`` ports as the RTL
+  connects them. The chain check fails a core chain that passes a top flop
+  before its partition, and ``make LEVEL=ceq scan-check-fault`` shows it
+  failing on a copy of the stitched top with one flop moved ahead.
+- The shared stage scripts call a level's own steps (``flow/steps.tcl``,
+  commit 550aaf3), which only that level's stamps hash, so that the top's
+  later changes do not rebuild the partition.
+- Clock nets of the top from M5 up (probe 23c of ``runs/ceq_route.rst``).
+- Crossing entries for the top (sign-off 7 found 81 unlisted crossings):
+  the two resets, the register port's request and acknowledge
+  synchronizers, and the request fields and read data that each side holds
+  while the other samples them.
+- Own check of the top ports that meet only partition pins (``make
+  partition-ports``), see below.
+
+Ports on partition pins
+-----------------------
+
+672 top ports (the egress data, ready and pause bits of the four ports)
+are wired straight to partition pins 4 um below them, through a strip that
+has no rows, by the plan's floorplan (*Floorplan*, section *Pins*).
+Sign-off's electrical check requires a buffer or pad at every port that
+switches, and at the top it reads each partition as a macro, so it cannot
+see the partition's own port buffers, which the partition's sign-off holds
+to the same rule. ``make partition-ports`` checks that each such port meets
+one partition pin, within 5 um, and that the partition's port has a buffer
+as its only driver or load, or nothing at all for an input that the
+partition leaves unread. On the trial placement of this session (the top
+placed on views written from the partition's placement) it read::
+
+    top ports that meet only partition pins: 672, 32 of them inputs that the partition leaves unread
+    longest wire from port to partition pin: 4.07 um (at most 5)
+    PASS partition ports
+
+``make measure-faults`` runs it on a copy of the partition's record in which
+every port buffer is named as an AND gate, and the check fails on the item
+``buffer``. The item stays open in ``signoff/pending`` with a reason that
+starts with 'tool:'.
+
+A buffer at the top was tried first: ``insert_buffer`` cannot start at a
+partition pin (RSZ-3003), and the top's floorplan marks these nets
+dont_touch and keeps rows out of the strip, so a buffer there needs rows
+inside the partitions' halo.
+
+Trial of the top's scan stage
+-----------------------------
+
+The top was synthesised, placed and stitched on views written from the
+partition's placement, to try the new chain order ahead of the partition's
+final views. The chain check passed (4,458 of 4,458 flops in 9 chains, core
+chains 4,363 or 4,364 flops long through the partitions) and the shift
+simulation passed all 9 chains (``make LEVEL=ceq scan-sim``). The trial's
+clock tree stage was stopped during its repair, which worked against
+partition arcs without clock latency (placement views have an ideal clock)
+and is no finding.
