@@ -87,3 +87,16 @@ simulation passed all 9 chains (``make LEVEL=ceq scan-sim``). The trial's
 clock tree stage was stopped during its repair, which worked against
 partition arcs without clock latency (placement views have an ideal clock)
 and is no finding.
+
+Crossings of the trial top
+--------------------------
+
+``signoff run signoff/ceq.toml --only crossings`` on the trial's stitched
+placement (given to the check as the top's final database, in the trial's
+own checkout) matched all 81 crossings of the functional mode to the new
+entries: the two resets, the two synchronizers, 46 request field bits into
+``clk`` and 32 read data bits into ``reg_clk`` (7 of 8 items passed; the
+eighth was the pending row, which is removed). The register port's request
+fields are registers of the top-level nets ``request_we``,
+``request_address`` and ``request_wdata``, and the names in the entries
+follow the netlist. The check runs again on the final top at sign-off.

@@ -63,7 +63,7 @@ reason = "the core's acknowledge, a flop in clk held until the request falls, en
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_port.request_we", "u_reg_port.request_address", "u_reg_port.request_wdata"]
+from = ["request_we", "request_address", "request_wdata"]
 reason = "request fields, loaded in reg_clk only when a request starts and held until it is acknowledged; the core takes them on the synchronised request"
 
 [[crossing]]
