@@ -100,3 +100,14 @@ eighth was the pending row, which is removed). The register port's request
 fields are registers of the top-level nets ``request_we``,
 ``request_address`` and ``request_wdata``, and the names in the entries
 follow the netlist. The check runs again on the final top at sign-off.
+
+Equivalence and RTL match of the trial top
+------------------------------------------
+
+With the new chain order, ``--only equiv`` and ``--only rtl`` on the trial's
+stitched placement pass every item but the pending rows, which are removed:
+the partitions' ``scan_in`` pins are on the ``scan_in`` ports as in the RTL,
+and the ``scan_out`` ports are not compared (``[[inserted]]``). In the RTL
+match 32 of 19,066 compare points rest on 20,000 random cycles, as the check
+notes (``u_ingress.g_offer[0].mask[24]`` and 31 more); in equivalence every
+point is proved. Both run again on the final top at sign-off.
