@@ -381,23 +381,49 @@ global_route -end_incremental -congestion_report_file $level_dir/reports/eco_con
 # repair changed something.
 # A pin that loses its access point stops the router (DRT-1231), also on a
 # net that was not touched. The nets of its instance then lose their wires
-# too, and the router runs once more.
+# too, and the router runs again, up to three more times. The error names
+# only its message ID, so the router's output is captured to find the pin
+# (rebuild of this session: the partition's repair stopped at the first
+# DRT-1231, since the pin was looked for in the error alone).
 proc eco_route {} {
   global level_dir
   detailed_route -output_drc $level_dir/reports/eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 }
-if {[llength $changed] + [llength $mirrored] > 0 && [catch eco_route message]} {
-  if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> name]} {
-    error $message
+proc access_failure {output} {
+  if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $output -> name]} {
+    return {}
   }
-  puts "eco: $message, rerouting the nets of $name"
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  foreach candidate [list $name [string map [list "\\" ""] $name]] {
+    set inst [[ord::get_db_block] findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
     }
   }
-  eco_route
+  return {}
+}
+proc eco_route_retried {} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch eco_route message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set inst [access_failure $output]
+    if {$inst eq {} || $attempt == 4} {
+      error $message
+    }
+    puts "eco: $message on a pin of [$inst getName], whose nets lose their wires before the router runs again"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+if {[llength $changed] + [llength $mirrored] > 0} {
+  eco_route_retried
 }
 
 set markers 0
@@ -442,7 +468,7 @@ while {[llength $conflicts_after] && $v1_rounds < 3} {
     }
   }
   global_route -end_incremental
-  if {[catch eco_route message]} {
+  if {[catch eco_route_retried message]} {
     error "eco: V1 round $v1_rounds: $message"
   }
   set markers 0
