@@ -380,11 +380,12 @@ global_route -end_incremental -congestion_report_file $level_dir/reports/eco_con
 # The detailed router reroutes the whole level, so it runs only when the
 # repair changed something.
 # A pin that loses its access point stops the router (DRT-1231), also on a
-# net that was not touched. The nets of its instance then lose their wires
-# too, and the router runs again, up to three more times. The error names
-# only its message ID, so the router's output is captured to find the pin
-# (rebuild of this session: the partition's repair stopped at the first
-# DRT-1231, since the pin was looked for in the error alone).
+# net that was not touched. The error names only its message ID, so the
+# router's output is captured to find the pin. Then every signal net loses
+# its wires and the router routes the level anew on the kept global routes.
+# In this session's rebuild the partition's repair met such a pin in four
+# runs in a row, each time on another flop, when only the nets of the last
+# one lost their wires (runs/ceq_rebuild.rst).
 proc eco_route {} {
   global level_dir
   detailed_route -output_drc $level_dir/reports/eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
@@ -401,26 +402,27 @@ proc access_failure {output} {
   }
   return {}
 }
-proc eco_route_retried {} {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch eco_route message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set inst [access_failure $output]
-    if {$inst eq {} || $attempt == 4} {
-      error $message
-    }
-    puts "eco: $message on a pin of [$inst getName], whose nets lose their wires before the router runs again"
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
+}
+proc eco_route_retried {} {
+  utl::teeStringBegin
+  set failed [catch eco_route message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  set inst [access_failure $output]
+  if {$inst eq {}} {
+    error $message
+  }
+  puts "eco: $message on a pin of [$inst getName], every signal net loses its wires before the router runs again"
+  destroy_wires [[ord::get_db_block] getNets]
+  eco_route
 }
 if {[llength $changed] + [llength $mirrored] > 0} {
   eco_route_retried
