@@ -111,3 +111,112 @@ and the ``scan_out`` ports are not compared (``[[inserted]]``). In the RTL
 match 32 of 19,066 compare points rest on 20,000 random cycles, as the check
 notes (``u_ingress.g_offer[0].mask[24]`` and 31 more); in equivalence every
 point is proved. Both run again on the final top at sign-off.
+
+Partition route 8
+-----------------
+
+The partition was built by ``make LEVEL=ceq_port views`` on 8 threads at
+commit bd10d43 (stage inputs unchanged since), in a checkout of its own.
+
+.. list-table:: Stage figures, flow's own reports (SS setup, FF hold)
+   :header-rows: 1
+
+   * - stage
+     - route 7 (sign-off 6)
+     - route 8
+   * - placement: WNS, cells, utilization
+     - as in ``runs/ceq_port_route7.rst``
+     - +4.4 ps, 37,402 cells, 52.5%
+   * - scan: WNS after stitching, stitch wiring
+     -
+     - -4.5 ps, 11,699 um (1.53 um a flop)
+   * - tree: WNS, worst hold, mean arrival SS and FF
+     - +3.2, +6.0, 288.8 ps
+     - -8.8, +8.0 ps, 297.0 and 187.0 ps
+   * - global route: WNS before and after its repair
+     -
+     - -41.8 and -1.9 ps
+   * - detailed route: markers by iteration
+     -
+     - 7,375, 842, 590, 16, 0
+   * - route: markers, WNS, worst hold
+     - 0, +21.2, -0.9 ps
+     - 0, -28.5, +0.3 ps
+   * - wire
+     -
+     - 281 mm
+
+The route stage took 95 minutes (12:35 to 14:10). Its one setup miss is the
+output ``rd_req_valid`` (-28.5 ps, TNS the same): a BUFx3 placement buffer
+drives 35.6 fF of wire to the output buffer at 200 ps of slew, where route 7
+read +21.2 ps on the whole partition. The new gate mapping of synthesis is
+the only change of input, so the miss is of this build, and the repair stage
+resizes such drivers.
+
+Repair stage of route 8
+-----------------------
+
+The repair stage changed 9 cells (one clock driver and two data drivers
+resized) and rerouted 14 nets, and its detailed route then stopped with
+DRT-1231 (a pin without an access point) on flops that the repair had not
+touched:
+
+.. list-table::
+   :header-rows: 1
+
+   * - router run
+     - markers by iteration
+     - stopped on
+   * - 1
+     - (first iteration)
+     - ``u_registers/drops[400]`` D
+   * - 2, after the nets of that flop lost their wires
+     - (first iteration)
+     - ``u_enqueue/key4[1]`` SE
+   * - 3, the same for that flop (``scan_en`` among its nets)
+     - 707, 596
+     - ``u_registers/drops[704]`` SE
+   * - 4, the same
+     - 1,141, 1,009, still running
+     - killed at the end of the session
+
+The stage first stopped at once: in this OpenROAD the error of
+``detailed_route`` names only its ID (``DRT-1231``), and the stage looked for
+the pin in it. It now captures the router's output to find the pin (commit
+35c210b of this session, which gave runs 2 to 4). Since each rerun met
+another pin, and its marker counts did not fall the way the route stage's
+did, the stage now takes the other cure of *signoff help closing*: after a
+DRT-1231 every signal net loses its wires and the level is routed anew on
+the kept global routes (commit 11f0bf9). That has not run yet: the
+partition's repair stage, its finishing stage, its views and sign-off 8 are
+the first work of the next session, and the top waits for them.
+
+Preview of the top on the partition's route-stage views
+-------------------------------------------------------
+
+To see the top's new settings ahead of the partition's final views, the top
+was built in a checkout of its own on views written from route 8's routed
+database (``VIEW_STAGE=route``), 6 threads. It was stopped during the tree
+stage's repair, after about 50 minutes, to free the cores. Figures read
+from its logs:
+
+- placement: -23.6 ps (-67.9 before repair), 45,440 cells, 60.2%;
+- scan stage with the new chain order: -23.6 ps before stitching and -101.5
+  ps after, with placement parasitics (the trial on placement views lost 5
+  ps: -24.1 to -29.4). The path behind the new figure was not read. The core
+  chains now end at the ``scan_out`` ports in the southwest corner, where
+  they ended at a partition pin before, and each port is budgeted at 10% of
+  the cycle in the functional mode, so the long last link of an eastern
+  chain is the first suspect;
+- tree, before its repair, with placement parasitics (the stage's own
+  clock report, rising edges): the earliest sink is a partition pin,
+  ``u_port0/clk``, at 389.5 ps, to which the partition adds its own
+  latency, and the latest a top register, ``u_write_buffer.copy_bank[1]``,
+  at 791.3 ps (falling edges: 415.3 and 843.3 ps). The latest register is
+  far over the 595 ps limit and was not looked into before the run was
+  stopped;
+- the tree's setup repair had reached -28.3 ps after about 3,000 of its
+  rounds when it was stopped.
+
+These are no sign-off figures and decide nothing yet; the next top run is
+on the partition's final views.

@@ -441,3 +441,43 @@ written by ``signoff run --record`` from ``make signoff-port``.
      - 0 (router); deck: stock rules only
      - 4,761, 34,303 (routed, without fill and taps)
      - ceq_route
+   * - trial top (rebuild)
+     - ``ceq``
+     - placed and stitched on views from the partition's placement; chain check, shift simulation, crossings, equivalence and RTL match of the new chain order pass
+     - -29.4 (placed, after stitching)
+     -
+     -
+     -
+     -
+     - 45,333 cells (placed)
+     - ceq_rebuild
+   * - route 8
+     - ``ceq_port``
+     - detailed route, 5 iterations; rebuilt from the repository with the RTL of bd10d43
+     - -28.5
+     - -28.5
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 37,402 cells (placed)
+     - ceq_rebuild
+   * - route 8 repair
+     - ``ceq_port``
+     - repair stage: 9 cells changed, then four router runs each stopped or were stopped by DRT-1231 on untouched flops; no repaired database
+     -
+     -
+     -
+     -
+     - 1,009 (fourth run, second iteration)
+     -
+     - ceq_rebuild
+   * - run 24 preview
+     - ``ceq``
+     - on views from route 8's routed database; stopped in the tree stage's repair
+     - -101.5 (placed, after stitching); -28.3 in the tree's repair when stopped
+     -
+     -
+     -
+     -
+     - 45,440 cells (placed)
+     - ceq_rebuild

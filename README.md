@@ -18,14 +18,20 @@ buffer in the north part. It draws 37.1 mW at TT on the workload run, 28.4
 mW of it in the SRAMs (sign-off's power check, an estimate, since the SRAM
 models are typical only).
 
-The design is **not signed off**. The partition `ceq_port` passed its whole
-`signoff run` on route 7, which carries the budgets that the top needs:
-**SIGNOFF PASS**, 27 checks (sign-off 6, at commit 578b108,
-`runs/ceq_port_route7.rst`). The top `ceq` is synthesized, placed and given
-its clock tree and routed by make on the views of route 7 (run 23 of
-`runs/ceq_route.rst`). Its first whole sign-off run, on the routed database
-before any repair, fails (sign-off 7). The RTL is frozen (*Specification*, section
-*RTL freeze*).
+The design is **not signed off**. The machine was replaced before the
+session of 2026-12-21 and every build result was lost, so both levels are
+being rebuilt by make from the repository (`runs/ceq_rebuild.rst`). The
+partition `ceq_port` passed its whole `signoff run` on route 7, which
+carries the budgets that the top needs: **SIGNOFF PASS**, 27 checks
+(sign-off 6, at commit 578b108, `runs/ceq_port_route7.rst`). An RTL change
+since (its assertions start after four cycles of reset, for the top's
+gate-level simulation) moved the partition's gate mapping, so it is built
+and signed off again: its rebuild (route 8) is routed without a marker and
+its repair stage has not finished (DRT-1231 in the router, flow changed).
+The top `ceq` was last routed in run 23 and failed its first whole sign-off
+run before any repair (sign-off 7, `runs/ceq_route.rst`); it is to be
+rebuilt on route 8's final views. The RTL is frozen (*Specification*,
+section *RTL freeze*, which lists the change since).
 
 ## Targets and results
 
@@ -70,25 +76,36 @@ bench).
 
 Open, in the order they block sign-off:
 
-- The top is routed without a marker (run 23) and has had its first whole
-  sign-off run, straight from the route without the repair stage (sign-off
-  7, `runs/ceq_route.rst`; misses in `signoff/pending`). Its global routes
-  no longer detour round the bank pairs, since the global router keeps all
-  of M6 and the M6 supply straps over the memories are three times sparser
-  (-167.8 ps on run 23's global routes against -1,276.3 ps in run 20). The
-  plan's double-width clock wires are not a legal width in this kit and
-  left Rect Only markers (run 22), so the clock rule keeps the minimum width
-  with double spacing. Sign-off 7 fails on setup (-178.9 ps at SS, write
-  data to the west banks), hold (-114.7 ps at FF), slew (1,455 pins, and
-  up to 447 ps on register clock pins), port skew (75 ps), unlisted
-  crossings of the register port (the configuration lists none), port
-  buffers (672 top ports wired straight to partition pins), equivalence and
-  RTL match (the partitions' `scan_in` pins, rewired by the top's chains),
-  gate-level simulation (a partition assertion fires before the top's reset
-  pipeline has reset the partition) and LVS and DRC (the partition was an
-  empty cell in the top's GDS; with the partition's layout streamed in, as
-  the finishing stage now does, LVS passes). The repair stage has not run on
-  the top.
+- Rebuild (`runs/ceq_rebuild.rst`): the partition's route 8 routed clean
+  (-28.5 ps on one output, `rd_req_valid`, before repair). Its repair stage
+  met DRT-1231 (a pin without an access point, on flops that the repair had
+  not touched) in four router runs in a row; the stage now reroutes every
+  signal net on the kept global routes after such an error, which has not
+  run yet. The partition's finishing stage, views and sign-off 8, and the
+  top's rebuild on them, come next.
+- The top: run 23 is routed without a marker and had its first whole
+  sign-off run straight from the route (sign-off 7, `runs/ceq_route.rst`).
+  Of its misses, these are fixed and pass on a trial top that was placed
+  and stitched on views from the partition's placement: the chains now
+  enter their partition first, so the partitions' `scan_in` pins stay on
+  the top's ports (equivalence and RTL match pass), the crossings have
+  entries (all 81 matched), and the gate-level simulation of the top's
+  synthesised netlist passes all 12 runs from every start after the RTL
+  change. Still open from sign-off 7, waiting for the top's repair stage,
+  which has never run: setup (-178.9 ps), hold (-114.7 ps), slew (1,455
+  pins), clock slew (up to 447 ps at TT) and port skew (75 ps); DRC with
+  the partition's layout in the top's GDS; gate-level simulation of the
+  final netlist. Port buffers: 672 top ports meet partition pins with no
+  buffer at the top. Sign-off's electrical check reads each partition as a
+  macro and cannot see the partition's own port buffers, so this item is a
+  tool matter in `signoff/pending`, and `make partition-ports` stands in
+  (one pin each, within 5 um, behind a buffer inside the partition or
+  unread there; it fails on a record whose buffers are gates). A preview
+  of the top on route 8's route-stage views read -101.5 ps after scan
+  stitching against -23.6 before, with placement parasitics; the path has
+  not been read.
+- The top's clock nets now run from M5 up (probe 23c); no tree of the top
+  has been finished with that setting yet.
 - Clock insertion delay is 668 ps at SS to the top's registers and 640 ps to
   the partitions' after the tree of run 20, over the 595 ps limit (trunk 273
   ps against 200, partition 226 ps in its view against 180). On the global
@@ -134,10 +151,15 @@ and the early sign-off of the placed partition and of the synthesized top.
 | `make xprop` | four-state simulation in Icarus: no control output unknown after reset |
 | `make LEVEL=ceq_port route` | clock tree, chain order and routing of the partition (about 70 minutes on 10 threads) |
 | `make LEVEL=ceq_port finish` | repair after routing, fill, netlist, GDS and picture of the partition |
+| `make LEVEL=ceq scan-check scan-sim` | chain check and shift simulation of the stitched top; `scan-check-fault` shows the check failing on a chain that passes a top flop before its partition |
+| `make partition-ports` | own check of the top ports that meet only partition pins (stands in for sign-off's port-buffer rule at the top); `make measure-faults` includes its fault case |
 | `make signoff` | both levels to GDS, their whole sign-off runs and the own checks (hours) |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level under `build/handoff/` |
 
-Tools: the machine's `signoff` command (the project's sign-off), Yosys with
+Tools: the machine's `signoff` command (the project's sign-off; where it
+cannot serve the design, the item is a 'tool:' row of `signoff/pending`
+and an own check stands in, as `make partition-ports` does for port
+buffers at the top), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3.11, and
 `rumur` from Debian's packages for `make model`, and `xvfb-run` (Debian's `xvfb`) and ImageMagick's `convert` for the layout pictures of the finishing stage and `make pictures`. The ASAP7 platform is read
 from `$FLOW_HOME/platforms/asap7`. `build/` holds every result and is not
