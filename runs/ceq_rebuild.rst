@@ -203,11 +203,14 @@ from its logs:
 - placement: -23.6 ps (-67.9 before repair), 45,440 cells, 60.2%;
 - scan stage with the new chain order: -23.6 ps before stitching and -101.5
   ps after, with placement parasitics (the trial on placement views lost 5
-  ps: -24.1 to -29.4). The path behind the new figure was not read. The core
-  chains now end at the ``scan_out`` ports in the southwest corner, where
-  they ended at a partition pin before, and each port is budgeted at 10% of
-  the cycle in the functional mode, so the long last link of an eastern
-  chain is the first suspect;
+  ps: -24.1 to -29.4). Read afterwards on the stage's database: the worst
+  path is functional, from ``u_ingress.cut_mask[13]`` through 17 XNOR
+  stages to ``u_slot_manager.allocate_count[5]``, and its launching flop's
+  QN drives 15.5 fF at 199.8 ps of slew (135.7 ps to QN), the load of its
+  stitch link included. The tree stage stitches the chains again by clock
+  arrival and repairs after that, so the figure after stitching is not the
+  one that counts, but a link that long on a critical flop is a finding
+  for the chain order;
 - tree, before its repair, with placement parasitics (the stage's own
   clock report, rising edges): the earliest sink is a partition pin,
   ``u_port0/clk``, at 389.5 ps, to which the partition adds its own

@@ -102,8 +102,8 @@ Open, in the order they block sign-off:
   (one pin each, within 5 um, behind a buffer inside the partition or
   unread there; it fails on a record whose buffers are gates). A preview
   of the top on route 8's route-stage views read -101.5 ps after scan
-  stitching against -23.6 before, with placement parasitics; the path has
-  not been read.
+  stitching against -23.6 before, with placement parasitics: a stitch link
+  loads the QN of a critical flop (`u_ingress.cut_mask[13]`) with 15.5 fF.
 - The top's clock nets now run from M5 up (probe 23c); no tree of the top
   has been finished with that setting yet.
 - Clock insertion delay is 668 ps at SS to the top's registers and 640 ps to
