@@ -383,9 +383,10 @@ global_route -end_incremental -congestion_report_file $level_dir/reports/eco_con
 # net that was not touched. The error names only its message ID, so the
 # router's output is captured to find the pin. Then every signal net loses
 # its wires and the router routes the level anew on the kept global routes.
-# In this session's rebuild the partition's repair met such a pin in four
+# In this session's rebuild the partition's repair met such a pin in three
 # runs in a row, each time on another flop, when only the nets of the last
-# one lost their wires (runs/ceq_rebuild.rst).
+# one lost their wires, and a fourth run stalled at 594 markers beside the
+# gated clock nets that had lost theirs (runs/ceq_rebuild.rst).
 proc eco_route {} {
   global level_dir
   detailed_route -output_drc $level_dir/reports/eco_drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1

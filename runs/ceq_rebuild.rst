@@ -177,8 +177,17 @@ touched:
      - 707, 596
      - ``u_registers/drops[704]`` SE
    * - 4, the same
-     - 1,141, 1,009, still running
-     - killed at the end of the session
+     - 1,141, 1,009, 1,005, 595, then 594 for 60 more iterations
+     - no DRT-1231; the stage failed on the 594 markers left
+
+Of the 594 markers left, 575 are metal spacing on M1 and M2, nearly all
+between the supply rails and gated clock nets: the root nets behind the
+queue and drop clock gates (``clknet_0_u_queues/g_queue[N].head_clock``,
+``clknet_0_u_registers/g_queue[N].drops_clock``), which carry the tree's
+double-spacing rule, and the gates' outputs. Runs 2 to 4 had stripped the
+wires of every net of the named flops, their gated clock nets among them,
+and the router did not route those again cleanly beside the rails, where
+the route stage had routed them from scratch without a marker.
 
 The stage first stopped at once: in this OpenROAD the error of
 ``detailed_route`` names only its ID (``DRT-1231``), and the stage looked for

@@ -463,12 +463,12 @@ written by ``signoff run --record`` from ``make signoff-port``.
      - ceq_rebuild
    * - route 8 repair
      - ``ceq_port``
-     - repair stage: 9 cells changed, then four router runs each stopped or were stopped by DRT-1231 on untouched flops; no repaired database
+     - repair stage: 9 cells changed, then three router runs stopped by DRT-1231 on untouched flops and a fourth stalled at 594 markers after 65 iterations; no repaired database
      -
      -
      -
      -
-     - 1,009 (fourth run, second iteration)
+     - 594 (fourth run)
      -
      - ceq_rebuild
    * - run 24 preview

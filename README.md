@@ -79,9 +79,10 @@ Open, in the order they block sign-off:
 - Rebuild (`runs/ceq_rebuild.rst`): the partition's route 8 routed clean
   (-28.5 ps on one output, `rd_req_valid`, before repair). Its repair stage
   met DRT-1231 (a pin without an access point, on flops that the repair had
-  not touched) in four router runs in a row; the stage now reroutes every
-  signal net on the kept global routes after such an error, which has not
-  run yet. The partition's finishing stage, views and sign-off 8, and the
+  not touched) in three router runs in a row, and a fourth stalled at 594
+  markers (gated clock nets that the retries had stripped, too near the
+  rails); the stage now reroutes every signal net on the kept global routes
+  after such an error, which has not run yet. The partition's finishing stage, views and sign-off 8, and the
   top's rebuild on them, come next.
 - The top: run 23 is routed without a marker and had its first whole
   sign-off run straight from the route (sign-off 7, `runs/ceq_route.rst`).
