@@ -236,8 +236,12 @@ or moved loses its wires, and the global router routes those nets
 incrementally. The detailed router then reroutes the whole level, which
 costs about as much as the first route, so it runs only when the repair has
 changed a cell. Should the router still stop on a pin without an access
-point, the nets of that pin's instance lose their wires and it runs once
-more. The stage fails on any marker left, writes ``eco.odb`` and
+point (DRT-1231, whose error names only its ID, so the stage reads the pin
+from the router's captured output), every signal net loses its wires and the
+router routes the level anew on the kept global routes. Rerouting only the
+nets of that pin's instance, as the stage did before, met another such pin
+in each of three runs of route 8's repair and then stalled at 594 markers
+beside the stripped gated clock nets (``runs/ceq_rebuild.rst``). The stage fails on any marker left, writes ``eco.odb`` and
 ``eco.spef``, and reports the slack before and after in ``reports/eco.rpt``.
 
 Finishing
