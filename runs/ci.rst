@@ -64,3 +64,12 @@ global routes, M6 kept whole and the memories' own grid, the partitions'
 abstracts in the top's GDS, patience in the top's sign-off configuration
 and the design check's macro endpoints) passed all eleven steps in about 28
 minutes, beside the top's global route of run 23.
+
+A clean run of commit 11f0bf9 (the RTL's assertions after four cycles of
+reset, the top's chains entering their partitions first, the levels' own
+steps, the top's clock layers and crossings, the own port check, the repair
+stage's DRT-1231 cure) with an empty HOME passed all eleven steps in about
+30 minutes, beside the partition's repair stage and two sign-off runs of
+the RTL checks. Later commits of the session change records, documents,
+``signoff/pending`` (the top's ``--early`` run passes with it, run by hand)
+and a comment of the repair stage.
