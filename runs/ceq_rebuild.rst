@@ -196,9 +196,13 @@ the pin in it. It now captures the router's output to find the pin (commit
 another pin, and its marker counts did not fall the way the route stage's
 did, the stage now takes the other cure of *signoff help closing*: after a
 DRT-1231 every signal net loses its wires and the level is routed anew on
-the kept global routes (commit 11f0bf9). That has not run yet: the
-partition's repair stage, its finishing stage, its views and sign-off 8 are
-the first work of the next session, and the top waits for them.
+the kept global routes (commit 11f0bf9). The stage was started again at
+commit 30a052e, 8 threads: its first router run stopped with DRT-1231 on the
+same pin (``u_registers/drops[400]`` D) after the same 9 changes, so the
+stage repeats exactly, and the reroute of every signal net began at 17:26.
+The session ended before it finished. The partition's repair stage, its
+finishing stage, its views and sign-off 8 are the first work of the next
+session, and the top waits for them.
 
 Preview of the top on the partition's route-stage views
 -------------------------------------------------------
