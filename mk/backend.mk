@@ -33,6 +33,18 @@ CTS_BANK_REACH = 40
 # banks have their clock pins next to the write buffer, where no register
 # tap is early enough (run 14, runs/ceq_clock_trial.rst).
 ceq_CTS_BANK_REACH = 0
+# The top's leaves are smaller than the partition's. With 30 registers
+# within 50 um a leaf of the preview top loaded its BUFx8 with 40 fF and
+# reached its last register with 120 ps of slew at SS (u_write_buffer's
+# gated leaves), where sign-off allows 60 ps at TT; sign-off 7 found 642
+# register clock pins over that limit.
+ceq_CTS_CLUSTER_SIZE = 16
+ceq_CTS_CLUSTER_DIAMETER = 30
+# The top's setup repair on placement parasitics stops after this many
+# iterations. On the preview top it took 3,071 iterations (32 minutes) to
+# reach -28.3 ps, the last 300 without gain; the repair stage finishes the
+# work on extracted parasitics.
+ceq_CTS_REPAIR_ITERATIONS = 2500
 
 # routing: share of each layer held back from global routing
 LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15
@@ -75,7 +87,8 @@ cts_env = $(common_env) TIMING_VT='$(TIMING_VT)' CTS_INPUT='$(cts_input)' MACRO_
   $($(LEVEL)_cts_env)
 ceq_cts_env = CTS_TRUNK_SPACING='$(CTS_TRUNK_SPACING)' CTS_REGISTER_REACH='$(CTS_REGISTER_REACH)' \
   PORT_CLOCK_LATENCY='$(PORT_CLOCK_LATENCY)' MIN_CLOCK_LAYER='$(min_clock_layer)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
-  CTS_BANK_REACH='$(ceq_CTS_BANK_REACH)'
+  CTS_BANK_REACH='$(ceq_CTS_BANK_REACH)' CTS_CLUSTER_SIZE='$(ceq_CTS_CLUSTER_SIZE)' \
+  CTS_CLUSTER_DIAMETER='$(ceq_CTS_CLUSTER_DIAMETER)' CTS_REPAIR_ITERATIONS='$(ceq_CTS_REPAIR_ITERATIONS)'
 cts_script = $($(LEVEL)_CTS_SCRIPT)
 views_fast_lib = $(foreach view,$($(LEVEL)_VIEWS),build/$(view)/views/$(view)_FF.lib)
 route_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \

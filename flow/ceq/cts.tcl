@@ -597,11 +597,13 @@ report_checks -path_delay min -scenes FF -group_path_count 400 -endpoint_path_co
   > $level_dir/reports/cts_hold_unrepaired.rpt
 
 # setup repair, then hold with a margin at both corners
+# The setup repair is bounded (CTS_REPAIR_ITERATIONS, see mk/backend.mk).
 # scan_en is released for hold repair only, so that the shift paths into SI
 # pins are repaired too. The scan enable pins themselves are left out: the
 # enable is constant in both modes, and its own hold checks would only fill
 # its tree with delay cells. Both settings end with the repair.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
+  -max_iterations $::env(CTS_REPAIR_ITERATIONS) -verbose
 set cells_before_hold [llength [$block getInsts]]
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -to [get_pins -hierarchical */SE]
