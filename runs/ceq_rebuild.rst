@@ -236,3 +236,69 @@ from its logs:
 
 These are no sign-off figures and decide nothing yet; the next top run is
 on the partition's final views.
+
+Preview of the top, read further (third session of the rebuild)
+-----------------------------------------------------------------
+
+The preview's tree stage was run again up to its setup repair, on the same
+placed and stitched database, and its database and reports were read
+before repair (placement parasitics, SS unless named):
+
+- the worst setup paths (939 of 2,128 bank input pins failing, worst
+  -189.9 ps) all end on the write data and address pins of the message
+  buffer's banks, from ``u_write_buffer.copy_bank[N]``. The launching flop
+  is clocked at 791.3 ps (late edge) behind a gated leaf of 30 registers
+  that loads its BUFx8 with 39.9 fF and reaches its last register with
+  120.3 ps of slew; the bank's own branch clocks it at 606.2 ps (early
+  edge). The data path itself takes 1,167 ps, about 400 ps of it in
+  buffers along the wires to banks 6 and 7, so it misses even on an ideal
+  clock (place: -23.6 ps);
+- mean arrivals (midway between early and late) of the top's registers by
+  branch lie between 650.8 and 695.5 ps, the banks between 642.3 and 660.9
+  ps, the partitions' pins at 415.5 ps; the on-chip-variation derating of
+  the constraints (5% on cells and nets) falls on every branch after
+  ``clock_leaves_delay_0`` at 334 ps, where the branches part;
+- the banks' outputs meet setup with 401 to 669 ps to spare, and their
+  inputs meet hold at FF with -10.2 to 39.4 ps: of the 2,128 input pins 311
+  have less than 25 ps of hold slack, so clocking the banks later, which
+  the output slack would allow, would send several hundred input pins to
+  hold repair. The banks' clocks were left as they are;
+- the unbounded setup repair of the first preview reached -50.9 ps after
+  812 iterations and -28.3 ps after 3,071 (32 minutes), the last 300 with
+  no gain.
+
+Two changes of the top's tree stage follow (commit f16e57f): the top's
+leaves take at most 16 registers within 30 um (30 within 50 um before,
+the partition keeps those), and the setup repair stops after 2,500
+iterations, leaving the rest to the repair stage on extracted parasitics.
+The tree stage of the preview was run again with them, 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (placement parasitics)
+     - before
+     - with f16e57f
+   * - WNS after the tree, before stitching and repair
+     - -184.4 ps
+     - -152.4 ps
+   * - WNS before repair (stitched again by arrival)
+     - -189.9 ps
+     - -196.9 ps
+   * - latest register clock (late edge, SS)
+     - 791.3 ps
+     - 781.5 ps
+   * - register clock pins over 80 ps of slew at SS
+     - a leaf at 120.3 ps (not counted)
+     - none
+   * - end of setup repair
+     - -28.3 ps, stopped after 3,071 iterations
+     - -39.3 ps at 2,500 iterations (``bank_busy[1]``)
+   * - after hold repair (2,515 hold buffers)
+     - not reached
+     - SS WNS -21.6 ps, TNS -248.1 ps, FF hold +7.7 ps
+
+The stage's own report puts the partitions' registers at 665.5 ps (pins
+415.0 ps and latency 250.5 ps) and the top's at 682.7 ps, trunk 274.0 ps at
+SS. These are preview figures on route-stage views; the run that counts is
+the one on the partition's final views.
