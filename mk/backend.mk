@@ -40,10 +40,12 @@ ceq_CTS_BANK_REACH = 0
 # register clock pins over that limit.
 ceq_CTS_CLUSTER_SIZE = 16
 ceq_CTS_CLUSTER_DIAMETER = 30
-# The top's setup repair on placement parasitics stops after this many
-# iterations. On the preview top it took 3,071 iterations (32 minutes) to
-# reach -28.3 ps, the last 300 without gain; the repair stage finishes the
-# work on extracted parasitics.
+# The top's setup repair on placement parasitics is given this bound. On
+# the preview top the unbounded repair took 3,071 iterations (32 minutes) to
+# reach -28.3 ps, the last 300 without gain, and was stopped. With the
+# bound it logged 3,100 iterations and a final pass (-24.9 ps, about 45
+# minutes), so the option does not stop it where its table counts
+# (runs/ceq_rebuild.rst).
 ceq_CTS_REPAIR_ITERATIONS = 2500
 
 # routing: share of each layer held back from global routing

@@ -269,8 +269,11 @@ before repair (placement parasitics, SS unless named):
 
 Two changes of the top's tree stage follow (commit f16e57f): the top's
 leaves take at most 16 registers within 30 um (30 within 50 um before,
-the partition keeps those), and the setup repair stops after 2,500
-iterations, leaving the rest to the repair stage on extracted parasitics.
+the partition keeps those), and the setup repair is given
+``-max_iterations 2500``, to leave the rest to the repair stage on
+extracted parasitics. The bound did not act as read: the repair logged
+3,100 iterations and its final pass, about 45 minutes, so it does not
+shorten the stage.
 The tree stage of the preview was run again with them, 6 threads:
 
 .. list-table::
@@ -293,7 +296,8 @@ The tree stage of the preview was run again with them, 6 threads:
      - none
    * - end of setup repair
      - -28.3 ps, stopped after 3,071 iterations
-     - -39.3 ps at 2,500 iterations (``bank_busy[1]``)
+     - -39.3 ps at iteration 2,370 (``bank_busy[1]``), -32.7 ps at 3,100,
+       -24.9 ps after the final pass (23 endpoints)
    * - after hold repair (2,515 hold buffers)
      - not reached
      - SS WNS -21.6 ps, TNS -248.1 ps, FF hold +7.7 ps
