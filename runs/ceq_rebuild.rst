@@ -306,3 +306,33 @@ The stage's own report puts the partitions' registers at 665.5 ps (pins
 415.0 ps and latency 250.5 ps) and the top's at 682.7 ps, trunk 274.0 ps at
 SS. These are preview figures on route-stage views; the run that counts is
 the one on the partition's final views.
+
+Partition repair stage, second run, and finishing
+--------------------------------------------------
+
+The repair stage was run again at commit 30a052e, 8 threads. Its first
+router run stopped with DRT-1231 on ``u_registers/drops[400]`` D after the
+same 9 changes as before, so the stage repeats exactly; every signal net then
+lost its wires and the router routed the level anew on the kept global
+routes in five iterations (11,379, 1,326, 859, 19 and 0 markers, about two
+hours from the stage's start at 18:00 to 20:15). The stage's report
+(``reports/eco.rpt``)::
+
+    before: SS wns -28.5 ps, worst hold 22.1 ps; FF wns 140.2 ps, worst hold 0.3 ps
+    after: SS wns 5.4 ps, worst hold 26.2 ps; FF wns 154.2 ps, worst hold -0.4 ps
+    9 new or resized cells, 1 clock drivers and 2 data drivers resized, 14 nets rerouted
+    clock drivers over 55 ps at TT after: 0
+    cells in V1 conflict: 0 before, 0 after 1 rounds
+
+("14 nets rerouted" counts the nets of the changed cells; the router then
+rerouted all signal nets.) Wire length 280.9 mm, 433,739 vias. The finishing
+stage first stopped since ``xvfb-run`` was missing on the replaced machine
+(the README lists it; Debian's ``xvfb`` was installed) and then gave
+(``reports/final.rpt``): SS WNS +4.6 ps, TNS 0, FF WNS +153.7 ps, worst hold
+-0.4 ps at FF, 5,872 um2 in cells, 38,862 cells, 54.0%. The views were
+written one corner per run. Layout picture: ``runs/ceq_port_route.png``
+(route 8, finished).
+
+The hold miss of -0.4 ps at FF is the repair stage's own figure after the
+full reroute: the stage repairs on the routes it starts from and does not
+repair again after rerouting the level.

@@ -481,3 +481,23 @@ written by ``signoff run --record`` from ``make signoff-port``.
      -
      - 45,440 cells (placed)
      - ceq_rebuild
+   * - route 8 repair, second run
+     - ``ceq_port``
+     - repair stage (9 cells changed), DRT-1231 on the same pin, then every signal net routed anew on the kept global routes: 11,379, 1,326, 859, 19, 0 markers; finishing and views
+     - +4.6 (finished)
+     - 0.0
+     - -0.4 (FF)
+     - 0
+     - 0
+     - 5,872 in cells, 38,862 cells, 54.0%
+     - ceq_rebuild
+   * - run 24 preview, tree again
+     - ``ceq``
+     - on route 8's route-stage views; tree stage with leaves of 16 registers within 30 um; global route after 14 extra rounds; detailed route started
+     - -21.6 (tree, placement parasitics); -246.1 on the global routes
+     - -248.1 (tree)
+     - +7.7 (tree, FF); -134.1 on the global routes
+     -
+     -
+     -
+     - ceq_rebuild

@@ -11,8 +11,8 @@ at 833.3 MHz as a top level `ceq` with four hardened partitions `ceq_port`,
 
 ![routed partition](runs/ceq_port_route.png)
 
-The routed and repaired partition `ceq_port` (route 7 of
-`runs/ceq_port_route7.rst`): pool banks in the west and east columns, the two
+The routed and repaired partition `ceq_port` (route 8, finished, of
+`runs/ceq_rebuild.rst`): pool banks in the west and east columns, the two
 index banks back to back in the centre, queue registers and the egress
 buffer in the north part. It draws 37.1 mW at TT on the workload run, 28.4
 mW of it in the SRAMs (sign-off's power check, an estimate, since the SRAM
