@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/parasitics.tcl
 
 read_timing_libraries {SS FF}
-read_db $level_dir/eco.odb
+read_db $level_dir/trim.odb
 set final_dir $level_dir/final
 file mkdir $final_dir
 

@@ -102,14 +102,23 @@ eco_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_LA
   SETUP_MARGIN='$(SETUP_MARGIN)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_SLEW_MARGIN='$(ECO_SLEW_MARGIN)' \
   CLOCK_SLEW_LIMIT='$(CLOCK_SLEW_LIMIT)' CLOCK_SLEW_MARGIN='$(CLOCK_SLEW_MARGIN)'
 finish_env = $(common_env) TIMING_VT='$(TIMING_VT)' FILL_CELLS='$(FILL_CELLS)'
+# threshold swaps for the last hold misses: hold met with this margin (ps),
+# worst setup kept at or above the floor (ps) or where it was, at most this
+# many endpoints tried
+TRIM_HOLD_MARGIN = 1
+TRIM_SETUP_FLOOR = 0
+TRIM_ROUNDS = 200
+trim_env = $(common_env) TIMING_VT='$(TIMING_VT)' TRIM_HOLD_MARGIN='$(TRIM_HOLD_MARGIN)' \
+  TRIM_SETUP_FLOOR='$(TRIM_SETUP_FLOOR)' TRIM_ROUNDS='$(TRIM_ROUNDS)'
 
 final_dir = $(level_dir)/final
 
-.PHONY: cts route eco finish
+.PHONY: cts route eco trim finish
 
 cts: $(level_dir)/cts.odb
 route: $(level_dir)/route.odb
 eco: $(level_dir)/eco.odb
+trim: $(level_dir)/trim.odb
 finish: $(final_dir)/$(LEVEL).gds
 
 # clock tree and repair at both corners
@@ -141,10 +150,20 @@ $(level_dir)/eco.odb: $(stamp_dir)/eco
 	$(eco_env) $(openroad_run) -log $(log_dir)/eco.log flow/eco.tcl
 	@cat $(level_dir)/reports/eco.rpt
 
+# threshold swaps for the hold misses that the repair stage left, on its
+# extracted parasitics; no wire changes
+$(stamp_dir)/trim: $(level_dir)/eco.odb FORCE
+	@flow/stamp.sh $@ $< $(level_dir)/eco.spef flow/common.tcl flow/parasitics.tcl flow/trim.tcl constraints/$(LEVEL).sdc \
+	  $(views_lib) -- $(trim_env)
+
+$(level_dir)/trim.odb: $(stamp_dir)/trim
+	$(trim_env) $(openroad_run) -log $(log_dir)/trim.log flow/trim.tcl
+	@cat $(level_dir)/reports/trim.rpt
+
 # fill, database, netlist, GDS and picture
 # The picture needs a display, which xvfb-run provides.
 views_gds = $(foreach view,$($(LEVEL)_VIEWS),build/$(view)/final/$(view).gds)
-$(stamp_dir)/finish: $(level_dir)/eco.odb FORCE
+$(stamp_dir)/finish: $(level_dir)/trim.odb FORCE
 	@flow/stamp.sh $@ $< flow/common.tcl flow/parasitics.tcl flow/finish.tcl constraints/$(LEVEL).sdc $(views_lib) $(views_gds) \
 	  -- $(finish_env)
 
