@@ -244,6 +244,31 @@ in each of three runs of route 8's repair and then stalled at 594 markers
 beside the stripped gated clock nets (``runs/ceq_rebuild.rst``). The stage fails on any marker left, writes ``eco.odb`` and
 ``eco.spef``, and reports the slack before and after in ``reports/eco.rpt``.
 
+Threshold swaps after the repair
+--------------------------------
+
+``flow/trim.tcl`` reads the repaired database with the repair stage's
+extracted parasitics (``eco.spef``) at SS and FF. The repair stage repairs on
+the routes that it starts from; when it has to route the level anew after a
+DRT-1231, the new routes can leave a small hold miss (route 8: -0.39 ps at
+FF on ``u_pool/g_bank[0]`` ``wd_in[18]``, which sign-off 8's first run
+found too). For each endpoint that misses hold by less than
+``TRIM_HOLD_MARGIN`` (1 ps), worst first, the cells of its path from the end
+back to the launching register (never a clock tree cell) take their
+regular-threshold twin one at a time. A swap is kept where the endpoint's
+hold improves and the worst setup slack stays at or above
+``TRIM_SETUP_FLOOR`` (0 ps) or where it was; the endpoint is done once it
+meets the margin. A twin is used only where its size and its pins and
+obstructions on metal and cut layers equal those of the low-threshold cell
+(the kit's twins differ only in their implant layers), so no wire changes,
+the extracted parasitics stay valid and nothing is routed. The stage writes
+``trim.odb`` and ``reports/trim.rpt`` (figures before and after, each swap,
+each endpoint that swaps could not fix). Setup misses are reported, not
+repaired. The stage works in the functional mode; sign-off checks the shift
+mode too. On route 8 it made one swap (``u_pool/_1206_`` AO22x1 L to R): hold
+at that pin -0.39 to +4.93 ps, worst hold at FF +2.51 ps, worst setup at SS
+unchanged at +4.59 ps.
+
 Finishing
 ---------
 
@@ -300,16 +325,20 @@ Each step is one OpenROAD script with its own checkpoint under
      - ``flow/eco.tcl``
      - ``route.odb``, ``route.spef``
      - ``eco.odb``, ``eco.spef``, ``reports/eco*.rpt``
+   * - trim
+     - ``flow/trim.tcl``
+     - ``eco.odb``, ``eco.spef``
+     - ``trim.odb``, ``reports/trim.rpt``
    * - finish
      - ``flow/finish.tcl``
-     - ``eco.odb``
+     - ``trim.odb``
      - ``final/ceq_port.{odb,def,v,gds,spef,png}``, ``reports/final.rpt``
    * - views
      - ``flow/ceq/views.tcl``
      - ``route.odb``, ``route.spef``
      - ``views/ceq_port.lef``, ``views/ceq_port_{SS,TT,FF}.lib``
 
-``make LEVEL=ceq_port cts``, ``route``, ``eco``, ``finish`` and ``views`` run them.
+``make LEVEL=ceq_port cts``, ``route``, ``eco``, ``trim``, ``finish`` and ``views`` run them.
 As in the earlier stages, each stage depends on a stamp that holds a hash of
 its input database, scripts, constraints and settings, so a stage runs again
 when one of those changes in content. Thread counts follow ``THREADS``.
