@@ -336,3 +336,44 @@ written one corner per run. Layout picture: ``runs/ceq_port_route.png``
 The hold miss of -0.4 ps at FF is the repair stage's own figure after the
 full reroute: the stage repairs on the routes it starts from and does not
 repair again after rerouting the level.
+
+Sign-off 8, first run (partition, before the trim stage)
+--------------------------------------------------------
+
+A whole ``signoff run`` of the finished partition (route 8), 4 jobs,
+``--record``, from the main checkout with the partition's build folder
+linked in: **SIGNOFF FAIL**, 26 checks pass and one fails, ``slack``::
+
+    fail hold/func/FF: -0.000391 ns (at least 0), u_pool/slip_word[18]$_DFFE_PP_/QN
+      to u_pool/g_bank[0].u_bank.u_macro/wd_in[18]; 1 of 15721 endpoints miss
+    fail hold/shift/FF: the same path
+
+Every other check passes, among them equivalence, LVS, crossings, grid,
+electrical, parasitics, corners, clocks, power (37.0 mW), IR, routing,
+bench, coverage, RTL match, gate-level simulation (24 of 24), DRC (on 45 of
+225 windows; 17,998 markers in 15 rules that stock blocks break too, not
+judged) and mutants. Figures: setup +5.2 ps, hold -0.39 ps, 31,832 timed
+endpoints, 280.9 mm of wire, 5,871.8 um2 of cells (about 58 minutes).
+
+The miss is the one that the repair stage's own report showed after its
+full reroute. The trim stage (commit ee8605d and its notes in
+``doc/backend.rst``) swaps ``u_pool/_1206_`` from AO22x1 LVT to RVT, which
+has the same metal and cut shapes, and puts that pin at +4.93 ps; worst
+hold at FF +2.51 ps on the repair stage's parasitics, setup unchanged. The
+partition was finished again from the trimmed database and its views
+rewritten for the second run of sign-off 8.
+
+Preview of the top, routing
+---------------------------
+
+The preview's route stage on the new tree (6 threads, beside other runs):
+the global route needed 14 extra rounds (about 30 minutes, 1,140 mm), and
+timing on the global routes read -246.1 ps of setup and -134.1 ps of hold
+(the tree stage had -21.6 ps and +7.7 ps with placement parasitics). The
+first pass of the detailed router had reached 80% of the die with 13,976
+markers after about 70 minutes when the preview was stopped, to give the
+cores to the top's own run on the partition's final views. As in runs 19 to
+23 (``runs/ceq_route.rst``), the gap between the tree stage's estimate and
+the global routes is the top's main timing problem; the top skips repair on
+the global routes (it stalled or overflowed there in runs 19 and 20) and
+leaves it to its repair stage, which has not run yet.
