@@ -501,3 +501,13 @@ written by ``signoff run --record`` from ``make signoff-port``.
      -
      -
      - ceq_rebuild
+   * - sign-off 8, first run
+     - ``ceq_port``
+     - whole ``signoff run`` of route 8 finished after its repair stage: 26 checks pass, ``slack`` fails on one hold endpoint at FF (both modes)
+     - +5.2
+     - 0
+     - -0.39 (FF)
+     - 0
+     - 0 (router); deck: stock rules only
+     - 5,871.8, 38,862
+     - ceq_rebuild
