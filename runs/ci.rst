@@ -73,3 +73,8 @@ stage's DRT-1231 cure) with an empty HOME passed all eleven steps in about
 the RTL checks. Later commits of the session change records, documents,
 ``signoff/pending`` (the top's ``--early`` run passes with it, run by hand)
 and a comment of the repair stage.
+
+A clean run of commit 46ceb0e (the top's smaller leaves and bounded repair,
+the trim stage between the repair stage and finishing) with an empty HOME
+passed all eleven steps, 1,730 s by the steps' own times (about 31
+minutes), beside the partition's second sign-off 8 run.
