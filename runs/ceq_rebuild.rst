@@ -377,3 +377,16 @@ cores to the top's own run on the partition's final views. As in runs 19 to
 the global routes is the top's main timing problem; the top skips repair on
 the global routes (it stalled or overflowed there in runs 19 and 20) and
 leaves it to its repair stage, which has not run yet.
+
+The top on the partition's final views
+--------------------------------------
+
+The top's own build (a checkout of its own with the partition's build folder
+linked in, commit 7bf3fbc) started at 20:40 on the partition's views of
+20:34, 6 threads: placement -12.4 ps (-52.9 ps before repair), 45,357 cells,
+60.2%, worst hold +38.4 ps. Its tree stage was stopped at 21:45 by mistake,
+together with the preview, whose command line it shared; it had not
+finished its setup repair. The trim stage changed one cell inside the
+partition and the rewritten views are byte for byte those of 20:34, so the
+top's placement stands. The tree stage was started again at 22:23, 10
+threads, and the route stage follows it in the same run.
