@@ -390,3 +390,19 @@ finished its setup repair. The trim stage changed one cell inside the
 partition and the rewritten views are byte for byte those of 20:34, so the
 top's placement stands. The tree stage was started again at 22:23, 10
 threads, and the route stage follows it in the same run.
+
+Sign-off 8 (partition, after the trim stage)
+--------------------------------------------
+
+The second whole ``signoff run`` of the partition, on the database finished
+from the trim stage (4 jobs, ``--record``, 57 minutes, beside a CI run):
+**SIGNOFF PASS ceq_port: 27 passed**; not applicable: frozen, antenna,
+rebuilt, levels, goals, faults, record (``runs/ceq_port_signoff8.txt``,
+figures in ``runs/signoff.csv``). Setup +5.2 ps at SS, hold +2.5 ps at FF
+(31,832 timed endpoints), power 37.0 mW at TT, static IR drop 0.37% on VDD
+(2.58 mV) and 2.55 mV on VSS, 280.9 mm of wire, 5,871.8 um2 of cells.
+Gate-level simulation passes 24 of 24 runs, DRC passes on 45 of 225
+windows with only the markers of rules that stock blocks break, and the
+mutants check passes (survivors 14 and 19 as in the specification). This
+is the partition's sign-off for the RTL of bd10d43, and the views that the
+top reads come from this database.

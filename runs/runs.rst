@@ -511,3 +511,13 @@ written by ``signoff run --record`` from ``make signoff-port``.
      - 0 (router); deck: stock rules only
      - 5,871.8, 38,862
      - ceq_rebuild
+   * - sign-off 8
+     - ``ceq_port``
+     - whole ``signoff run`` of route 8 after the trim stage: **SIGNOFF PASS**, 27 checks (``runs/ceq_port_signoff8.txt``)
+     - +5.2
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0 (router); deck: stock rules only
+     - 5,871.8, 38,862
+     - ceq_rebuild

@@ -11,15 +11,15 @@ ceq_port,bench_random_slot_bits_per_cycle,128
 ceq_port,bench_single_queue_bits_per_cycle,128
 ceq_port,bench_window_end_ns,5589
 ceq_port,bench_window_start_ns,785.4
-ceq_port,cell_area_um2,5861.85
+ceq_port,cell_area_um2,5871.79
 ceq_port,core_area_um2,21257.6
 ceq_port,die_area_um2,21892.2
 ceq_port,excepted_endpoints,0
 ceq_port,exceptions,4
-ceq_port,hold_slack_ns,0.002581
+ceq_port,hold_slack_ns,0.002509
 ceq_port,period_ns,1.2
-ceq_port,power_mw,37.0687
-ceq_port,setup_slack_ns,0.021084
-ceq_port,synth_cells,32120
+ceq_port,power_mw,37.0187
+ceq_port,setup_slack_ns,0.005162
+ceq_port,synth_cells,32185
 ceq_port,timed_endpoints,31832
-ceq_port,wire_length_um,285015
+ceq_port,wire_length_um,280912
