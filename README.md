@@ -14,24 +14,22 @@ at 833.3 MHz as a top level `ceq` with four hardened partitions `ceq_port`,
 The routed and repaired partition `ceq_port` (route 8, finished, of
 `runs/ceq_rebuild.rst`): pool banks in the west and east columns, the two
 index banks back to back in the centre, queue registers and the egress
-buffer in the north part. It draws 37.1 mW at TT on the workload run, 28.4
-mW of it in the SRAMs (sign-off's power check, an estimate, since the SRAM
-models are typical only).
+buffer in the north part. It draws 37.0 mW at TT on the workload run
+(sign-off 8's power check, an estimate, since the SRAM models are typical
+only).
 
 The design is **not signed off**. The machine was replaced before the
 session of 2026-12-21 and every build result was lost, so both levels are
 being rebuilt by make from the repository (`runs/ceq_rebuild.rst`). The
-partition `ceq_port` passed its whole `signoff run` on route 7, which
-carries the budgets that the top needs: **SIGNOFF PASS**, 27 checks
-(sign-off 6, at commit 578b108, `runs/ceq_port_route7.rst`). An RTL change
-since (its assertions start after four cycles of reset, for the top's
-gate-level simulation) moved the partition's gate mapping, so it is built
-and signed off again: its rebuild (route 8) is routed without a marker and
-its repair stage has not finished (DRT-1231 in the router, flow changed).
-The top `ceq` was last routed in run 23 and failed its first whole sign-off
-run before any repair (sign-off 7, `runs/ceq_route.rst`); it is to be
-rebuilt on route 8's final views. The RTL is frozen (*Specification*,
-section *RTL freeze*, which lists the change since).
+partition `ceq_port` is rebuilt (route 8, with the RTL of bd10d43, whose
+assertions start after four cycles of reset) and passes its whole
+`signoff run`: **SIGNOFF PASS**, 27 checks, setup +5.2 ps, hold +2.5 ps
+(sign-off 8, `runs/ceq_port_signoff8.txt`). Its views are the ones the top
+reads. The top `ceq` was last routed in run 23 and failed its first whole
+sign-off run before any repair (sign-off 7, `runs/ceq_route.rst`); its
+rebuild on sign-off 8's views has reached the clock tree stage. The RTL is
+frozen (*Specification*, section *RTL freeze*, which lists the change
+since).
 
 ## Targets and results
 
@@ -40,24 +38,24 @@ parasitics and an ideal clock, which is not a sign-off figure.
 
 | target (the specification's) | measured | run | state |
 |---|---|---|---|
-| core clock 833.3 MHz (1.2 ns) at SS, 0.63 V, 100 C | partition: +21.1 ps at sign-off; top: -178.9 ps at sign-off on the routed top before repair (write data to banks 0 and 1) | partition: sign-off 6 (`runs/ceq_port_route7.rst`); top: sign-off 7 (`runs/ceq_route.rst`) | met in the partition, open at the top |
-| hold also at FF | partition: +2.6 ps at sign-off; top: -114.7 ps at sign-off before repair | sign-off 6; sign-off 7 | met in the partition, open at the top |
-| register clock 125 MHz, asynchronous; scan shift 100 MHz | constrained in both modes; sign-off's sdc, constrained, exceptions and crossings checks pass on the routed partition | sign-off 6 | open at the top |
+| core clock 833.3 MHz (1.2 ns) at SS, 0.63 V, 100 C | partition: +5.2 ps at sign-off; top: -178.9 ps at sign-off on the routed top before repair (write data to banks 0 and 1) | partition: sign-off 8 (`runs/ceq_rebuild.rst`); top: sign-off 7 (`runs/ceq_route.rst`) | met in the partition, open at the top |
+| hold also at FF | partition: +2.5 ps at sign-off; top: -114.7 ps at sign-off before repair | sign-off 8; sign-off 7 | met in the partition, open at the top |
+| register clock 125 MHz, asynchronous; scan shift 100 MHz | constrained in both modes; sign-off's sdc, constrained, exceptions and crossings checks pass on the routed partition | sign-off 8 | open at the top |
 | uncertainty 36 ps setup, 8 ps hold | in both SDC files | sign-off sdc check | held |
 | ingress 480/540 ps, egress 600/420 ps, register port 3.6 ns | port budgets by `at_mean_arrival`; partition port registers within 47.1 ps of the mean at SS, none over 60 | sign-off 6 | met in the partition, open at the top |
 | insertion delay at most 595 ps, skew at most 100 ps | partition registers 258 ps behind the partition pin at SS at sign-off (budget 180, 226 ps in its view); top tree: 640 ps at SS to the partitions' registers, 668 ps to the top's (trunk 273 ps against 200), on placement parasitics | sign-off 6; run 20 | open: over the limit |
 | modes func and shift, full scan, clock gating | 2 chains in each partition, 9 at the top; chains of both levels ordered by clock arrival after the tree; shift simulation passes every chain | `make scan-check scan-sim` (`doc/scan.rst`) | held at placement |
 | SLVT at most 35% of cells | 0% at both levels | `make slvt-share` on the placed databases | held |
 | outline about twice as wide as tall, partitions in a row on the north edge | die 640 x 310 um; partitions 147.96 um square, 4 um from the north edge | `runs/ceq_placement.rst` | held |
-| partition utilization 52% | 52.5% at placement, 54.4% routed and repaired (38,680 cells) | CI flow; sign-off 6 | held at placement |
+| partition utilization 52% | 52.5% at placement, 54.0% routed, repaired and trimmed (38,862 cells) | CI flow; route 8 (`runs/ceq_rebuild.rst`) | held at placement |
 | channels at most 12 um | 10.008 um | `make floorplan-figures` | held |
-| layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, sign-off routing check passes | sign-off 6 | open at the top |
-| static IR drop at most 3% (top 2.0%, partition 1.0%) | partition: 0.59% at sign-off; top: estimates only, 1.70% VDD and 2.09% VSS with 60 mW assumed for each partition | sign-off 6; OpenROAD estimates at placement (run 9) | held in the partition, open at the top |
+| layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, sign-off routing check passes | sign-off 8 | open at the top |
+| static IR drop at most 3% (top 2.0%, partition 1.0%) | partition: 0.37% (VDD) at sign-off; top: estimates only, 1.70% VDD and 2.09% VSS with 60 mW assumed for each partition | sign-off 8; OpenROAD estimates at placement (run 9) | held in the partition, open at the top |
 | 128 bits a cycle per port | 128.000 (slowest port), also in the bank-0 pattern of DR-16 | bench `test=workload`, `test=banks`, `test=single_queue` | met on RTL |
 | one commit every two cycles | 2.000 cycles per commit | bench `test=workload`, `test=hot_key`, `test=limits` | met on RTL |
 | acceptance to commit at most 7 cycles | 5 cycles, RTL assertion in every run | bench, all runs | met on RTL |
 | decision to first beat at most 12 cycles | at most 12, RTL assertion in every run | bench, all runs | met on RTL |
-| planned size 24,000 cells a partition, 15,000 at the top | 31,713 and 20,032 at first synthesis (plan corrected, `QUEUES` = 24); the partition routed and repaired has 38,680 cells, the top 45,292 placed | `runs/first_synthesis.rst`, sign-off 6, run 20 | reported |
+| planned size 24,000 cells a partition, 15,000 at the top | 31,713 and 20,032 at first synthesis (plan corrected, `QUEUES` = 24); the partition routed and repaired has 38,862 cells, the top 45,357 placed | `runs/first_synthesis.rst`, route 8, the top's rebuild (`runs/ceq_rebuild.rst`) | reported |
 
 ## Status
 
@@ -70,20 +68,34 @@ self-checking bench (twelve runs, all passing on RTL; lines 99.5%, branches
 of 20 over the partition), the constraints of both modes, synthesis,
 floorplans, power grids, placement and scan stitching of both levels, the
 partition to GDS with the top's budgets and a whole sign-off run that
-passes (sign-off 6), the top's clock tree on the partition's final views
+passes (sign-off 8 on the rebuilt partition, as sign-off 6 before it), the
+last hold misses of a repaired layout by threshold swaps that change no
+wire (the trim stage, `doc/backend.rst`), the top's clock tree on the partition's final views
 with hold met after it, and CI (`make ci`, which runs coverage with the
 bench).
 
 Open, in the order they block sign-off:
 
-- Rebuild (`runs/ceq_rebuild.rst`): the partition's route 8 routed clean
-  (-28.5 ps on one output, `rd_req_valid`, before repair). Its repair stage
-  met DRT-1231 (a pin without an access point, on flops that the repair had
-  not touched) in three router runs in a row, and a fourth stalled at 594
-  markers (gated clock nets that the retries had stripped, too near the
-  rails); the stage now reroutes every signal net on the kept global routes
-  after such an error, which has not run yet. The partition's finishing stage, views and sign-off 8, and the
-  top's rebuild on them, come next.
+- Rebuild (`runs/ceq_rebuild.rst`): the top's build on sign-off 8's views
+  was placed (-12.4 ps, placement parasitics) and is in its clock tree
+  stage; its route stage, repair stage (never run at the top), finishing
+  and sign-off come next. On a preview of the top (the partition's
+  route-stage views) the tree stage with the top's new leaves (at most 16
+  registers within 30 um; a leaf of 30 had 120 ps of slew) ended at -21.6
+  ps of setup and +7.7 ps of hold with placement parasitics, but the global
+  route needed 14 extra rounds and its routes read -246.1 ps of setup and
+  -134.1 ps of hold: the detours of the global route through the bank
+  channels, as in runs 19 to 23, are the top's main timing problem, and the
+  top's repair stage on extracted parasitics is the next step against it.
+  The worst paths before that repair are the write data paths from
+  `u_write_buffer.copy_bank` to the message buffer's banks: 1,167 ps of
+  data path against the 1,114 ps that the period leaves after the
+  uncertainty and the banks' setup time, so they miss even on an ideal
+  clock.
+- The partition's repair stage routes the whole level again after a
+  DRT-1231, which route 8's repair met on a flop it had not touched; it
+  then took about two hours, and the trim stage fixed the hold miss of
+  -0.39 ps that the new routes left.
 - The top: run 23 is routed without a marker and had its first whole
   sign-off run straight from the route (sign-off 7, `runs/ceq_route.rst`).
   Of its misses, these are fixed and pass on a trial top that was placed
@@ -104,7 +116,9 @@ Open, in the order they block sign-off:
   unread there; it fails on a record whose buffers are gates). A preview
   of the top on route 8's route-stage views read -101.5 ps after scan
   stitching against -23.6 before, with placement parasitics: a stitch link
-  loads the QN of a critical flop (`u_ingress.cut_mask[13]`) with 15.5 fF.
+  loads the QN of a critical flop (`u_ingress.cut_mask[13]`) with 15.5 fF;
+  the tree stage stitches again by clock arrival, and its worst paths are
+  then the bank write paths, not stitch links.
 - The top's clock nets now run from M5 up (probe 23c); no tree of the top
   has been finished with that setting yet.
 - Clock insertion delay is 668 ps at SS to the top's registers and 640 ps to
@@ -123,8 +137,6 @@ Open, in the order they block sign-off:
 - Flat timing and the clock report across the hierarchy need the top's
   final data and have not run. The partition holds hold at FF by 2.6 ps,
   and a flat run can read a few ps less.
-- The partition's worst register clock pin has 59.85 ps of slew at TT
-  against the limit of 60.
 - The design check runs in CI on the partition only, since CI places only
   the partition. On the placed top (run 20) it passes since it takes a macro
   input as an endpoint only where the macro's timing view checks it, and
@@ -151,7 +163,7 @@ and the early sign-off of the placed partition and of the synthesized top.
 | `make model` | the two Murphi models and the reference model's tests (outside CI) |
 | `make xprop` | four-state simulation in Icarus: no control output unknown after reset |
 | `make LEVEL=ceq_port route` | clock tree, chain order and routing of the partition (about 70 minutes on 10 threads) |
-| `make LEVEL=ceq_port finish` | repair after routing, fill, netlist, GDS and picture of the partition |
+| `make LEVEL=ceq_port finish` | repair after routing, threshold swaps for the last hold misses (`trim`), fill, netlist, GDS and picture of the partition |
 | `make LEVEL=ceq scan-check scan-sim` | chain check and shift simulation of the stitched top; `scan-check-fault` shows the check failing on a chain that passes a top flop before its partition |
 | `make partition-ports` | own check of the top ports that meet only partition pins (stands in for sign-off's port-buffer rule at the top); `make measure-faults` includes its fault case |
 | `make signoff` | both levels to GDS, their whole sign-off runs and the own checks (hours) |
