@@ -406,3 +406,20 @@ windows with only the markers of rules that stock blocks break, and the
 mutants check passes (survivors 14 and 19 as in the specification). This
 is the partition's sign-off for the RTL of bd10d43, and the views that the
 top reads come from this database.
+
+The top's tree stage on the final views finished at 23:15 (52 minutes, 10
+threads). Its report (``reports/cts.rpt``, placement parasitics)::
+
+    SS wns -16.4 ps, tns -153.8 ps, worst hold 24.3 ps, mean clock arrival 678.8 ps
+    FF wns 290.0 ps, tns 0.0 ps, worst hold 7.2 ps, mean clock arrival 450.3 ps
+    SS partition pins 411.4 to 413.8 ps (trunk 271.9, H-tree 139.5 to 141.9)
+    SS partition registers 663.7 ps (pins 412.5 and latency 251.2), top registers 678.8 ps
+    FF partition registers 466.5 ps (pins 304.1 and latency 162.5), top registers 450.3 ps
+    delay buffers 1 shared, 316 in front of branches; hold buffers 2698
+
+Before repair the stage read -117.1 ps of setup and -85.9 ps of hold; the
+chains were stitched again by arrival (12,081 um of stitch wire against
+11,385 um); the setup repair ended at -19.6 ps (18 endpoints) before hold
+repair. Insertion delay stays over the 595 ps limit (trunk 271.9 ps against
+its 200 ps share). The route stage started at once in the same run, 10
+threads, and was still running at this landing.

@@ -521,3 +521,13 @@ written by ``signoff run --record`` from ``make signoff-port``.
      - 0 (router); deck: stock rules only
      - 5,871.8, 38,862
      - ceq_rebuild
+   * - top on sign-off 8's views
+     - ``ceq``
+     - placed (-12.4 ps, -52.9 before repair), tree stage with the smaller leaves; route stage running at this landing
+     - -16.4 (tree, placement parasitics)
+     - -153.8 (tree)
+     - +7.2 (tree, FF)
+     -
+     -
+     - 45,357 cells (placed)
+     - ceq_rebuild

@@ -27,7 +27,8 @@ assertions start after four cycles of reset) and passes its whole
 (sign-off 8, `runs/ceq_port_signoff8.txt`). Its views are the ones the top
 reads. The top `ceq` was last routed in run 23 and failed its first whole
 sign-off run before any repair (sign-off 7, `runs/ceq_route.rst`); its
-rebuild on sign-off 8's views has reached the clock tree stage. The RTL is
+rebuild on sign-off 8's views has its clock tree (-16.4 ps of setup and
++7.2 ps of hold on placement parasitics) and is being routed. The RTL is
 frozen (*Specification*, section *RTL freeze*, which lists the change
 since).
 
@@ -77,9 +78,11 @@ bench).
 Open, in the order they block sign-off:
 
 - Rebuild (`runs/ceq_rebuild.rst`): the top's build on sign-off 8's views
-  was placed (-12.4 ps, placement parasitics) and is in its clock tree
-  stage; its route stage, repair stage (never run at the top), finishing
-  and sign-off come next. On a preview of the top (the partition's
+  was placed (-12.4 ps, placement parasitics) and has its clock tree
+  (-16.4 ps, +7.2 ps at FF, top registers at 678.8 ps and the partitions'
+  at 663.7 ps at SS); its route stage was running at the last commit, and
+  its repair stage (never run at the top), finishing and sign-off come
+  next. On a preview of the top (the partition's
   route-stage views) the tree stage with the top's new leaves (at most 16
   registers within 30 um; a leaf of 30 had 120 ps of slew) ended at -21.6
   ps of setup and +7.7 ps of hold with placement parasitics, but the global
