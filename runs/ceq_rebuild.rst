@@ -422,4 +422,7 @@ chains were stitched again by arrival (12,081 um of stitch wire against
 11,385 um); the setup repair ended at -19.6 ps (18 endpoints) before hold
 repair. Insertion delay stays over the 595 ps limit (trunk 271.9 ps against
 its 200 ps share). The route stage started at once in the same run, 10
-threads, and was still running at this landing.
+threads: its global route needed 16 extra rounds (about 30 minutes, 1,147.5
+mm), and timing on the global routes reads -187.5 ps of setup and -121.3 ps
+of hold (the preview: -246.1 and -134.1 ps). The detailed route had started
+and was still running at this landing.
