@@ -2,75 +2,11 @@ source flow/common.tcl
 source flow/steps.tcl
 
 read_timing_libraries {SS FF}
-read_db $level_dir/cts.odb
+read_db $level_dir/grt.odb
 apply_dont_use
-
-# layers and their capacity
-# M2 and M3 hold back more than the upper layers. With 25% on every layer
-# they carried most of the global routes, and 90% of the detailed router's
-# first markers lay on them, while M4 to M6 were below 15% used.
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_LAYER)
-foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-# global route
-# The constraints are read first, so that the global router knows the clock
-# nets: it routes them first, on the clock layers, and keeps them out of its
-# rounds of detours. Without them it found no clock net (GRT-0019), and the
-# top's 28 rounds of detours left its route stage at -914.5 ps of setup and
-# -465.1 ps of hold (run 18, runs/ceq_route.rst).
-# A level may give the global router options of its own (GLOBAL_ROUTE_ARGS,
-# mk/backend.mk): the top's routes are resistance-aware.
 set ::clock_tree_built 1
 read_constraints func
-global_route -congestion_report_file $level_dir/reports/route_congestion.rpt -verbose {*}$::env(GLOBAL_ROUTE_ARGS)
-
-# timing on the global routes
-# The constraints are read again once the global routes are estimated, so
-# that the port budgets take their reference register from routed clock
-# arrivals. Read before any parasitics, they took it from bare arrivals, and
-# hold repair then buffered about 70 input paths that met hold (upd_key,
-# cfg_wdata), at the cost of setup on the same paths.
-estimate_parasitics -global_routing
-read_sdc constraints/$level.sdc
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-level_step global_routes
-
-# incremental repair, then the moved cells rerouted
-# scan_en is released for hold repair as in the clock tree stage.
-# The top skips this repair and leaves it to the repair stage on extracted
-# parasitics. Its global routes detour through the bank channels, and repair
-# on them stalled (run 19: -167.4 ps after 80 minutes) or overflowed the
-# incremental global route (run 20: GRT-0228).
-if {$::env(ROUTE_REPAIR)} {
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -hold -to [get_pins -hierarchical */SE]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
-  unset_path_exceptions -hold -to [get_pins -hierarchical */SE]
-  set_case_analysis 0 [get_ports scan_en]
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $level_dir/reports/route_congestion_repair.rpt
-
-  estimate_parasitics -global_routing
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-}
-
-# antennas, which the ASAP7 technology file does not rule; the check stays
-# so that a kit with rules is caught
-if {[check_antennas]} {
-  repair_antennas -iterations 5
-  check_placement -verbose
-}
-
-level_step before_detailed_route
 
 # detailed route
 # a marker report after every iteration, so a run that does not converge

@@ -63,6 +63,14 @@ DETAIL_ROUTE_ITERATIONS = 64
 # -58.4 ps and -11.6 ps, with 1,083.6 mm of wire against 1,147.5 mm, and took
 # 44 minutes against 24 (gr probes of runs/ceq_rebuild.rst).
 ceq_GLOBAL_ROUTE_ARGS = -critical_nets_percentage 10 -resistance_aware
+# capacity held back over macros: master, layer, share (flow/grt.tcl)
+# Over a buffer bank M6 is the only east-west layer. With all of it open the
+# resistance-aware routes used every M6 track in about a third of the gcell
+# rows over each centre bank, and the detailed router's last markers stayed
+# there (586 of 766 on M6). A tenth held back leaves 8 of 9 tracks a row;
+# a quarter left 6 and the global route did not end (probe D,
+# runs/ceq_rebuild.rst).
+ceq_MACRO_ROUTING_ADJUSTMENTS = fakeram7_256x256 M6 0.1
 # timing repair on the global routes, partition only (flow/route.tcl)
 ceq_port_ROUTE_REPAIR = 1
 ceq_ROUTE_REPAIR = 0
@@ -101,10 +109,12 @@ ceq_cts_env = CTS_TRUNK_SPACING='$(CTS_TRUNK_SPACING)' CTS_REGISTER_REACH='$(CTS
   CTS_CLUSTER_DIAMETER='$(ceq_CTS_CLUSTER_DIAMETER)' CTS_REPAIR_ITERATIONS='$(ceq_CTS_REPAIR_ITERATIONS)'
 cts_script = $($(LEVEL)_CTS_SCRIPT)
 views_fast_lib = $(foreach view,$($(LEVEL)_VIEWS),build/$(view)/views/$(view)_FF.lib)
-route_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
+grt_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
   MIN_CLOCK_LAYER='$(min_clock_layer)' LAYER_ADJUSTMENTS='$(layer_adjustments)' \
-  DETAIL_ROUTE_ITERATIONS='$(DETAIL_ROUTE_ITERATIONS)' SETUP_MARGIN='$(SETUP_MARGIN)' HOLD_MARGIN='$(HOLD_MARGIN)' \
+  MACRO_ROUTING_ADJUSTMENTS='$($(LEVEL)_MACRO_ROUTING_ADJUSTMENTS)' SETUP_MARGIN='$(SETUP_MARGIN)' HOLD_MARGIN='$(HOLD_MARGIN)' \
   ROUTE_REPAIR='$($(LEVEL)_ROUTE_REPAIR)' GLOBAL_ROUTE_ARGS='$($(LEVEL)_GLOBAL_ROUTE_ARGS)'
+route_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
+  MIN_CLOCK_LAYER='$(min_clock_layer)' DETAIL_ROUTE_ITERATIONS='$(DETAIL_ROUTE_ITERATIONS)'
 eco_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
   MIN_CLOCK_LAYER='$(min_clock_layer)' LAYER_ADJUSTMENTS='$(layer_adjustments)' DETAIL_ROUTE_ITERATIONS='$(DETAIL_ROUTE_ITERATIONS)' \
   SETUP_MARGIN='$(SETUP_MARGIN)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_SLEW_MARGIN='$(ECO_SLEW_MARGIN)' \
@@ -121,9 +131,10 @@ trim_env = $(common_env) TIMING_VT='$(TIMING_VT)' TRIM_HOLD_MARGIN='$(TRIM_HOLD_
 
 final_dir = $(level_dir)/final
 
-.PHONY: cts route eco trim finish
+.PHONY: cts grt route eco trim finish
 
 cts: $(level_dir)/cts.odb
+grt: $(level_dir)/grt.odb
 route: $(level_dir)/route.odb
 eco: $(level_dir)/eco.odb
 trim: $(level_dir)/trim.odb
@@ -140,8 +151,18 @@ $(level_dir)/cts.odb: $(stamp_dir)/cts
 	$(cts_env) $(openroad_run) -log $(log_dir)/cts.log $(cts_script)
 	@cat $(level_dir)/reports/cts.rpt
 
-# global and detailed routing, and the extracted parasitics of the result
-$(stamp_dir)/route: $(level_dir)/cts.odb FORCE
+# global routing (and, where the level asks for it, repair on the global
+# routes), kept as a database of its own
+$(stamp_dir)/grt: $(level_dir)/cts.odb FORCE
+	@flow/stamp.sh $@ $< flow/common.tcl flow/steps.tcl $(level_steps) flow/grt.tcl constraints/$(LEVEL).sdc $(views_lib) -- $(grt_env)
+
+$(level_dir)/grt.odb: $(stamp_dir)/grt
+	@mkdir -p $(log_dir)
+	$(grt_env) $(openroad_run) -log $(log_dir)/grt.log flow/grt.tcl
+
+# detailed routing on the kept global routes, and the extracted parasitics
+# of the result
+$(stamp_dir)/route: $(level_dir)/grt.odb FORCE
 	@flow/stamp.sh $@ $< flow/common.tcl flow/steps.tcl $(level_steps) flow/route.tcl constraints/$(LEVEL).sdc $(views_lib) -- $(route_env)
 
 $(level_dir)/route.odb: $(stamp_dir)/route
