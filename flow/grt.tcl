@@ -14,20 +14,51 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# capacity held back over macros (top only): over a buffer bank M6 is the
-# only east-west layer, and with all of it open the global router filled
-# every M6 track in a third of the gcell rows over the centre banks, where
-# the detailed router's markers then stayed (runs/ceq_rebuild.rst)
-foreach {master layer adjustment} $::env(MACRO_ROUTING_ADJUSTMENTS) {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $master} continue
-    set box [$inst getBBox]
-    set_global_routing_region_adjustment [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
-      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]] -layer $layer -adjustment $adjustment
-    puts "global route: $layer held back by $adjustment over [$inst getName]"
+# tracks held back from the global router over a band of a macro's pins
+# (top only): over each buffer bank M6 is the only east-west layer, and the
+# resistance-aware routes filled it in the band of the read-data pins (about
+# 8.4 nets a 0.57 um row against 2 to 6 below it), where the detailed
+# router's last markers stayed (runs/ceq_rebuild.rst). The global router
+# sees one track in every N over the band as blocked (N the last field), so it sends part of the
+# nets that cross a bank through the band of the write-data pins. The
+# blockages are removed once the global routes are made, so the detailed
+# router keeps every track.
+proc grt_pin_band_blockages {spec} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set made {}
+  foreach {master pattern layer_name every} $spec {
+    set layer [$tech findLayer $layer_name]
+    set ys [[$block findTrackGrid $layer] getGridY]
+    set width [$layer getWidth]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master} continue
+      set lo {}
+      set hi {}
+      foreach iterm [$inst getITerms] {
+        if {![string match $pattern [[$iterm getMTerm] getName]]} continue
+        set box [$iterm getBBox]
+        if {$lo eq "" || [$box yMin] < $lo} { set lo [$box yMin] }
+        if {$hi eq "" || [$box yMax] > $hi} { set hi [$box yMax] }
+      }
+      if {$lo eq ""} {
+        error "no pin $pattern on [$inst getName]"
+      }
+      set box [$inst getBBox]
+      set n 0
+      foreach y $ys {
+        if {$y < $lo || $y > $hi} continue
+        if {[incr n] % $every != 0} continue
+        lappend made [odb::dbObstruction_create $block $layer [$box xMin] [expr {$y - $width / 2}] \
+          [$box xMax] [expr {$y + $width / 2}]]
+      }
+      puts [format "global route: %s %s band %.2f to %.2f um, %d of %d %s tracks held back" [$inst getName] \
+        $pattern [expr {$lo / 1000.0}] [expr {$hi / 1000.0}] [expr {$n / $every}] $n $layer_name]
+    }
   }
+  return $made
 }
+set held_back [grt_pin_band_blockages $::env(GRT_PIN_BAND_BLOCKAGES)]
 
 # global route
 # The constraints are read first, so that the global router knows the clock
@@ -40,6 +71,9 @@ foreach {master layer adjustment} $::env(MACRO_ROUTING_ADJUSTMENTS) {
 set ::clock_tree_built 1
 read_constraints func
 global_route -congestion_report_file $level_dir/reports/route_congestion.rpt -verbose {*}$::env(GLOBAL_ROUTE_ARGS)
+foreach obstruction $held_back {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # timing on the global routes
 # The constraints are read again once the global routes are estimated, so

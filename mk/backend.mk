@@ -63,14 +63,14 @@ DETAIL_ROUTE_ITERATIONS = 64
 # -58.4 ps and -11.6 ps, with 1,083.6 mm of wire against 1,147.5 mm, and took
 # 44 minutes against 24 (gr probes of runs/ceq_rebuild.rst).
 ceq_GLOBAL_ROUTE_ARGS = -critical_nets_percentage 10 -resistance_aware
-# capacity held back over macros: master, layer, share (flow/grt.tcl)
-# Over a buffer bank M6 is the only east-west layer. With all of it open the
-# resistance-aware routes used every M6 track in about a third of the gcell
-# rows over each centre bank, and the detailed router's last markers stayed
-# there (586 of 766 on M6). A tenth held back leaves 8 of 9 tracks a row;
-# a quarter left 6 and the global route did not end (probe D,
-# runs/ceq_rebuild.rst).
-ceq_MACRO_ROUTING_ADJUSTMENTS = fakeram7_256x256 M6 0.1
+# tracks held back from the global router over a band of a macro's pins:
+# master, pins, layer, one track in this many (flow/grt.tcl)
+# On the resistance-aware routes M6 carried about 8.4 nets a 0.57 um row over
+# the read-data pins of the centre banks and 2 to 6 below them, and 351 of
+# the detailed router's 590 M6 markers after pass 7 lay there, at y 120 to
+# 125 um (runs/ceq_rebuild.rst). Region adjustments of the global router did
+# not serve: over the banks they raised M6's capacity in its own report.
+ceq_GRT_PIN_BAND_BLOCKAGES = fakeram7_256x256 rd_out* M6 3
 # timing repair on the global routes, partition only (flow/route.tcl)
 ceq_port_ROUTE_REPAIR = 1
 ceq_ROUTE_REPAIR = 0
@@ -111,7 +111,7 @@ cts_script = $($(LEVEL)_CTS_SCRIPT)
 views_fast_lib = $(foreach view,$($(LEVEL)_VIEWS),build/$(view)/views/$(view)_FF.lib)
 grt_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
   MIN_CLOCK_LAYER='$(min_clock_layer)' LAYER_ADJUSTMENTS='$(layer_adjustments)' \
-  MACRO_ROUTING_ADJUSTMENTS='$($(LEVEL)_MACRO_ROUTING_ADJUSTMENTS)' SETUP_MARGIN='$(SETUP_MARGIN)' HOLD_MARGIN='$(HOLD_MARGIN)' \
+  GRT_PIN_BAND_BLOCKAGES='$($(LEVEL)_GRT_PIN_BAND_BLOCKAGES)' SETUP_MARGIN='$(SETUP_MARGIN)' HOLD_MARGIN='$(HOLD_MARGIN)' \
   ROUTE_REPAIR='$($(LEVEL)_ROUTE_REPAIR)' GLOBAL_ROUTE_ARGS='$($(LEVEL)_GLOBAL_ROUTE_ARGS)'
 route_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
   MIN_CLOCK_LAYER='$(min_clock_layer)' DETAIL_ROUTE_ITERATIONS='$(DETAIL_ROUTE_ITERATIONS)'
