@@ -196,6 +196,26 @@ rebuild record, ``runs/ceq_rebuild.rst``). With the stock router the worst
 hold paths were input ports to registers whose clock arrived late on its
 routes, and the worst setup paths the write data of the far banks.
 
+The global route is a stage of its own (``flow/grt.tcl``), whose database
+keeps the global routes as the detailed router's guides, so the detailed
+route can be run again without them being redone (the top's global route
+takes about 45 minutes).
+
+Over a buffer bank of the top, M6 is the only east-west layer, and the
+resistance-aware routes filled it over the read-data pins of the centre
+banks: about 8.4 nets in each 0.57 um row of gcells in the upper half of a
+bank against 2 to 6 in the lower half, where the write-data pins are. After
+seven passes the detailed router still had 590 markers on M6, 351 of them at
+y 120 to 125 um, in that band (rebuild record, ``runs/ceq_rebuild.rst``).
+The top's global route therefore sees one M6 track in three over the band of
+each bank's ``rd_out`` pins as blocked (``ceq_GRT_PIN_BAND_BLOCKAGES``): the
+stage puts obstructions on those tracks before ``global_route`` and removes
+them after it, so the detailed router keeps every track and only the guides
+change. ``set_global_routing_region_adjustment`` was tried first and does not
+serve here: over the bank outlines it raised M6's capacity in the router's
+own resource report in six of eight trials (a single region on whole microns
+lowered it as asked), and the cause was not found.
+
 The ASAP7 technology LEF has no antenna rules, so ``check_antennas`` finds
 nothing. It is still run before and after detailed routing, so that a kit with
 rules would be repaired and caught. Detailed routing runs for at most
@@ -327,9 +347,13 @@ Each step is one OpenROAD script with its own checkpoint under
      - ``flow/cts.tcl``
      - ``scan.odb``, or ``place.odb`` while scan has no stage
      - ``cts.odb``, ``reports/cts*.rpt``
+   * - grt
+     - ``flow/grt.tcl``
+     - ``cts.odb``
+     - ``grt.odb`` (with its global routes), ``reports/route_congestion*.rpt``
    * - route
      - ``flow/route.tcl``
-     - ``cts.odb``
+     - ``grt.odb``
      - ``route.odb``, ``route.spef``, ``reports/route*.rpt``
    * - eco
      - ``flow/eco.tcl``
@@ -348,7 +372,7 @@ Each step is one OpenROAD script with its own checkpoint under
      - ``route.odb``, ``route.spef``
      - ``views/ceq_port.lef``, ``views/ceq_port_{SS,TT,FF}.lib``
 
-``make LEVEL=ceq_port cts``, ``route``, ``eco``, ``trim``, ``finish`` and ``views`` run them.
+``make LEVEL=ceq_port cts``, ``grt``, ``route``, ``eco``, ``trim``, ``finish`` and ``views`` run them.
 As in the earlier stages, each stage depends on a stamp that holds a hash of
 its input database, scripts, constraints and settings, so a stage runs again
 when one of those changes in content. Thread counts follow ``THREADS``.

@@ -585,3 +585,98 @@ has no routed database of this rebuild (pass 7 ended at 760 markers). Next: judg
 adjustment like it) at the global route, for timing and for M6 over the
 centre banks, then on the first passes of the detailed router before routing
 the top in full again.
+
+Where the top's detailed route stuck, and a fix at the global route (second session of 2026-12-22)
+----------------------------------------------------------------------------------------------------
+
+The marker report of the stopped run after pass 7 (756 markers,
+``reports/route_drc.rpt-8.rpt`` of that run) was read by position. On M6 the
+markers cluster at the pin edges of the centre banks (x 215 to 225, 270 to
+285, 355 to 365 and 405 to 425 um) and, in height, at y 115 to 130 um
+(y 120 to 125 alone: 351), with few below y 100. A bank has its 256
+``rd_out`` pins along one edge from y 97.25 to 133.99 um (the floorplan
+turns each bank so that its read data lie in its upper half, next to the
+strip and the partitions), and its ``wd_in`` pins from y 57.6 to 94.3 um.
+
+The global routes of probe C (the routes of that run) were counted again by
+band of height: distinct nets with an M6 guide at a cut through the bank,
+per 0.57 um row, in 7 um bands from y 50 um (probe script outside the
+repository):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - y 50 to 92 um (bands of 7 um)
+     - y 92 to 134 um
+   * - bank 1 (x 124.7)
+     - 0.2, 3.8, 4.0, 3.8, 4.2, 3.1
+     - 3.3, 3.6, 4.0, 3.7, 2.4, 1.7
+   * - bank 2 (x 232.7)
+     - 1.8, 4.6, 4.9, 5.5, 7.0, 6.4
+     - 8.3, 8.4, 8.1, 8.5, 7.7, 9.0
+   * - bank 3 (x 266.0)
+     - 2.0, 4.7, 5.4, 5.7, 7.6, 6.2
+     - 8.5, 8.5, 8.1, 8.3, 7.6, 9.0
+   * - bank 3, by its pins (x 281.0)
+     - 2.5, 4.8, 5.5, 5.9, 8.1, 6.4
+     - 8.7, 8.7, 8.5, 9.1, 7.8, 10.6
+   * - bank 4, by its pins (x 359.0)
+     - 2.4, 3.4, 2.8, 4.2, 4.6, 7.0
+     - 8.7, 8.9, 9.0, 9.1, 10.4, 11.2
+   * - bank 4 (x 374.0)
+     - 2.2, 3.4, 2.5, 4.1, 4.5, 6.5
+     - 8.5, 8.1, 8.2, 8.2, 7.6, 8.6
+   * - bank 5 (x 407.2)
+     - 2.0, 3.3, 2.4, 4.1, 4.4, 6.4
+     - 8.3, 8.5, 8.2, 8.3, 7.7, 8.7
+   * - bank 6 (x 515.3)
+     - 1.7, 2.4, 3.9, 3.8, 4.2, 3.9
+     - 2.8, 3.4, 4.1, 3.8, 2.0, 0.9
+
+A row of gcells holds 8.9 M6 tracks, less the memory grid's M6 straps (a
+pair every 16.2 um). Over the upper half of the centre banks the global
+router used M6 to its capacity, and the lower half kept room: the read data
+of the outer bank of each centre pair cross its partner at the height of
+their pins, and meet there the partner's own read-data pins at its edge.
+
+A share of M6 held back over the banks with
+``set_global_routing_region_adjustment`` was tried first. The router's own
+resource report (read at the start of ``global_route`` from the tree
+database, the run then stopped) did not follow the request:
+
+.. list-table::
+   :header-rows: 1
+
+   * - regions on M6 (um)
+     - share
+     - M6 capacity in the report (2,768,784 without)
+   * - bank 2, {216 50 249 134}
+     - 10% / 50%
+     - 2,759,685 / 2,728,690 (lower, as asked)
+   * - banks 2 and 3, {216 50 249 134} and {249.4 50 282.6 134}
+     - 10%
+     - 2,750,586 (lower)
+   * - bank 2 on its outline, {216.108 50.04 249.358 134.04}; bank 0 likewise
+     - 10%
+     - 2,825,224 (higher)
+   * - all eight banks on their outlines
+     - 10% / 50%
+     - 2,826,778 (higher) / 2,579,066
+   * - all eight, 0.3 um inside the outlines
+     - 10%
+     - 2,945,372 (higher)
+   * - all eight, snapped inward to whole microns / to 0.54 um
+     - 10%
+     - 2,957,551 / 3,072,112 (higher)
+   * - x 216 to 424, y 50 to 134.5 (probe D)
+     - 25%
+     - 2,619,733 (lower)
+
+The cause was not found; the first stage run with region adjustments (10%
+on each bank's outline) was stopped once its report showed more M6 than
+without. The stage now puts obstructions on one M6 track in three over the
+band of each bank's ``rd_out`` pins (191 of 574 tracks a bank) before the
+global route and removes them after it (``flow/grt.tcl``,
+``ceq_GRT_PIN_BAND_BLOCKAGES``). The report then reads 2,678,097 (90,687
+less, as counted), and the detailed router keeps every track.
