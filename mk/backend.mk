@@ -55,6 +55,11 @@ LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15
 ceq_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.0
 layer_adjustments = $(or $($(LEVEL)_LAYER_ADJUSTMENTS),$(LAYER_ADJUSTMENTS))
 DETAIL_ROUTE_ITERATIONS = 64
+# The top's detailed route takes 11 to 56 minutes a pass, and a run whose
+# markers stop falling is stuck by its fifth pass (766 after pass 6 and 760
+# after pass 7 in the rebuild record). It stops after 10 passes and leaves
+# route_failed.odb for reading.
+ceq_DETAIL_ROUTE_ITERATIONS = 10
 # options of the global router, top only
 # The top's global routes detour through the bank channels. From the same
 # tree (sign-off 8's views), the stock router read -187.5 ps of setup and
@@ -114,7 +119,7 @@ grt_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_LA
   GRT_PIN_BAND_BLOCKAGES='$($(LEVEL)_GRT_PIN_BAND_BLOCKAGES)' SETUP_MARGIN='$(SETUP_MARGIN)' HOLD_MARGIN='$(HOLD_MARGIN)' \
   ROUTE_REPAIR='$($(LEVEL)_ROUTE_REPAIR)' GLOBAL_ROUTE_ARGS='$($(LEVEL)_GLOBAL_ROUTE_ARGS)'
 route_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
-  MIN_CLOCK_LAYER='$(min_clock_layer)' DETAIL_ROUTE_ITERATIONS='$(DETAIL_ROUTE_ITERATIONS)'
+  MIN_CLOCK_LAYER='$(min_clock_layer)' DETAIL_ROUTE_ITERATIONS='$(or $($(LEVEL)_DETAIL_ROUTE_ITERATIONS),$(DETAIL_ROUTE_ITERATIONS))'
 eco_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
   MIN_CLOCK_LAYER='$(min_clock_layer)' LAYER_ADJUSTMENTS='$(layer_adjustments)' DETAIL_ROUTE_ITERATIONS='$(DETAIL_ROUTE_ITERATIONS)' \
   SETUP_MARGIN='$(SETUP_MARGIN)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_SLEW_MARGIN='$(ECO_SLEW_MARGIN)' \
