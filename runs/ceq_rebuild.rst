@@ -680,3 +680,96 @@ band of each bank's ``rd_out`` pins (191 of 574 tracks a bank) before the
 global route and removes them after it (``flow/grt.tcl``,
 ``ceq_GRT_PIN_BAND_BLOCKAGES``). The report then reads 2,678,097 (90,687
 less, as counted), and the detailed router keeps every track.
+
+Global route stage with the held-back band (second session of 2026-12-22)
+-------------------------------------------------------------------------
+
+The global route stage (``make LEVEL=ceq grt``, commit 7b3e6d5) ran from the
+tree database of 2026-12-21 23:15 in three checkouts side by side, the
+committed setting (one track in three) and two others given on the command
+line (one in four, one in two). Timing as the stage reports it on the global
+routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tracks held back over ``rd_out``
+     - M6 capacity in the report
+     - extra rounds, time
+     - wire
+     - SS WNS
+     - FF hold
+   * - none (probe C, the last route stage)
+     - 2,768,784
+     - 16, 44 min
+     - 1,083.6 mm
+     - -58.4 ps
+     - -11.6 ps
+   * - one in three (committed)
+     - 2,678,097
+     - 18, about 47 min
+     - 1,124.9 mm
+     - -57.7 ps
+     - -12.1 ps
+   * - one in four
+     - 2,701,016
+     - 20, about 49 min
+     - 1,108.4 mm
+     - -56.9 ps
+     - -6.6 ps
+   * - one in two
+     - 2,633,159
+     - stopped after 28 rounds, not ended
+     -
+     -
+     -
+
+Both ended with no overflow. Nets a 0.57 um row on M6 (as in the table of
+probe C above), first the committed run, then one in four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - one in three: y 50 to 92 um
+     - y 92 to 134 um
+     - one in four: y 50 to 92 um
+     - y 92 to 134 um
+   * - bank 2 (x 232.7)
+     - 3.4, 4.6, 6.8, 6.4, 8.0, 7.1
+     - 7.7, 5.3, 5.5, 5.4, 4.9, 6.6
+     - 2.6, 4.8, 6.4, 6.5, 7.7, 7.0
+     - 8.0, 6.4, 6.2, 6.3, 5.7, 7.2
+   * - bank 3 (x 266.0)
+     - 3.1, 4.8, 7.3, 6.7, 8.5, 7.7
+     - 7.4, 5.5, 5.3, 5.6, 5.2, 5.7
+     - 2.8, 4.8, 6.5, 6.4, 8.7, 7.1
+     - 8.0, 6.0, 5.8, 6.1, 5.4, 6.3
+   * - bank 3, by its pins (x 281.0)
+     - 4.0, 5.0, 8.3, 8.3, 10.7, 8.5
+     - 8.7, 5.9, 5.5, 5.5, 5.0, 8.2
+     - 3.1, 5.0, 7.2, 6.8, 10.3, 7.9
+     - 8.3, 6.4, 6.1, 6.4, 5.8, 8.0
+   * - bank 4, by its pins (x 359.0)
+     - 2.9, 3.7, 4.3, 8.4, 9.8, 8.5
+     - 8.9, 5.5, 6.3, 6.9, 6.8, 9.4
+     - 2.0, 4.1, 2.6, 5.9, 9.4, 9.9
+     - 9.2, 6.8, 6.3, 6.7, 7.0, 9.5
+   * - bank 4 (x 374.0)
+     - 2.6, 3.8, 3.9, 6.4, 8.6, 7.3
+     - 7.5, 5.4, 5.0, 5.5, 4.6, 5.8
+     - 2.1, 3.6, 2.5, 5.3, 8.8, 7.6
+     - 7.8, 6.4, 6.1, 6.2, 5.5, 6.5
+   * - bank 5 (x 407.2)
+     - 2.5, 3.5, 3.7, 6.2, 8.1, 7.2
+     - 7.7, 5.1, 5.5, 5.2, 5.0, 6.1
+     - 2.0, 3.4, 2.1, 5.0, 8.5, 7.0
+     - 8.1, 6.3, 6.0, 6.2, 5.6, 6.5
+
+The band of the read-data pins (y 99 to 127 um) falls from about 8.4 nets a
+row to 5 to 6 with one track in three held back, and the nets move to the
+bands just below it (y 64 to 99 um), where the row by bank 3's pins reaches
+10.7 and the one by bank 4's pins 9.8. The hot rows are fewer and lower
+than before (y 78 to 99 um against 92 to 134 um), but not gone; the
+one-in-four run is much the same. Timing on the routes did not change. The
+committed run (one in three) went on to the detailed route.
