@@ -83,3 +83,10 @@ A clean run of commit b835c68 (the top's global route resistance-aware)
 with an empty HOME passed all eleven steps, 1,822 s by the steps' own times
 (about 30 minutes), beside the top's detailed route. Later commits of the
 session change records, documents and the README.
+
+A clean run of commit 3544275 (the route stage split into a global route
+stage and a detailed route stage) with an empty HOME passed all eleven
+steps, 1,578 s by the steps' own times, beside three global route stages of
+the top. CI does not reach the route stages. Later commits change the top's
+global route setting and detailed-route bound (``mk/backend.mk``), records,
+documents and the README.

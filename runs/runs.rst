@@ -551,3 +551,13 @@ written by ``signoff run --record`` from ``make signoff-port``.
      - 766 (router, pass 6)
      - 45,357 cells (placed)
      - ceq_rebuild
+   * - top, global route stage with M6 held back over the read-data pins
+     - ``ceq``
+     - ``make LEVEL=ceq grt`` from the same tree, one M6 track in three (committed), one in four, one in two (stopped) held back over each bank's ``rd_out`` pins; detailed route of the first started in the second session of 2026-12-22
+     - -57.7 (one in three), -56.9 (one in four), global routes
+     - not read
+     - -12.1, -6.6 (FF, global routes)
+     - 0
+     - see ceq_rebuild
+     - 45,357 cells (placed)
+     - ceq_rebuild
