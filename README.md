@@ -31,9 +31,11 @@ rebuild on sign-off 8's views has its clock tree (-16.4 ps of setup and
 +7.2 ps of hold on placement parasitics). Its global route is now
 resistance-aware and reads -58.4 ps of setup and -11.6 ps of hold on its
 routes, against -187.5 and -121.3 ps with the stock router; its detailed
-route did not converge within the session (766 markers after the seventh
-pass, on M6 over the centre banks), so no routed top of the rebuild exists
-yet. The RTL is
+route did not converge within the session (766 markers after the sixth
+pass, on M6 over the centre banks, in the band of the banks' read-data
+pins). The global route now holds back part of M6 over that band; the
+detailed route on the new routes did not end within the next session, so
+no routed top of the rebuild exists yet. The RTL is
 frozen (*Specification*, section *RTL freeze*, which lists the change
 since).
 
@@ -91,15 +93,21 @@ Open, in the order they block sign-off:
   -121.3 ps of hold (input ports to registers whose clock came late on its
   routes), these read -58.4 ps and -11.6 ps with 6% less wire (probes A to
   C of the record). Its detailed route fell from 24,525 markers to 766 in
-  six passes and then by about 20 a pass; 586 of them lie on M6 and all
-  but 28 over the four centre banks, where one bank of each back-to-back
-  pair sends its read and write bits across the other on M6, the only
-  east-west layer there. The resistance-aware global routes fill every M6
-  track in about a third of the gcell rows over each centre bank, the
-  stock router's in none; a probe that holds back a quarter of M6 over
-  those banks only had not ended its global route at the landing (21
-  extra rounds, against 16). The landing stopped the route stage, so the routed top, its repair stage (never run
-  at the top), finishing and sign-off are still to come. On a preview of the top (the partition's
+  six passes and then by about 20 a pass; 586 of them lay on M6 over the
+  four centre banks, 351 at y 120 to 125 um, in the band of the banks'
+  read-data pins, where the global routes used M6 to its capacity (about
+  8.4 nets a 0.57 um row against 2 to 6 lower down). The global route is
+  now a stage of its own (`make grt`, `flow/grt.tcl`), and the top's holds
+  back one M6 track in three over each bank's read-data pins from the
+  global router only (`ceq_GRT_PIN_BAND_BLOCKAGES`): the band falls to 5
+  or 6 nets a row and the hot rows move lower (up to 10.7 nets a row by
+  bank 3's pins at y 78 to 85 um), with timing on the routes unchanged
+  (-57.7 ps, -12.1 ps). The global router's region adjustments raised M6's
+  capacity over the banks in its own report and were not used. The
+  detailed route on those routes (bounded to 10 passes at the top) started
+  late in the second session of 2026-12-22 and did not end before the
+  landing (figures in the record), so the routed top, its repair stage
+  (never run at the top), finishing and sign-off are still to come. On a preview of the top (the partition's
   route-stage views) the tree stage with the top's new leaves (at most 16
   registers within 30 um; a leaf of 30 had 120 ps of slew) ended at -21.6
   ps of setup and +7.7 ps of hold with placement parasitics, but the global
@@ -112,6 +120,11 @@ Open, in the order they block sign-off:
   data path against the 1,114 ps that the period leaves after the
   uncertainty and the banks' setup time, so they miss even on an ideal
   clock.
+- The split of the route stage into a global route stage and a detailed
+  route stage has run at the top only. The partition's path through it
+  (repair on the global routes, then its detailed route from the saved
+  global routes) has not run since the split; `make signoff` from a fresh
+  checkout will be its first run.
 - The partition's repair stage routes the whole level again after a
   DRT-1231, which route 8's repair met on a flop it had not touched; it
   then took about two hours, and the trim stage fixed the hold miss of
