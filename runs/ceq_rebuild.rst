@@ -773,3 +773,11 @@ bands just below it (y 64 to 99 um), where the row by bank 3's pins reaches
 than before (y 78 to 99 um against 92 to 134 um), but not gone; the
 one-in-four run is much the same. Timing on the routes did not change. The
 committed run (one in three) went on to the detailed route.
+
+The detailed route on those routes (the iteration bound's commit; 14
+threads) had, after each pass (the router's log): 24,475 (41 min), 5,100
+(61 min), 4,169 (43 min), 875 (26 min) and 657 (9 min) markers, against
+24,525, 5,182, 4,267, 1,013 and 821 after the same passes without the
+held-back band. It was in pass 5 when the session ended, so the fix lowers
+the plateau by about a fifth but is not shown to converge, and the top
+still has no routed database. Where the 657 markers lie was not read.

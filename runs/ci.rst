@@ -90,3 +90,7 @@ steps, 1,578 s by the steps' own times, beside three global route stages of
 the top. CI does not reach the route stages. Later commits change the top's
 global route setting and detailed-route bound (``mk/backend.mk``), records,
 documents and the README.
+
+A clean run of commit a4522f6 (the top's detailed-route bound and held-back
+band, records) with an empty HOME passed all eleven steps, beside the top's
+detailed route.

@@ -107,7 +107,9 @@ Open, in the order they block sign-off:
   detailed route on those routes (bounded to 10 passes at the top) started
   late in the second session of 2026-12-22 and did not end before the
   landing (figures in the record), so the routed top, its repair stage
-  (never run at the top), finishing and sign-off are still to come. On a preview of the top (the partition's
+  (never run at the top), finishing and sign-off are still to come. It
+  reached 657 markers after pass 4 (821 before the change) when the session
+  ended. On a preview of the top (the partition's
   route-stage views) the tree stage with the top's new leaves (at most 16
   registers within 30 um; a leaf of 30 had 120 ps of slew) ended at -21.6
   ps of setup and +7.7 ps of hold with placement parasitics, but the global
