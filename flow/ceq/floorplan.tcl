@@ -29,7 +29,11 @@ lassign [master_size fakeregfile_128x64] regfile_width regfile_height
 set partition_gap 10.0
 set end_margin 8.0
 set north_margin 4.0
-set strip 24.0
+# The strip between banks and partitions is the east-west channel for the
+# read-return buses. At 24 um the top's global route needed 14 extra rounds
+# and read -179.1 ps, at 34 um 4 rounds and -93.5 ps, with 4% less wire
+# (top run 25's probes).
+set strip 34.0
 set regfile_y 12.0
 set row_width [expr {4 * $partition_width + 3 * $partition_gap}]
 set die_width [expr {ceil(($row_width + 2 * $end_margin) / 10.0) * 10.0}]
