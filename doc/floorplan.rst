@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The top level ``ceq`` is a 640 um by 310 um die. The four port partitions
+The top level ``ceq`` is a 640 um by 320 um die. The four port partitions
 stand in one row along the north edge, each under its own egress pins. The
 eight message buffer banks form four back-to-back pairs across the middle,
 and the slot manager's eight regfiles sit in the south centre over the
@@ -39,34 +39,36 @@ stacked under the north edge. Both are rounded up to 10 um.
      - 151.96 um
      - 4 um from the north edge to the partitions, then one partition
    * - bank band
-     - 108 um
-     - a 24 um strip under the partitions, then the 84 um banks
+     - 118 um
+     - a 34 um strip under the partitions, then the 84 um banks
    * - south band
      - 49.6 um at least
      - 12 um of rows along the ingress pins, the 33.6 um regfiles, then
        4 um for the two keep-outs up to the banks
    * - die height
-     - 310 um
-     - the three bands, 309.56 um
+     - 320 um
+     - the three bands, 319.56 um
    * - core
      - inset 2.16 um
      - eight rows of 0.27 um and forty sites of 0.054 um on every side,
        for the pins
 
-The die holds 87,570 um2 of partitions and 24,590 um2 of SRAM, 58% of the
-194,275 um2 core. The top's own cells (about 19,000 at synthesis, 4,300 um2
+The die holds 87,570 um2 of partitions and 24,590 um2 of SRAM, 56% of the
+200,625 um2 core. The top's own cells (about 19,000 at synthesis, 4,300 um2
 after placement) take about 5% of the rest, so the die is sized by the
 partition row and the wire lengths between banks, partitions and pins, not
 by cell area. It is about twice as wide as tall. The first estimate of 600 um
 by 300 um assumed partitions of 136 um. At 147.96 um the partition row alone
-is 621.9 um, so the die grew to 640 um by 310 um.
+is 621.9 um, so the die grew to 640 um, and the strip of 34 um (see *Message
+buffer banks*) makes it 320 um tall.
 
 Partitions
 ----------
 
 ``u_port0`` to ``u_port3`` are placed in that order from west to east at
-x = 9.072, 167.040, 325.008 and 482.976 um, all at y = 158.016 um and all in
-R0. Their north edges are 4.02 um from the die's north edge. The partition's
+x = 9.072, 167.040, 325.008 and 482.976 um, all at y = 168.064 um and all in
+R0. Their north edges are 3.98 um from the die's north edge, since y is
+rounded to the 0.064 um M6 pitch. The partition's
 egress pins are centred on its north edge, so each port's ``egP_`` pins lie
 straight above them and the gap between partition and die edge is crossed on
 M5 with no turn. The top puts no cell on these nets, since the gap has no
@@ -130,14 +132,20 @@ channels to 66.8 um to bring them 12 um closer gave no better slack on that
 bus at placement, so the columns stay equal.
 
 Bank ``b`` is the ``b``-th bank by instance name and sits in pair ``b / 2``.
-The banks span y = 50.016 to 134.016 um.
+The banks span y = 50.088 to 134.088 um.
 
 Above the banks only M6 runs horizontally, because the banks block M1 to M4.
 The read data of the outer banks, the write-data bus and the read-return
-buses to the partitions all cross the middle of the die, so the 24 um strip
+buses to the partitions all cross the middle of the die, so the strip
 between banks and partitions is kept as a horizontal routing channel. With
 a 14 um strip the global router overflowed about 10,000 times in the bank
-band around the centre, with 24 um about 6,000.
+band around the centre, with 24 um about 6,000 (both on the placement
+stage's estimate). With 24 um and the route stage's settings the global
+route converged, but needed 14 extra rounds, and the detailed router could
+not clear M6 over the centre banks (top runs 24 and 25). At 34 um the
+global route needs 4 extra rounds, with 4% less wire, and its routes read
+-93.5 ps against -179.1 ps, on probes of top run 25 from the same partition
+views.
 
 Nets that cross a bank pair at the height of its pins can only take M6 over
 it, or go round it through the strips above and below. About 1,330 nets
@@ -203,18 +211,18 @@ Clock
 
 ``clk`` enters at (4, 0). Its trunk runs east under the regfiles to x = 320
 um, north through the 12 um channel between the two middle regfile pairs and
-up the centre bank channel to the H-tree root at (320, 146), in the middle of
-the strip between the banks and the partitions. The trunk is about 460 um of
+up the centre bank channel to the H-tree root at (320, 151), in the middle of
+the strip between the banks and the partitions. The trunk is about 465 um of
 double-spaced wire of minimum width. The kit's width tables allow 1, 5, 9 and
 more times the minimum width, so the double width of the plan cannot be
 drawn, and in run 22 double-width clock wires left 156 Rect Only markers at
 their turns.
 
 The partition clock pins are at the middle of each south edge, x = 83.05,
-241.02, 398.99 and 556.96 um at y = 158.016 um. The first H-tree level runs
+241.02, 398.99 and 556.96 um at y = 168.064 um. The first H-tree level runs
 157.97 um east and west from the root to x = 162.04 and 477.97 um, and the
-second 78.98 um again to each pin, which lies 12 um above the root. Every
-root-to-pin branch is about 249 um and the four are equal in length and load.
+second 78.98 um again to each pin, which lies 17 um above the root. Every
+root-to-pin branch is about 254 um and the four are equal in length and load.
 
 .. list-table::
    :header-rows: 1
@@ -223,10 +231,10 @@ root-to-pin branch is about 249 um and the four are equal in length and load.
      - length in this floorplan
      - budget at SS
    * - clock pin to H-tree root
-     - about 460 um
+     - about 465 um
      - 200 ps
    * - root to partition clock pin
-     - about 249 um
+     - about 254 um
      - 140 ps
    * - partition clock pin to registers
      - up to 220 um inside the partition

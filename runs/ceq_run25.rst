@@ -1,0 +1,114 @@
+Top run 25: the wider strip, rebuilt on a replaced machine
+==========================================================
+
+The build results of the earlier sessions (the partition's route 8 and
+sign-off 8, the top's tree and global routes of run 24) were gone at the
+start of the session of 2026-12-22 (third), since the machine had been
+replaced again. Both levels were built again by make from the repository.
+The new machine runs the flow several times faster than the old one: the
+partition took 90 minutes from synthesis to its views, on 10 threads.
+
+Partition route 9: the split stages
+-----------------------------------
+
+``make LEVEL=ceq_port views`` at commit a71368b, 10 threads. This is the
+first run of the partition through the split route stages: repair on the
+global routes in the global route stage (``flow/grt.tcl``), then the
+detailed route from the saved global routes (``flow/route.tcl``).
+
+.. list-table:: Stage figures, flow's own reports (SS setup, FF hold)
+   :header-rows: 1
+
+   * - stage
+     - route 8 (one route stage)
+     - route 9 (split stages)
+   * - placement: WNS, cells, utilization
+     - +4.4 ps, 37,402 cells, 52.5%
+     - the same
+   * - scan: WNS after stitching
+     - -4.5 ps
+     - the same
+   * - global route: WNS before and after its repair
+     - -41.8 and -1.9 ps
+     - the same
+   * - detailed route: markers by iteration
+     - 7,375, 842, 590, 16, 0
+     - 11,643, 1,139, 770, 26, 0
+   * - route: markers, WNS, worst hold
+     - 0, -28.5, +0.3 ps
+     - the same
+   * - repair stage: DRT-1231, then every signal net routed anew
+     - on ``u_registers/drops[400]`` D; 11,379, 1,326, 859, 19, 0
+     - the same
+   * - repair stage: after (``reports/eco.rpt``)
+     - SS +5.4 ps, FF hold -0.4 ps, 9 cells changed
+     - the same
+   * - trim stage
+     - ``u_pool/_1206_`` to RVT, FF hold +2.5 ps
+     - the same
+   * - finished: SS WNS, FF hold, cells, utilization
+     - +4.6 ps, +2.5 ps, 38,862 cells, 54.0%
+     - the same
+
+Every figure repeats route 8 except the detailed router's counts in the
+route stage: the router now starts from global routes read back from the
+database, and reached the same zero in five iterations. The stage took 34
+minutes, the repair stage with its full reroute 43 minutes.
+
+Sign-off 9 (partition, route 9)
+-------------------------------
+
+``make signoff-port`` (4 jobs) in the main checkout with route 9's build
+linked in found every stage up to date and ran the whole ``signoff run``:
+**SIGNOFF PASS ceq_port: 27 passed**; not applicable: frozen, antenna,
+rebuilt, levels, goals, faults, record (``runs/ceq_port_signoff9.txt``, 31
+minutes). The 24 recorded figures equal sign-off 8's, so
+``runs/signoff.csv`` is unchanged: setup +5.2 ps at SS, hold +2.5 ps at FF,
+31,832 timed endpoints, 37.0 mW, 280.9 mm of wire, 5,871.8 um2 of cells.
+DRC passes on 45 of 225 windows, with 17,998 markers in the 15 rules that
+stock blocks break. The views that the top reads come from this database.
+
+The strip between banks and partitions
+--------------------------------------
+
+Run 24's detailed route stuck on M6 over the centre banks, where M6 is the
+only east-west layer (``runs/ceq_rebuild.rst``). The nets that cross a bank
+pair can also go round it through the strip between the banks and the
+partitions, which was 24 um tall. To see what a taller strip gives, the top
+was placed twice on views written from route 9's placement (``VIEW_STAGE =
+place``, a preview only), once as committed and once with a 34 um strip
+(the die grows from 310 to 320 um), and each was routed globally with the
+route stage's settings (one M6 track in three held back over the read-data
+pins), 3 threads each.
+
+.. list-table:: Previews on the partition's placement views (no clock tree)
+   :header-rows: 1
+
+   * - figure
+     - 24 um strip
+     - 34 um strip
+   * - placement: WNS (before repair), TNS
+     - -11.8 ps (-116.1), -34.2 ps
+     - -21.2 ps (-158.4), -136.9 ps
+   * - global route: extra rounds, time
+     - 14, 22 minutes
+     - 4, 7 minutes
+   * - global route: wire
+     - 1,079.7 mm
+     - 1,040.0 mm
+   * - setup and hold on the global routes
+     - -179.1 ps, -5.1 ps
+     - -93.5 ps, -7.5 ps
+   * - M6 nets a 0.57 um row over the centre banks (banks 2 to 5), most in a 7 um band
+     - 8.4 (y 92 to 99 um), 8.1 in the strip
+     - 8.5 (y 85 to 92 um), 8.4 in the strip
+
+The taller strip took the global route's detours from 14 rounds to 4 and
+its routes 4% shorter, while M6 over the centre banks stays as full in the
+band of the write-data pins. The placement is worse by 9 ps on these
+views. The strip is committed at 34 um (commit 3b57da2).
+
+A third global route of the 34 um preview also held back one M6 track in
+three over the write-data pins: the most in a row over the centre banks
+fell to 7.0, but it needed 11 extra rounds and 1,057.9 mm and read -145.7
+ps, so the write-data band is left open.

@@ -54,7 +54,7 @@ parasitics and an ideal clock, which is not a sign-off figure.
 | insertion delay at most 595 ps, skew at most 100 ps | partition registers 258 ps behind the partition pin at SS at sign-off (budget 180, 226 ps in its view); top tree: 640 ps at SS to the partitions' registers, 668 ps to the top's (trunk 273 ps against 200), on placement parasitics | sign-off 6; run 20 | open: over the limit |
 | modes func and shift, full scan, clock gating | 2 chains in each partition, 9 at the top; chains of both levels ordered by clock arrival after the tree; shift simulation passes every chain | `make scan-check scan-sim` (`doc/scan.rst`) | held at placement |
 | SLVT at most 35% of cells | 0% at both levels | `make slvt-share` on the placed databases | held |
-| outline about twice as wide as tall, partitions in a row on the north edge | die 640 x 310 um; partitions 147.96 um square, 4 um from the north edge | `runs/ceq_placement.rst` | held |
+| outline about twice as wide as tall, partitions in a row on the north edge | die 640 x 320 um; partitions 147.96 um square, 3.98 um from the north edge | `runs/ceq_placement.rst`, top run 25 | held |
 | partition utilization 52% | 52.5% at placement, 54.0% routed, repaired and trimmed (38,862 cells) | CI flow; route 8 (`runs/ceq_rebuild.rst`) | held at placement |
 | channels at most 12 um | 10.008 um | `make floorplan-figures` | held |
 | layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, sign-off routing check passes | sign-off 8 | open at the top |
