@@ -7,6 +7,11 @@ source flow/steps.tcl
 read_timing_libraries {SS TT FF}
 read_db $level_dir/route.odb
 apply_dont_use
+
+# SLVT, where a level allows it, for combinational cells only
+if {"SL" in $::env(TIMING_VT)} {
+  set_dont_use [get_lib_cells {*/*DFF*_ASAP7_75t_SL */DHL*_ASAP7_75t_SL */DLL*_ASAP7_75t_SL */ICG*_ASAP7_75t_SL}]
+}
 set block [ord::get_db_block]
 
 # An instance that has the name of a net is renamed. The clock tree stage's

@@ -55,11 +55,11 @@ LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.15
 ceq_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.15 M5 0.15 M6 0.0
 layer_adjustments = $(or $($(LEVEL)_LAYER_ADJUSTMENTS),$(LAYER_ADJUSTMENTS))
 DETAIL_ROUTE_ITERATIONS = 64
-# The top's detailed route takes 11 to 56 minutes a pass, and a run whose
-# markers stop falling is stuck by its fifth pass (766 after pass 6 and 760
-# after pass 7 in the rebuild record). It stops after 10 passes and leaves
-# route_failed.odb for reading.
-ceq_DETAIL_ROUTE_ITERATIONS = 10
+# The top's detailed route stops after 20 passes and leaves route_failed.odb
+# for reading. With the 24 um strip it stuck at about 760 markers after pass
+# 7 (rebuild record); previews with the 34 um strip still lost 15% of their
+# markers a pass after pass 5, with 137 left (top run 25).
+ceq_DETAIL_ROUTE_ITERATIONS = 20
 # options of the global router, top only
 # The top's global routes detour through the bank channels. From the same
 # tree (sign-off 8's views), the stock router read -187.5 ps of setup and
@@ -120,18 +120,27 @@ grt_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_LA
   ROUTE_REPAIR='$($(LEVEL)_ROUTE_REPAIR)' GLOBAL_ROUTE_ARGS='$($(LEVEL)_GLOBAL_ROUTE_ARGS)'
 route_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
   MIN_CLOCK_LAYER='$(min_clock_layer)' DETAIL_ROUTE_ITERATIONS='$(or $($(LEVEL)_DETAIL_ROUTE_ITERATIONS),$(DETAIL_ROUTE_ITERATIONS))'
-eco_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
+# thresholds from the repair stage on
+# The top's repair may take SLVT for combinational cells (flops, latches and
+# clock gates stay LVT, flow/eco.tcl). Its worst paths after the tree are deep
+# logic in the south centre: the popcount of the ingress cut mask into
+# u_slot_manager.allocate_count (-121.9 ps) and the slot manager's
+# entry_amount updates (-63.1 ps), 20 to 30 cells each, where resizing and
+# buffering gain little (top run 25).
+ceq_LATE_VT = L R SL
+late_vt = $(or $($(LEVEL)_LATE_VT),$(TIMING_VT))
+eco_env = $(common_env) TIMING_VT='$(late_vt)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
   MIN_CLOCK_LAYER='$(min_clock_layer)' LAYER_ADJUSTMENTS='$(layer_adjustments)' DETAIL_ROUTE_ITERATIONS='$(DETAIL_ROUTE_ITERATIONS)' \
   SETUP_MARGIN='$(SETUP_MARGIN)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_SLEW_MARGIN='$(ECO_SLEW_MARGIN)' \
   CLOCK_SLEW_LIMIT='$(CLOCK_SLEW_LIMIT)' CLOCK_SLEW_MARGIN='$(CLOCK_SLEW_MARGIN)'
-finish_env = $(common_env) TIMING_VT='$(TIMING_VT)' FILL_CELLS='$(FILL_CELLS)'
+finish_env = $(common_env) TIMING_VT='$(late_vt)' FILL_CELLS='$(FILL_CELLS)'
 # threshold swaps for the last hold misses: hold met with this margin (ps),
 # worst setup kept at or above the floor (ps) or where it was, at most this
 # many endpoints tried
 TRIM_HOLD_MARGIN = 1
 TRIM_SETUP_FLOOR = 0
 TRIM_ROUNDS = 200
-trim_env = $(common_env) TIMING_VT='$(TIMING_VT)' TRIM_HOLD_MARGIN='$(TRIM_HOLD_MARGIN)' \
+trim_env = $(common_env) TIMING_VT='$(late_vt)' TRIM_HOLD_MARGIN='$(TRIM_HOLD_MARGIN)' \
   TRIM_SETUP_FLOOR='$(TRIM_SETUP_FLOOR)' TRIM_ROUNDS='$(TRIM_ROUNDS)'
 
 final_dir = $(level_dir)/final
