@@ -112,3 +112,60 @@ A third global route of the 34 um preview also held back one M6 track in
 three over the write-data pins: the most in a row over the centre banks
 fell to 7.0, but it needed 11 extra rounds and 1,057.9 mm and read -145.7
 ps, so the write-data band is left open.
+
+Top run 25 on the partition's final views
+-----------------------------------------
+
+``make LEVEL=ceq grt`` at commit 3b57da2 (34 um strip), 8 threads, on
+sign-off 9's views, then the route stage at commit 5ee3b83, 14 threads.
+
+.. list-table:: Stage figures, flow's own reports (SS setup, FF hold)
+   :header-rows: 1
+
+   * - stage
+     - run 24 (24 um strip, the rebuild record)
+     - run 25 (34 um strip)
+   * - placement: WNS (before repair), TNS, cells, utilization
+     - -12.4 ps (-52.9), 45,357 cells, 60.2%
+     - -60.2 ps (-114.0), -214.7 ps, 45,942 cells, 58.3%
+   * - scan: WNS after stitching, stitch wiring
+     - not in the record
+     - -60.4 ps, 11,788 um (2.64 um a flop)
+   * - tree: WNS and TNS at SS, worst hold at FF (placement parasitics)
+     - -16.4 ps, -153.8 ps, +7.2 ps
+     - -121.9 ps, -5,456.6 ps, +7.6 ps
+   * - tree: partition pins, partition and top registers at SS
+     - 411.4 to 413.8 ps, 663.7 and 678.8 ps
+     - 415.3 to 417.7 ps, 667.8 and 698.3 ps
+   * - tree: hold buffers
+     - 2,698
+     - 3,110
+   * - global route: extra rounds, wire, setup, hold at FF
+     - 18 rounds, 1,124.9 mm, -57.7 ps, -12.1 ps
+     - 20 rounds, 1,097.0 mm, -107.1 ps, -2.0 ps
+
+Before its repair the tree stage read -155.9 ps of setup and -119.3 ps of
+hold. Its bounded setup repair stayed at -127.6 ps on
+``u_slot_manager.allocate_count[3]`` from its 41st iteration to its end
+(about an hour), while the total fell from -13,110 to about -9,400 ps. The
+worst paths after the tree (``reports/cts_setup.rpt``) are of three kinds,
+none of them in the strip:
+
+- ``u_ingress.cut_mask`` through the popcount of the cut mask (about 20
+  XNOR stages) to ``u_slot_manager.allocate_count`` (-121.9 ps, six
+  endpoints);
+- ``u_slot_manager.priority_pointer`` to the ``entry_amount`` registers of
+  the release queues (-63.1 ps);
+- ``u_write_buffer.copy_bank`` to the write data of banks 0 and 1 (-60.2
+  ps), the path that run 24 also had at the top of its list.
+
+Placement is chaotic at this level: on the previews the 34 um strip cost 9
+ps, on the final views 48 ps, and the paths that lost it lie in the south
+centre, 80 um and more from the strip. The top's repair stage now may take
+SLVT for combinational cells (``ceq_LATE_VT``, commit 5ee3b83), which the
+plan leaves to timing repair under the 35% limit; flops, latches and clock
+gates stay out of it.
+
+On the global routes the band of y 85 to 99 um over the centre banks is
+still full (8.3 to 8.5 nets a row on M6), as on the previews, and the
+strip carries 5 to 8.
