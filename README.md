@@ -18,26 +18,22 @@ buffer in the north part. It draws 37.0 mW at TT on the workload run
 (sign-off 8's power check, an estimate, since the SRAM models are typical
 only).
 
-The design is **not signed off**. The machine was replaced before the
-session of 2026-12-21 and every build result was lost, so both levels are
-being rebuilt by make from the repository (`runs/ceq_rebuild.rst`). The
-partition `ceq_port` is rebuilt (route 8, with the RTL of bd10d43, whose
-assertions start after four cycles of reset) and passes its whole
-`signoff run`: **SIGNOFF PASS**, 27 checks, setup +5.2 ps, hold +2.5 ps
-(sign-off 8, `runs/ceq_port_signoff8.txt`). Its views are the ones the top
-reads. The top `ceq` was last routed in run 23 and failed its first whole
-sign-off run before any repair (sign-off 7, `runs/ceq_route.rst`); its
-rebuild on sign-off 8's views has its clock tree (-16.4 ps of setup and
-+7.2 ps of hold on placement parasitics). Its global route is now
-resistance-aware and reads -58.4 ps of setup and -11.6 ps of hold on its
-routes, against -187.5 and -121.3 ps with the stock router; its detailed
-route did not converge within the session (766 markers after the sixth
-pass, on M6 over the centre banks, in the band of the banks' read-data
-pins). The global route now holds back part of M6 over that band; the
-detailed route on the new routes did not end within the next session, so
-no routed top of the rebuild exists yet. The RTL is
-frozen (*Specification*, section *RTL freeze*, which lists the change
-since).
+The design is **not signed off**. The machine was replaced again before
+the third session of 2026-12-22, and both levels were rebuilt by make from
+the repository (`runs/ceq_run25.rst`). The partition `ceq_port` (route 9,
+the first run through the split route stages) repeats route 8 figure for
+figure and passes its whole `signoff run`: **SIGNOFF PASS**, 27 checks,
+setup +5.2 ps, hold +2.5 ps (sign-off 9, `runs/ceq_port_signoff9.txt`). Its
+views are the ones the top reads. The top `ceq` was last routed in run 23
+and failed its first whole sign-off run before any repair (sign-off 7,
+`runs/ceq_route.rst`). Its strip between banks and partitions is now 34 um
+(die 640 x 320 um), which took the global route of previews from 14 extra
+rounds to 4. Top run 25 on sign-off 9's views has its tree (-121.9 ps of
+setup at SS, +7.6 ps of hold at FF, placement parasitics) and global routes
+(-107.1 ps, 1,097 mm), and its detailed route stalls at about 130 markers,
+nearly all on M6 over the centre banks at y 80 to 100 um, against about
+760 with the 24 um strip. The RTL is frozen (*Specification*, section
+*RTL freeze*, which lists the change since).
 
 ## Targets and results
 
@@ -76,7 +72,8 @@ self-checking bench (twelve runs, all passing on RTL; lines 99.5%, branches
 of 20 over the partition), the constraints of both modes, synthesis,
 floorplans, power grids, placement and scan stitching of both levels, the
 partition to GDS with the top's budgets and a whole sign-off run that
-passes (sign-off 8 on the rebuilt partition, as sign-off 6 before it), the
+passes (sign-off 9 on the partition rebuilt again, as sign-offs 6 and 8
+before it), the
 last hold misses of a repaired layout by threshold swaps that change no
 wire (the trim stage, `doc/backend.rst`), the top's clock tree on the partition's final views
 with hold met after it, and CI (`make ci`, which runs coverage with the
@@ -84,52 +81,28 @@ bench).
 
 Open, in the order they block sign-off:
 
-- Rebuild (`runs/ceq_rebuild.rst`): the top's build on sign-off 8's views
-  was placed (-12.4 ps, placement parasitics) and has its clock tree
-  (-16.4 ps, +7.2 ps at FF, top registers at 678.8 ps and the partitions'
-  at 663.7 ps at SS). Its route stage now gives the global router
-  `-critical_nets_percentage 10 -resistance_aware` (`mk/backend.mk`): on
-  the same tree the stock router's routes read -187.5 ps of setup and
-  -121.3 ps of hold (input ports to registers whose clock came late on its
-  routes), these read -58.4 ps and -11.6 ps with 6% less wire (probes A to
-  C of the record). Its detailed route fell from 24,525 markers to 766 in
-  six passes and then by about 20 a pass; 586 of them lay on M6 over the
-  four centre banks, 351 at y 120 to 125 um, in the band of the banks'
-  read-data pins, where the global routes used M6 to its capacity (about
-  8.4 nets a 0.57 um row against 2 to 6 lower down). The global route is
-  now a stage of its own (`make grt`, `flow/grt.tcl`), and the top's holds
-  back one M6 track in three over each bank's read-data pins from the
-  global router only (`ceq_GRT_PIN_BAND_BLOCKAGES`): the band falls to 5
-  or 6 nets a row and the hot rows move lower (up to 10.7 nets a row by
-  bank 3's pins at y 78 to 85 um), with timing on the routes unchanged
-  (-57.7 ps, -12.1 ps). The global router's region adjustments raised M6's
-  capacity over the banks in its own report and were not used. The
-  detailed route on those routes (bounded to 10 passes at the top) started
-  late in the second session of 2026-12-22 and did not end before the
-  landing (figures in the record), so the routed top, its repair stage
-  (never run at the top), finishing and sign-off are still to come. It
-  reached 657 markers after pass 4 (821 before the change) when the session
-  ended. On a preview of the top (the partition's
-  route-stage views) the tree stage with the top's new leaves (at most 16
-  registers within 30 um; a leaf of 30 had 120 ps of slew) ended at -21.6
-  ps of setup and +7.7 ps of hold with placement parasitics, but the global
-  route needed 14 extra rounds and its routes read -246.1 ps of setup and
-  -134.1 ps of hold: the detours of the global route through the bank
-  channels, as in runs 19 to 23, are the top's main timing problem, and the
-  top's repair stage on extracted parasitics is the next step against it.
-  The worst paths before that repair are the write data paths from
-  `u_write_buffer.copy_bank` to the message buffer's banks: 1,167 ps of
-  data path against the 1,114 ps that the period leaves after the
-  uncertainty and the banks' setup time, so they miss even on an ideal
-  clock.
-- The split of the route stage into a global route stage and a detailed
-  route stage has run at the top only. The partition's path through it
-  (repair on the global routes, then its detailed route from the saved
-  global routes) has not run since the split; `make signoff` from a fresh
-  checkout will be its first run.
+- The top's route (`runs/ceq_run25.rst`). With the 34 um strip its
+  detailed route fell to 227 markers after pass 3 and then stalled at
+  about 130 (129 after passes 8 and 9), where the 24 um strip of run 24
+  stalled at about 760. The markers lie on M6 (shorts and end-of-line
+  keep-outs) and V5 over the centre banks and channel 2 at y 80 to 100
+  um, the band in which the global routes fill M6 (8.3 to 8.5 nets a 0.57
+  um row against 5 to 6 elsewhere over the banks), beside the memories' M6
+  supply straps at y 90.6 um. Holding back one M6 track in three over
+  that band in the global route is the next trial; over the whole band of
+  the write-data pins it cost 52 ps on a preview. The top's repair stage
+  (never run at the top) now may take SLVT for combinational cells; its
+  worst paths after the tree are deep logic in the south centre (the cut
+  mask's popcount into `u_slot_manager.allocate_count`, -121.9 ps, and the
+  release queues' `entry_amount`, -63.1 ps) and the bank write data from
+  `u_write_buffer.copy_bank` (-60.2 ps).
+- On previews and on the final views the 34 um strip cost placement timing
+  (9 and 48 ps), in paths of the south centre away from the strip; no cause
+  was found.
 - The partition's repair stage routes the whole level again after a
-  DRT-1231, which route 8's repair met on a flop it had not touched; it
-  then took about two hours, and the trim stage fixed the hold miss of
+  DRT-1231, which the repairs of routes 8 and 9 met on a flop they had not
+  touched; it then took about two hours on the old machine (43 minutes in
+  route 9), and the trim stage fixed the hold miss of
   -0.39 ps that the new routes left.
 - The top: run 23 is routed without a marker and had its first whole
   sign-off run straight from the route (sign-off 7, `runs/ceq_route.rst`).
