@@ -14,7 +14,8 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# tracks held back from the global router over a band of a macro's pins
+# tracks held back from the global router over a band of a macro's pins,
+# or over a band given as yLO-HI in um from the macro's lower edge
 # (top only): over each buffer bank M6 is the only east-west layer, and the
 # resistance-aware routes filled it in the band of the read-data pins (about
 # 8.4 nets a 0.57 um row against 2 to 6 below it), where the detailed
@@ -35,6 +36,11 @@ proc grt_pin_band_blockages {spec} {
       if {[[$inst getMaster] getName] ne $master} continue
       set lo {}
       set hi {}
+      if {[regexp {^y([0-9.]+)-([0-9.]+)$} $pattern -> from to]} {
+        set bottom [[$inst getBBox] yMin]
+        set lo [expr {$bottom + round($from * 1000)}]
+        set hi [expr {$bottom + round($to * 1000)}]
+      }
       foreach iterm [$inst getITerms] {
         if {![string match $pattern [[$iterm getMTerm] getName]]} continue
         set box [$iterm getBBox]
