@@ -169,3 +169,83 @@ gates stay out of it.
 On the global routes the band of y 85 to 99 um over the centre banks is
 still full (8.3 to 8.5 nets a row on M6), as on the previews, and the
 strip carries 5 to 8.
+
+Detailed route of run 25
+------------------------
+
+The route stage (20 passes at most, 14 threads) from run 25's global
+routes, against run 24's with the 24 um strip (rebuild record):
+
+.. list-table:: Markers after each pass (the router's log)
+   :header-rows: 1
+
+   * - pass
+     - run 24 (24 um strip)
+     - run 25 (34 um strip)
+   * - 0
+     - 24,475
+     - 21,882 (27 minutes)
+   * - 1
+     - 5,100
+     - 3,993
+   * - 2
+     - 4,169
+     - 3,070
+   * - 3
+     - 875
+     - 227
+   * - 4
+     - 657
+     - 159
+   * - 5 to 9
+     - (stopped)
+     - 141, 140, 130, 129, 129
+   * - 10 and 11
+     -
+     - 92, 88
+
+Passes 3 to 9 took 3 to 8 minutes each, pass 10 nine and pass 11 28
+minutes, with one core busy for most of it. The stage was stopped in pass
+12, since at that pace its last eight passes would have ended after the
+session. No routed database of run 25 exists. After pass 11
+(``reports/route_drc.rpt-11.rpt``) 70 of the 88 markers lie on M6, 8 on V5
+and 7 on M5: 50 over bank 3 at y 90 to 100 um, 18 over bank 4 at y 90 to
+100 um, and the rest over banks 2 to 5 and channel 2 at y 80 to 100 um.
+They are shorts and end-of-line keep-outs between nets that cross the
+banks on M6, beside the memories' M6 supply straps at y 90.6 um, in the
+band that the global routes fill (8.3 to 8.5 nets a row).
+
+Global route trial: M6 held back over y 83 to 100 um
+----------------------------------------------------
+
+The global route stage was run again from run 25's tree (a copy of its
+build) with one M6 track in three also held back over y 33 to 50 um of each
+bank, that is y 83 to 100 um (``ceq_GRT_PIN_BAND_BLOCKAGES`` given on the
+command line, with the band form of commit e8bc41d):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 25 (read-data pins only)
+     - trial (and y 83 to 100 um)
+   * - extra rounds, time
+     - 20, 19 minutes
+     - 24, 26 minutes
+   * - wire
+     - 1,097.0 mm
+     - 1,104.5 mm
+   * - setup, hold at FF on the global routes
+     - -107.1 ps, -2.0 ps
+     - -109.5 ps, -0.5 ps
+   * - M6 nets a row over banks 2 to 5, y 85 to 99 um
+     - 7.4 to 8.5
+     - 5.2 to 5.8
+   * - most in a row over banks 2 to 5 elsewhere
+     - 7.8 (strip edge, y 134 to 141 um)
+     - 7.9 (strip edge), 7.6 (y 78 to 85 um)
+
+No band over the banks is left at M6's capacity (about 8.4 a row), and
+timing on the routes is unchanged. Its detailed route (the same stage, 14
+threads) started at 20:14 and had not ended at the landing; the setting
+stays uncommitted until that route shows whether it converges.

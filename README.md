@@ -30,9 +30,10 @@ and failed its first whole sign-off run before any repair (sign-off 7,
 (die 640 x 320 um), which took the global route of previews from 14 extra
 rounds to 4. Top run 25 on sign-off 9's views has its tree (-121.9 ps of
 setup at SS, +7.6 ps of hold at FF, placement parasitics) and global routes
-(-107.1 ps, 1,097 mm), and its detailed route stalls at about 130 markers,
-nearly all on M6 over the centre banks at y 80 to 100 um, against about
-760 with the 24 um strip. The RTL is frozen (*Specification*, section
+(-107.1 ps, 1,097 mm). Its detailed route came down to 88 markers after
+pass 11, nearly all on M6 over the centre banks at y 80 to 100 um, against
+about 760 with the 24 um strip, and was stopped when a pass took 28
+minutes, so no routed top of the rebuild exists yet. The RTL is frozen (*Specification*, section
 *RTL freeze*, which lists the change since).
 
 ## Targets and results
@@ -82,15 +83,17 @@ bench).
 Open, in the order they block sign-off:
 
 - The top's route (`runs/ceq_run25.rst`). With the 34 um strip its
-  detailed route fell to 227 markers after pass 3 and then stalled at
-  about 130 (129 after passes 8 and 9), where the 24 um strip of run 24
-  stalled at about 760. The markers lie on M6 (shorts and end-of-line
+  detailed route fell to 227 markers after pass 3, stayed at about 130
+  through pass 9 and reached 88 after pass 11, where the 24 um strip of
+  run 24 stalled at about 760. It was stopped in pass 12, since the late
+  passes took up to 28 minutes. The markers lie on M6 (shorts and end-of-line
   keep-outs) and V5 over the centre banks and channel 2 at y 80 to 100
   um, the band in which the global routes fill M6 (8.3 to 8.5 nets a 0.57
   um row against 5 to 6 elsewhere over the banks), beside the memories' M6
-  supply straps at y 90.6 um. Holding back one M6 track in three over
-  that band in the global route is the next trial; over the whole band of
-  the write-data pins it cost 52 ps on a preview. The top's repair stage
+  supply straps at y 90.6 um. A global route that also holds back one M6
+  track in three over y 83 to 100 um brings that band to 5.2 to 5.8 nets
+  a row with timing unchanged (-109.5 ps); its detailed route had not
+  ended at the landing. The top's repair stage
   (never run at the top) now may take SLVT for combinational cells; its
   worst paths after the tree are deep logic in the south centre (the cut
   mask's popcount into `u_slot_manager.allocate_count`, -121.9 ps, and the
