@@ -94,3 +94,10 @@ documents and the README.
 A clean run of commit a4522f6 (the top's detailed-route bound and held-back
 band, records) with an empty HOME passed all eleven steps, beside the top's
 detailed route.
+
+A clean run of commit 8a4c816 (the top's 34 um strip, sign-off 9's
+records) with an empty HOME passed all eleven steps in about 18 minutes, on
+the replaced machine, beside the top's tree stage. A clean run of commit
+6987891 (the top's repair stage with SLVT for combinational cells, the
+20-pass bound) passed all eleven steps as well, beside the top's detailed
+route.

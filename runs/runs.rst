@@ -561,3 +561,33 @@ written by ``signoff run --record`` from ``make signoff-port``.
      - see ceq_rebuild
      - 45,357 cells (placed)
      - ceq_rebuild
+   * - partition route 9 and sign-off 9
+     - ``ceq_port``
+     - rebuilt on a replaced machine through the split route stages, finished and trimmed; whole ``signoff run``: SIGNOFF PASS, 27 checks
+     - +5.2 (sign-off)
+     - 0
+     - +2.5 (FF, sign-off)
+     - 0
+     - 0
+     - 5,871.8 um2, 38,862 cells
+     - ceq_run25
+   * - top run 25, 34 um strip
+     - ``ceq``
+     - placed, tree and global routes on sign-off 9's views; detailed route stopped in pass 12 (88 markers after pass 11, on M6 over the centre banks)
+     - -121.9 (tree), -107.1 (global routes)
+     - -5,456.6 (tree)
+     - +7.6 (FF, tree), -2.0 (FF, global routes)
+     - 0
+     - 88 (router, pass 11)
+     - 4,821 um2, 45,942 cells (placed)
+     - ceq_run25
+   * - top, global route trial with M6 held back over y 83 to 100 um
+     - ``ceq``
+     - from run 25's tree; the band over the centre banks at 5.2 to 5.8 nets a row; detailed route started, not ended at the landing
+     - -109.5 (global routes)
+     - not read
+     - -0.5 (FF, global routes)
+     - 0
+     - not ended
+     - as run 25
+     - ceq_run25
