@@ -214,12 +214,15 @@ them after it, so the detailed router keeps every track and only the guides
 change. ``set_global_routing_region_adjustment`` was tried first and does not
 serve here: over the bank outlines it raised M6's capacity in the router's
 own resource report in six of eight trials (a single region on whole microns
-lowered it as asked), and the cause was not found.
+lowered it as asked), and the cause was not found. A band may also be
+given by its height above the macro's lower edge (``y33-50`` for y 33 to
+50 um of each bank), for the band over the banks where the top's global
+routes still fill M6 with the 34 um strip (``runs/ceq_run25.rst``).
 
 The ASAP7 technology LEF has no antenna rules, so ``check_antennas`` finds
 nothing. It is still run before and after detailed routing, so that a kit with
 rules would be repaired and caught. Detailed routing runs for at most
-``DETAIL_ROUTE_ITERATIONS`` (64) passes. The stage fails, and writes
+``DETAIL_ROUTE_ITERATIONS`` passes (64, the top 20). The stage fails, and writes
 ``route_failed.odb`` for diagnosis, when the router leaves any marker.
 
 The routed database is saved before extraction, because extraction drops the
