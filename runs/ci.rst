@@ -101,3 +101,6 @@ the replaced machine, beside the top's tree stage. A clean run of commit
 6987891 (the top's repair stage with SLVT for combinational cells, the
 20-pass bound) passed all eleven steps as well, beside the top's detailed
 route.
+A clean run of commit 3939b2c (the band form of the global route stage,
+records) passed all eleven steps too, in about 38 minutes beside the top's
+detailed route. The later commit changes a document.
