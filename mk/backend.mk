@@ -75,7 +75,13 @@ ceq_GLOBAL_ROUTE_ARGS = -critical_nets_percentage 10 -resistance_aware
 # the detailed router's 590 M6 markers after pass 7 lay there, at y 120 to
 # 125 um (runs/ceq_rebuild.rst). Region adjustments of the global router did
 # not serve: over the banks they raised M6's capacity in its own report.
-ceq_GRT_PIN_BAND_BLOCKAGES = fakeram7_256x256 rd_out* M6 3
+# With that band held back, run 25's detailed route still left 88 markers
+# after pass 11, 70 on M6 over the centre banks at y 90 to 100 um, where the
+# global routes carried 8.3 to 8.5 nets a row. One track in three held back
+# also over y 33 to 50 um of each bank (y 83 to 100 um at the top) took that
+# band to 5.2 to 5.8 nets a row, with setup unchanged on the routes (-109.5
+# against -107.1 ps) and 4 more rounds (runs/ceq_run25.rst).
+ceq_GRT_PIN_BAND_BLOCKAGES = fakeram7_256x256 rd_out* M6 3 fakeram7_256x256 y33-50 M6 3
 # timing repair on the global routes, partition only (flow/route.tcl)
 ceq_port_ROUTE_REPAIR = 1
 ceq_ROUTE_REPAIR = 0
