@@ -100,7 +100,8 @@ ECO_HOLD_MARGIN = 3
 
 # finishing
 # Each threshold flavour in use needs fillers of its own implant.
-FILL_CELLS = $(foreach vt,$(TIMING_VT),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+# The repair stage's flavours count, since the top's may add SLVT.
+FILL_CELLS = $(foreach vt,$(late_vt),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 # The clock tree starts from the stitched database when the scan stage is
 # part of the build. Its input is expanded a second time, after every
