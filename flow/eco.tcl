@@ -315,7 +315,12 @@ set_max_transition $data_slew_limit [current_design]
 # scan_en is released for hold repair as in the clock tree stage.
 if {![level_step repair]} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+  # a level may bound the setup repair (ECO_REPAIR_ITERATIONS, mk/backend.mk)
+  set bound {}
+  if {$::env(ECO_REPAIR_ITERATIONS) ne ""} {
+    set bound [list -max_iterations $::env(ECO_REPAIR_ITERATIONS) -verbose]
+  }
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 {*}$bound
   unset_case_analysis [get_ports scan_en]
   set_false_path -hold -to [get_pins -hierarchical */SE]
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

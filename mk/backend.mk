@@ -97,6 +97,10 @@ ECO_SLEW_MARGIN = 10
 # sign-off's hold figure in route 3, and every change costs a full detailed
 # route.
 ECO_HOLD_MARGIN = 3
+# The top's setup repair on the routed layout has the tree stage's bound
+# (ceq_CTS_REPAIR_ITERATIONS): unbounded on placement parasitics it ran 300
+# iterations without gain before it was stopped. The partition's is unbounded.
+ceq_ECO_REPAIR_ITERATIONS = 2500
 
 # finishing
 # Each threshold flavour in use needs fillers of its own implant.
@@ -139,7 +143,8 @@ late_vt = $(or $($(LEVEL)_LATE_VT),$(TIMING_VT))
 eco_env = $(common_env) TIMING_VT='$(late_vt)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
   MIN_CLOCK_LAYER='$(min_clock_layer)' LAYER_ADJUSTMENTS='$(layer_adjustments)' DETAIL_ROUTE_ITERATIONS='$(DETAIL_ROUTE_ITERATIONS)' \
   SETUP_MARGIN='$(SETUP_MARGIN)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_SLEW_MARGIN='$(ECO_SLEW_MARGIN)' \
-  CLOCK_SLEW_LIMIT='$(CLOCK_SLEW_LIMIT)' CLOCK_SLEW_MARGIN='$(CLOCK_SLEW_MARGIN)'
+  CLOCK_SLEW_LIMIT='$(CLOCK_SLEW_LIMIT)' CLOCK_SLEW_MARGIN='$(CLOCK_SLEW_MARGIN)' \
+  ECO_REPAIR_ITERATIONS='$($(LEVEL)_ECO_REPAIR_ITERATIONS)'
 finish_env = $(common_env) TIMING_VT='$(late_vt)' FILL_CELLS='$(FILL_CELLS)'
 # threshold swaps for the last hold misses: hold met with this margin (ps),
 # worst setup kept at or above the floor (ps) or where it was, at most this
