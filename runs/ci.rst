@@ -104,3 +104,10 @@ route.
 A clean run of commit 3939b2c (the band form of the global route stage,
 records) passed all eleven steps too, in about 38 minutes beside the top's
 detailed route. The later commit changes a document.
+
+A clean run of commit a272b90 (the top's held-back band over y 83 to 100
+um, fillers of every flavour the repair stage uses, the top's bounded
+setup repair) with an empty HOME passed all eleven steps, 1,040 s by the
+steps' own times, beside the top's whole sign-off run. CI does not reach
+the route or repair stages. Later commits change records, the README and
+``signoff/pending``.

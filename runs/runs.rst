@@ -5,8 +5,10 @@ One row for each run that decided something. Timing is at SS (0.63 V,
 100 C) with 5% derates and 36 ps of setup uncertainty; before the clock tree
 the clock is ideal and hold is not a finding. Overflow is global-route
 overflow, DRC the detailed router's count. Each run has a record in this
-folder. ``signoff.csv`` holds the figures of the last whole sign-off run,
-written by ``signoff run --record`` from ``make signoff-port``.
+folder. ``signoff.csv`` holds the figures of the last whole sign-off run
+of each level, written by ``signoff run --record`` (the partition's from
+``make signoff-port``, sign-off 9; the top's from sign-off 10, on the top
+finished without repair).
 
 .. list-table::
    :header-rows: 1
@@ -591,3 +593,23 @@ written by ``signoff run --record`` from ``make signoff-port``.
      - not ended
      - as run 25
      - ceq_run25
+   * - top run 26: the trial's global routes routed
+     - ``ceq``
+     - detailed route converged in 12 passes (76 minutes); repair stage's first run at the top (2,183 cells changed, setup met on its own parasitics) stopped in the full detailed route after a DRT-1231
+     - -140.1 (routed, extracted)
+     - -8,789.5
+     - -2.6 (FF)
+     - 0
+     - 0
+     - 4,785 um2, 34,552 cells (finished without repair)
+     - ceq_run26
+   * - sign-off 10 (top, run 26 without repair)
+     - ``ceq``
+     - whole ``signoff run``: SIGNOFF FAIL, 23 passed; ir fails (4.14% VDD, 4.04% VSS); slack, clocks, electrical open; gatesim and drc fail only on stale pending rows, now removed
+     - -140.1 (sign-off)
+     - -8,789 (sign-off)
+     - -2.6 (FF, sign-off)
+     - 0
+     - deck: only rules that stock blocks break (410 of 2,048 windows)
+     - 4,785.3 um2
+     - ceq_run26

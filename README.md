@@ -18,22 +18,20 @@ buffer in the north part. It draws 37.0 mW at TT on the workload run
 (sign-off 8's power check, an estimate, since the SRAM models are typical
 only).
 
-The design is **not signed off**. The machine was replaced again before
-the third session of 2026-12-22, and both levels were rebuilt by make from
-the repository (`runs/ceq_run25.rst`). The partition `ceq_port` (route 9,
-the first run through the split route stages) repeats route 8 figure for
-figure and passes its whole `signoff run`: **SIGNOFF PASS**, 27 checks,
-setup +5.2 ps, hold +2.5 ps (sign-off 9, `runs/ceq_port_signoff9.txt`). Its
-views are the ones the top reads. The top `ceq` was last routed in run 23
-and failed its first whole sign-off run before any repair (sign-off 7,
-`runs/ceq_route.rst`). Its strip between banks and partitions is now 34 um
-(die 640 x 320 um), which took the global route of previews from 14 extra
-rounds to 4. Top run 25 on sign-off 9's views has its tree (-121.9 ps of
-setup at SS, +7.6 ps of hold at FF, placement parasitics) and global routes
-(-107.1 ps, 1,097 mm). Its detailed route came down to 88 markers after
-pass 11, nearly all on M6 over the centre banks at y 80 to 100 um, against
-about 760 with the 24 um strip, and was stopped when a pass took 28
-minutes, so no routed top of the rebuild exists yet. The RTL is frozen (*Specification*, section
+The design is **not signed off**. The partition `ceq_port` (route 9,
+rebuilt by make from the repository, `runs/ceq_run25.rst`) passes its whole
+`signoff run`: **SIGNOFF PASS**, 27 checks, setup +5.2 ps, hold +2.5 ps
+(sign-off 9, `runs/ceq_port_signoff9.txt`). Its views are the ones the top
+reads. The top `ceq` of the rebuild (34 um strip, die 640 x 320 um) was
+routed with no marker in run 26, once the global route also held back one
+M6 track in three over the centre band of each bank (`runs/ceq_run26.rst`).
+Its repair stage, run at the top for the first time, met setup on its own
+parasitics but was stopped, for the session's time, in the full detailed
+route that a DRT-1231 forced, so the top was finished without repair and had its whole sign-off
+run as routed (sign-off 10, `runs/ceq_signoff10.txt`): SIGNOFF FAIL, 23
+checks passed (LVS and DRC among them), the IR drop over its share, and
+setup (-140.1 ps), hold (-2.6 ps), clock slew and port skew, and slew
+open. The RTL is frozen (*Specification*, section
 *RTL freeze*, which lists the change since).
 
 ## Targets and results
@@ -43,19 +41,19 @@ parasitics and an ideal clock, which is not a sign-off figure.
 
 | target (the specification's) | measured | run | state |
 |---|---|---|---|
-| core clock 833.3 MHz (1.2 ns) at SS, 0.63 V, 100 C | partition: +5.2 ps at sign-off; top: -178.9 ps at sign-off on the routed top before repair (write data to banks 0 and 1) | partition: sign-off 8 (`runs/ceq_rebuild.rst`); top: sign-off 7 (`runs/ceq_route.rst`) | met in the partition, open at the top |
-| hold also at FF | partition: +2.5 ps at sign-off; top: -114.7 ps at sign-off before repair | sign-off 8; sign-off 7 | met in the partition, open at the top |
-| register clock 125 MHz, asynchronous; scan shift 100 MHz | constrained in both modes; sign-off's sdc, constrained, exceptions and crossings checks pass on the routed partition | sign-off 8 | open at the top |
+| core clock 833.3 MHz (1.2 ns) at SS, 0.63 V, 100 C | partition: +5.2 ps at sign-off; top: -140.1 ps at sign-off on the routed top before repair (the cut mask's popcount into `u_slot_manager.allocate_count`, 164 ps of it clock skew); flat timing the same | partition: sign-off 8 (`runs/ceq_rebuild.rst`); top: sign-off 10 and `make flat-timing` (`runs/ceq_run26.rst`) | met in the partition, open at the top |
+| hold also at FF | partition: +2.5 ps at sign-off; top: -2.6 ps at sign-off before repair; flat timing -6.0 ps at FF and -12.5 ps at SS (`in_data` to top registers) | sign-off 8; sign-off 10 and `make flat-timing` | met in the partition, open at the top |
+| register clock 125 MHz, asynchronous; scan shift 100 MHz | constrained in both modes; sign-off's sdc, constrained, exceptions and crossings checks pass on the routed partition and on the routed top | sign-off 8; sign-off 10 | held |
 | uncertainty 36 ps setup, 8 ps hold | in both SDC files | sign-off sdc check | held |
-| ingress 480/540 ps, egress 600/420 ps, register port 3.6 ns | port budgets by `at_mean_arrival`; partition port registers within 47.1 ps of the mean at SS, none over 60 | sign-off 6 | met in the partition, open at the top |
-| insertion delay at most 595 ps, skew at most 100 ps | partition registers 258 ps behind the partition pin at SS at sign-off (budget 180, 226 ps in its view); top tree: 640 ps at SS to the partitions' registers, 668 ps to the top's (trunk 273 ps against 200), on placement parasitics | sign-off 6; run 20 | open: over the limit |
+| ingress 480/540 ps, egress 600/420 ps, register port 3.6 ns | port budgets by `at_mean_arrival`; partition port registers within 47.1 ps of the mean at SS, none over 60; top: 1 of 1,191 port registers at 60.2 ps (`u_reset.core_synced`) | sign-off 6; sign-off 10 | met in the partition, open at the top |
+| insertion delay at most 595 ps, skew at most 100 ps | flat, every register at SS: 678.1 ps, skew 161.6 ps (top registers 531.1 to 678.1 ps, partitions 516.5 to 612.8 ps); at FF 429.5 ps, skew 80.6 ps | `make clock-tree-report` on sign-off 10's data (`runs/ceq_run26.rst`) | open: over the limit at SS |
 | modes func and shift, full scan, clock gating | 2 chains in each partition, 9 at the top; chains of both levels ordered by clock arrival after the tree; shift simulation passes every chain | `make scan-check scan-sim` (`doc/scan.rst`) | held at placement |
-| SLVT at most 35% of cells | 0% at both levels | `make slvt-share` on the placed databases | held |
+| SLVT at most 35% of cells | 0% at both levels | `make slvt-share` on the finished netlists (sign-off 10's top, before any repair) | held |
 | outline about twice as wide as tall, partitions in a row on the north edge | die 640 x 320 um; partitions 147.96 um square, 3.98 um from the north edge | `runs/ceq_placement.rst`, top run 25 | held |
 | partition utilization 52% | 52.5% at placement, 54.0% routed, repaired and trimmed (38,862 cells) | CI flow; route 8 (`runs/ceq_rebuild.rst`) | held at placement |
 | channels at most 12 um | 10.008 um | `make floorplan-figures` | held |
-| layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, sign-off routing check passes | sign-off 8 | open at the top |
-| static IR drop at most 3% (top 2.0%, partition 1.0%) | partition: 0.37% (VDD) at sign-off; top: estimates only, 1.70% VDD and 2.09% VSS with 60 mW assumed for each partition | sign-off 8; OpenROAD estimates at placement (run 9) | held in the partition, open at the top |
+| layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, top on M2-M7; sign-off routing check passes at both | sign-off 8; sign-off 10 | held |
+| static IR drop at most 3% (top 2.0%, partition 1.0%) | partition: 0.37% (VDD) at sign-off; top: 4.14% VDD and 4.04% VSS at sign-off, at the workload's power (269.6 mW) | sign-off 8; sign-off 10 | held in the partition, failed at the top |
 | 128 bits a cycle per port | 128.000 (slowest port), also in the bank-0 pattern of DR-16 | bench `test=workload`, `test=banks`, `test=single_queue` | met on RTL |
 | one commit every two cycles | 2.000 cycles per commit | bench `test=workload`, `test=hot_key`, `test=limits` | met on RTL |
 | acceptance to commit at most 7 cycles | 5 cycles, RTL assertion in every run | bench, all runs | met on RTL |
@@ -82,23 +80,48 @@ bench).
 
 Open, in the order they block sign-off:
 
-- The top's route (`runs/ceq_run25.rst`). With the 34 um strip its
-  detailed route fell to 227 markers after pass 3, stayed at about 130
-  through pass 9 and reached 88 after pass 11, where the 24 um strip of
-  run 24 stalled at about 760. It was stopped in pass 12, since the late
-  passes took up to 28 minutes. The markers lie on M6 (shorts and end-of-line
-  keep-outs) and V5 over the centre banks and channel 2 at y 80 to 100
-  um, the band in which the global routes fill M6 (8.3 to 8.5 nets a 0.57
-  um row against 5 to 6 elsewhere over the banks), beside the memories' M6
-  supply straps at y 90.6 um. A global route that also holds back one M6
-  track in three over y 83 to 100 um brings that band to 5.2 to 5.8 nets
-  a row with timing unchanged (-109.5 ps); its detailed route had not
-  ended at the landing. The top's repair stage
-  (never run at the top) now may take SLVT for combinational cells; its
-  worst paths after the tree are deep logic in the south centre (the cut
-  mask's popcount into `u_slot_manager.allocate_count`, -121.9 ps, and the
-  release queues' `entry_amount`, -63.1 ps) and the bank write data from
-  `u_write_buffer.copy_bank` (-60.2 ps).
+- The top's repair stage (`runs/ceq_run26.rst`). Its first run at the
+  top, on run 26's routed database, changed 2,183 cells (638 slew buffers,
+  4,366 driver resizings in five rounds, 383 setup resizings, 367 of them
+  to SLVT, 12 hold buffers) and met setup on its own parasitics; then the
+  router stopped with DRT-1231 on a flop's SE pin that the repair had not
+  touched, and the full detailed route that follows began with 41,429 and
+  22,390 markers after passes 0 and 1 (route stage: 21,654 and 4,049). It
+  was stopped for the session's time, so no repaired top exists. The top
+  reaches this stage with 1,470 pins over the slew limit and 377 setup
+  misses, since its route stage repairs nothing on the global routes
+  (`ceq_ROUTE_REPAIR = 0`, set when runs 19 and 20 stalled or overflowed
+  there on the old floorplan). Why the full route starts with twice the
+  route stage's markers was not found; the repair's incremental global
+  route routes the changed nets without the held-back M6 bands, which
+  exist only while the global route stage runs.
+- Sign-off 10 (`runs/ceq_signoff10.txt`) on the top finished without
+  repair: slack (-140.1 ps at SS, -2.6 ps of hold at FF), slew (1,470
+  pins), clock slew at TT (72.6 ps on 25 register pins, three BUFx24
+  drivers of `u_ingress.header_clk`'s gated branches at their largest
+  size) and port skew (60.2 ps against 60) wait for the repair stage.
+- The top's IR drop at sign-off is 4.14% on VDD and 4.04% on VSS against
+  its 2.0% share (sign-off 10, 269.6 mW on the workload), with the worst
+  points in the south centre below the banks; the cause was not analysed.
+- Clock insertion delay and skew at SS over every register of the flat
+  design: 678.1 ps (limit 595) and 161.6 ps (limit 100), on sign-off 10's
+  data; the top's own registers span 531.1 to 678.1 ps, the partitions'
+  516.5 to 612.8 ps. At FF both pass (429.5 and 80.6 ps). Earlier
+  attempts: trunk on M4 and M5 (run 20: 668 ps to the top's registers);
+  clock nets from M5 up (probe 23c: partition pins 52 to 75 ps earlier,
+  setup 42 ps worse), the setting used since; SLVT clock buffers (-52 ps
+  in a probe, not taken, since the plan keeps clock buffers LVT).
+- Flat timing (`make flat-timing`, first run, sign-off 10's data) reads hold
+  -12.5 ps at SS and -6.0 ps at FF on paths from `in_data` to top
+  registers, which sign-off's own timing of the top passes at SS; the
+  difference was not analysed. Shift mode misses hold by 6.9 and 4.4 ps.
+- Port buffers: 672 top ports meet partition pins with no buffer at the
+  top. Sign-off's electrical check reads each partition as a macro and
+  cannot see the partition's own port buffers, so this item is a tool
+  matter in `signoff/pending` (tried again with signoff 1.6d in sign-off
+  10, unchanged), and `make partition-ports` stands in (one pin each,
+  within 5 um, behind a buffer inside the partition or unread there; it
+  passes on run 26's top and fails on a record whose buffers are gates).
 - On previews and on the final views the 34 um strip cost placement timing
   (9 and 48 ps), in paths of the south centre away from the strip; no cause
   was found.
@@ -107,47 +130,10 @@ Open, in the order they block sign-off:
   touched; it then took about two hours on the old machine (43 minutes in
   route 9), and the trim stage fixed the hold miss of
   -0.39 ps that the new routes left.
-- The top: run 23 is routed without a marker and had its first whole
-  sign-off run straight from the route (sign-off 7, `runs/ceq_route.rst`).
-  Of its misses, these are fixed and pass on a trial top that was placed
-  and stitched on views from the partition's placement: the chains now
-  enter their partition first, so the partitions' `scan_in` pins stay on
-  the top's ports (equivalence and RTL match pass), the crossings have
-  entries (all 81 matched), and the gate-level simulation of the top's
-  synthesised netlist passes all 12 runs from every start after the RTL
-  change. Still open from sign-off 7, waiting for the top's repair stage,
-  which has never run: setup (-178.9 ps), hold (-114.7 ps), slew (1,455
-  pins), clock slew (up to 447 ps at TT) and port skew (75 ps); DRC with
-  the partition's layout in the top's GDS; gate-level simulation of the
-  final netlist. Port buffers: 672 top ports meet partition pins with no
-  buffer at the top. Sign-off's electrical check reads each partition as a
-  macro and cannot see the partition's own port buffers, so this item is a
-  tool matter in `signoff/pending`, and `make partition-ports` stands in
-  (one pin each, within 5 um, behind a buffer inside the partition or
-  unread there; it fails on a record whose buffers are gates). A preview
-  of the top on route 8's route-stage views read -101.5 ps after scan
-  stitching against -23.6 before, with placement parasitics: a stitch link
-  loads the QN of a critical flop (`u_ingress.cut_mask[13]`) with 15.5 fF;
-  the tree stage stitches again by clock arrival, and its worst paths are
-  then the bank write paths, not stitch links.
-- The top's clock nets now run from M5 up (probe 23c); no tree of the top
-  has been finished with that setting yet.
-- Clock insertion delay is 668 ps at SS to the top's registers and 640 ps to
-  the partitions' after the tree of run 20, over the 595 ps limit (trunk 273
-  ps against 200, partition 226 ps in its view against 180). On the global
-  routes of run 23, whose clock wires have the minimum width, the partition
-  pins arrive at 452 to 478 ps (366 to 372 ps with the double width, which
-  the kit's width tables do not allow). The global router puts the trunk on
-  M4 and M5. Clock nets on M6 and M7 only stalled the global route twice
-  (75 and 87 minutes unfinished); on M5 to M7 it converged, with the pins at
-  400 to 402 ps and setup 42 ps worse (probe 23c), which the next run of the
-  tree stage is to take up. SLVT clock buffers took 52 ps off the trunk and
-  H-tree in a probe, but the plan keeps clock buffers LVT.
-- The top's estimated VSS drop (2.09%, run 9, with 60 mW assumed for each
-  partition against the 37 mW measured since) is over its 2.0% share.
-- Flat timing and the clock report across the hierarchy need the top's
-  final data and have not run. The partition holds hold at FF by 2.6 ps,
-  and a flat run can read a few ps less.
+- `make signoff` has not yet run clean from a checkout in one go: the
+  partition's sign-off 9 and the top's sign-off 10 ran on builds made
+  stage by stage, and the top's through the finishing stage without its
+  repair stage.
 - The design check runs in CI on the partition only, since CI places only
   the partition. On the placed top (run 20) it passes since it takes a macro
   input as an endpoint only where the macro's timing view checks it, and
