@@ -217,7 +217,10 @@ own resource report in six of eight trials (a single region on whole microns
 lowered it as asked), and the cause was not found. A band may also be
 given by its height above the macro's lower edge (``y33-50`` for y 33 to
 50 um of each bank), for the band over the banks where the top's global
-routes still fill M6 with the 34 um strip (``runs/ceq_run25.rst``).
+routes still fill M6 with the 34 um strip (``runs/ceq_run25.rst``). The
+top now holds back both bands, the read-data pins and y 33 to 50 um of each
+bank; its detailed route then converged in 12 passes where run 25 stopped
+at 88 markers after pass 11 (``runs/ceq_run26.rst``).
 
 The ASAP7 technology LEF has no antenna rules, so ``check_antennas`` finds
 nothing. It is still run before and after detailed routing, so that a kit with
@@ -276,6 +279,14 @@ nets of that pin's instance, as the stage did before, met another such pin
 in each of three runs of route 8's repair and then stalled at 594 markers
 beside the stripped gated clock nets (``runs/ceq_rebuild.rst``). The stage fails on any marker left, writes ``eco.odb`` and
 ``eco.spef``, and reports the slack before and after in ``reports/eco.rpt``.
+
+A level may bound the setup repair (``ECO_REPAIR_ITERATIONS``): the top
+takes 2,500 iterations, the bound of its tree stage, and the partition's is
+unbounded. Fillers follow the repair stage's flavours (``FILL_CELLS`` from
+the late threshold list), so SLVT cells that the top's repair adds get
+SLVT fillers. The first run at the top (run 26) met setup after about 845
+iterations and then met a DRT-1231; its full reroute started with twice the
+route stage's markers and was stopped for time (``runs/ceq_run26.rst``).
 
 Threshold swaps after the repair
 --------------------------------
