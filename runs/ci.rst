@@ -111,3 +111,7 @@ setup repair) with an empty HOME passed all eleven steps, 1,040 s by the
 steps' own times, beside the top's whole sign-off run. CI does not reach
 the route or repair stages. Later commits change records, the README and
 ``signoff/pending``.
+A clean run of commit 5e87036 (run 26's records, ``signoff/pending`` with
+the rows for gatesim and drc removed and one for ir added, the flow
+document) passed all eleven steps as well, 949 s by the steps' own times,
+on an otherwise idle machine.
