@@ -5,6 +5,12 @@ read_timing_libraries {SS FF}
 read_db $level_dir/cts.odb
 apply_dont_use
 
+# SLVT, where a level allows it in this stage, for combinational cells only
+# (as in the repair stage)
+if {"SL" in $::env(TIMING_VT)} {
+  set_dont_use [get_lib_cells {*/*DFF*_ASAP7_75t_SL */DHL*_ASAP7_75t_SL */DLL*_ASAP7_75t_SL */ICG*_ASAP7_75t_SL}]
+}
+
 # layers and their capacity
 # M2 and M3 hold back more than the upper layers. With 25% on every layer
 # they carried most of the global routes, and 90% of the detailed router's
@@ -96,14 +102,15 @@ level_step global_routes
 
 # incremental repair, then the moved cells rerouted
 # scan_en is released for hold repair as in the clock tree stage.
-# The top skips this repair and leaves it to the repair stage on extracted
-# parasitics. Its global routes detour through the bank channels, and repair
-# on them stalled (run 19: -167.4 ps after 80 minutes) or overflowed the
-# incremental global route (run 20: GRT-0228).
+# A level may bound the setup repair (ROUTE_REPAIR_ITERATIONS, mk/backend.mk).
 if {$::env(ROUTE_REPAIR)} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose
+  set bound {}
+  if {[info exists ::env(ROUTE_REPAIR_ITERATIONS)]} {
+    set bound [list -max_iterations $::env(ROUTE_REPAIR_ITERATIONS)]
+  }
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose {*}$bound
   unset_case_analysis [get_ports scan_en]
   set_false_path -hold -to [get_pins -hierarchical */SE]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose

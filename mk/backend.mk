@@ -82,9 +82,17 @@ ceq_GLOBAL_ROUTE_ARGS = -critical_nets_percentage 10 -resistance_aware
 # band to 5.2 to 5.8 nets a row, with setup unchanged on the routes (-109.5
 # against -107.1 ps) and 4 more rounds (runs/ceq_run25.rst).
 ceq_GRT_PIN_BAND_BLOCKAGES = fakeram7_256x256 rd_out* M6 3 fakeram7_256x256 y33-50 M6 3
-# timing repair on the global routes, partition only (flow/route.tcl)
+# timing repair on the global routes (flow/grt.tcl)
+# The top had none since runs 19 and 20, where it stalled at -167.4 ps after
+# 80 minutes or overflowed the incremental global route on the old
+# floorplan, and so reached the repair stage of run 26 with 1,470 slew and
+# 377 setup misses. That repair changed 2,183 cells, needed a full detailed
+# route and did not end in the session (runs/ceq_run26.rst). Since run 27 the
+# top repairs here with SLVT allowed and a bound, as its repair stage does,
+# which met setup on run 26's routed layout in about 845 iterations.
 ceq_port_ROUTE_REPAIR = 1
-ceq_ROUTE_REPAIR = 0
+ceq_ROUTE_REPAIR = 1
+ceq_ROUTE_REPAIR_ITERATIONS = 2500
 
 # repair after routing
 # Sign-off holds clock pins to 60 ps of slew at TT. Leaves are driven 5 ps
@@ -112,7 +120,7 @@ FILL_CELLS = $(foreach vt,$(late_vt),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_
 # fragment has been read, so the order of the includes does not matter.
 cts_input = $(level_dir)/$(if $(scan_env),scan,place).odb
 
-cts_env = $(common_env) TIMING_VT='$(TIMING_VT)' CTS_INPUT='$(cts_input)' MACRO_HALO='$(MACRO_HALO)' \
+cts_env = $(common_env) TIMING_VT='$(late_vt)' CTS_INPUT='$(cts_input)' MACRO_HALO='$(MACRO_HALO)' \
   CTS_BUFFERS='$(CTS_BUFFERS)' CTS_ROOT_BUFFER='$(CTS_ROOT_BUFFER)' CTS_GATE_CELL='$(CTS_GATE_CELL)' \
   CTS_GATE_REACH='$(CTS_GATE_REACH)' CTS_CLUSTER_SIZE='$(CTS_CLUSTER_SIZE)' CTS_CLUSTER_DIAMETER='$(CTS_CLUSTER_DIAMETER)' \
   CTS_BALANCE_TOLERANCE='$(CTS_BALANCE_TOLERANCE)' CTS_DELAY_BUFFER='$(CTS_DELAY_BUFFER)' CTS_BANK_BUFFER='$(CTS_BANK_BUFFER)' \
@@ -125,19 +133,23 @@ ceq_cts_env = CTS_TRUNK_SPACING='$(CTS_TRUNK_SPACING)' CTS_REGISTER_REACH='$(CTS
   CTS_CLUSTER_DIAMETER='$(ceq_CTS_CLUSTER_DIAMETER)' CTS_REPAIR_ITERATIONS='$(ceq_CTS_REPAIR_ITERATIONS)'
 cts_script = $($(LEVEL)_CTS_SCRIPT)
 views_fast_lib = $(foreach view,$($(LEVEL)_VIEWS),build/$(view)/views/$(view)_FF.lib)
-grt_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
+grt_env = $(common_env) TIMING_VT='$(late_vt)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
   MIN_CLOCK_LAYER='$(min_clock_layer)' LAYER_ADJUSTMENTS='$(layer_adjustments)' \
   GRT_PIN_BAND_BLOCKAGES='$($(LEVEL)_GRT_PIN_BAND_BLOCKAGES)' SETUP_MARGIN='$(SETUP_MARGIN)' HOLD_MARGIN='$(HOLD_MARGIN)' \
-  ROUTE_REPAIR='$($(LEVEL)_ROUTE_REPAIR)' GLOBAL_ROUTE_ARGS='$($(LEVEL)_GLOBAL_ROUTE_ARGS)'
-route_env = $(common_env) TIMING_VT='$(TIMING_VT)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
+  ROUTE_REPAIR='$($(LEVEL)_ROUTE_REPAIR)' GLOBAL_ROUTE_ARGS='$($(LEVEL)_GLOBAL_ROUTE_ARGS)' \
+  $(if $($(LEVEL)_ROUTE_REPAIR_ITERATIONS),ROUTE_REPAIR_ITERATIONS='$($(LEVEL)_ROUTE_REPAIR_ITERATIONS)')
+route_env = $(common_env) TIMING_VT='$(late_vt)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
   MIN_CLOCK_LAYER='$(min_clock_layer)' DETAIL_ROUTE_ITERATIONS='$(or $($(LEVEL)_DETAIL_ROUTE_ITERATIONS),$(DETAIL_ROUTE_ITERATIONS))'
-# thresholds from the repair stage on
-# The top's repair may take SLVT for combinational cells (flops, latches and
-# clock gates stay LVT, flow/eco.tcl). Its worst paths after the tree are deep
-# logic in the south centre: the popcount of the ingress cut mask into
-# u_slot_manager.allocate_count (-121.9 ps) and the slot manager's
-# entry_amount updates (-63.1 ps), 20 to 30 cells each, where resizing and
-# buffering gain little (top run 25).
+# thresholds from the tree stage on
+# The top's repairs may take SLVT for combinational cells (flops, latches and
+# clock gates stay LVT, flow/ceq/cts.tcl, flow/grt.tcl, flow/eco.tcl). Its
+# worst paths after the tree are deep logic in the south centre: the popcount
+# of the ingress cut mask into u_slot_manager.allocate_count (-121.9 ps) and
+# the slot manager's entry_amount updates (-63.1 ps), 20 to 30 cells each,
+# where resizing and buffering gain little (top run 25). Up to run 26 SLVT
+# came only in the repair stage; the tree stage's repair, with LVT and RVT,
+# stopped at its bound at -125.1 ps, and its resizings were 823 of 906
+# threshold swaps (run 26's tree).
 ceq_LATE_VT = L R SL
 late_vt = $(or $($(LEVEL)_LATE_VT),$(TIMING_VT))
 eco_env = $(common_env) TIMING_VT='$(late_vt)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \

@@ -4,6 +4,10 @@ source flow/common.tcl
 read_timing_libraries {SS FF}
 read_db $::env(CTS_INPUT)
 apply_dont_use
+# SLVT for combinational cells only (mk/backend.mk, ceq_LATE_VT)
+if {"SL" in $::env(TIMING_VT)} {
+  set_dont_use [get_lib_cells {*/*DFF*_ASAP7_75t_SL */DHL*_ASAP7_75t_SL */DLL*_ASAP7_75t_SL */ICG*_ASAP7_75t_SL}]
+}
 read_constraints func
 
 # Clock wires are estimated on M5, as in the partition. The estimate takes

@@ -41,19 +41,39 @@ define_pdn_grid -name partitions -macro -cells ceq_port -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 # memories: M4 supply rails meet the M5 straps that cross them
-# Over a memory the M6 straps stand three times as far apart as in the core.
-# M6 is the only east-west signal layer there, and nets that cross a bank
-# pair found too few tracks and went round it (gr probes of
+# A memory's grid covers the memory and a ring 1 um narrower than the
+# placement halo, so that the core straps still cross the rails of the last
+# row of cells beside it. With the grid over the whole halo, the rail on
+# the row's far edge lost every via under the buffer banks (73 um of bare
+# M2 from x 213 to 286 um and 354 to 427 um at y 48.06 um), and its cells
+# read 28 mV of drop on VSS at sign-off (sign-off 10, ir probes of
+# runs/ceq_run27.rst).
+set halo [expr {$::env(MACRO_HALO) - 1.0}]
+# Over a buffer bank the M6 straps stand three times as far apart as in the
+# core. M6 is the only east-west signal layer there, and nets that cross a
+# bank pair found too few tracks and went round it (gr probes of
 # runs/ceq_route.rst). One pair of M6 straps every 16.2 um still ties each
 # M5 strap to M7 within 8 um of any point of the memory.
-set halo $::env(MACRO_HALO)
-define_pdn_grid -name memories -macro -cells {fakeram7_256x256 fakeregfile_128x64} \
+define_pdn_grid -name memories -macro -cells {fakeram7_256x256} \
   -voltage_domains CORE -halo [list $halo $halo $halo $halo]
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid memories -layer M6 -width 0.288 -spacing 0.096 -pitch 16.2 -offset 8.0
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
+# A regfile draws 5.6 mW on the workload (its Liberty power and the
+# specification's 1 mW) over 8.36 by 33.6 um, about fifteen times the die's
+# mean density. Fed from M6 straps 16.2 um apart, its current ran up to 8 um
+# along 0.12 um M5 straps, and the regfiles read 18 mV more than the cells
+# beside them (29 mV in all, sign-off 10). M6 straps at the core's pitch
+# shorten that run to 2.7 um (ir probes of runs/ceq_run27.rst).
+define_pdn_grid -name regfiles -macro -cells {fakeregfile_128x64} \
+  -voltage_domains CORE -halo [list $halo $halo $halo $halo]
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid regfiles -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch 0.078
 
 # bump sites, each supply on a 50 um square pitch, VDD and VSS alternating along x
 # each site becomes a supply pin on its M9 strap, as long as the 16 um bump pad
