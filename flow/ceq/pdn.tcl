@@ -17,6 +17,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # upper mesh over the whole core, partitions included
+# M8 carries no signal, so its straps stand as close as its spacing rule
+# allows (1.0 um beside straps of 1 um and more): a pair every 5 um. With a
+# pair every 10 um the drop on the placed top of run 27 read 2.04% on VDD,
+# with this grid 1.36% (ir probes of runs/ceq_run27.rst).
 # the M9 pair pitch divides the bump pitch, so one strap of each supply runs under every bump of that supply
 set bump_pitch 50.0
 set bump_first 25.0
@@ -24,7 +28,7 @@ set m9_pitch 10.0
 set m9_width 1.6
 set m9_offset [expr {fmod($bump_first - $core_left, $m9_pitch)}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
   -pitch $m9_pitch -offset $m9_offset
 
