@@ -102,27 +102,41 @@ level_step global_routes
 
 # incremental repair, then the moved cells rerouted
 # scan_en is released for hold repair as in the clock tree stage.
-# A level may bound the setup repair (ROUTE_REPAIR_ITERATIONS, mk/backend.mk).
+# A level may bound the setup repair (ROUTE_REPAIR_ITERATIONS) and ask for
+# more rounds while setup or hold is still missed on the new routes
+# (ROUTE_REPAIR_ROUNDS, mk/backend.mk).
 if {$::env(ROUTE_REPAIR)} {
-  global_route -start_incremental
-  repair_design
   set bound {}
   if {[info exists ::env(ROUTE_REPAIR_ITERATIONS)]} {
     set bound [list -max_iterations $::env(ROUTE_REPAIR_ITERATIONS)]
   }
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose {*}$bound
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -hold -to [get_pins -hierarchical */SE]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
-  unset_path_exceptions -hold -to [get_pins -hierarchical */SE]
-  set_case_analysis 0 [get_ports scan_en]
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $level_dir/reports/route_congestion_repair.rpt
+  set rounds 1
+  if {[info exists ::env(ROUTE_REPAIR_ROUNDS)]} {
+    set rounds $::env(ROUTE_REPAIR_ROUNDS)
+  }
+  for {set round 1} {$round <= $rounds} {incr round} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -verbose {*}$bound
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -hold -to [get_pins -hierarchical */SE]
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+    unset_path_exceptions -hold -to [get_pins -hierarchical */SE]
+    set_case_analysis 0 [get_ports scan_en]
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $level_dir/reports/route_congestion_repair.rpt
 
-  estimate_parasitics -global_routing
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    set setup [sta::time_sta_ui [sta::worst_slack_scene SS max]]
+    set hold [sta::time_sta_ui [expr {min([sta::worst_slack_scene SS min], [sta::worst_slack_scene FF min])}]]
+    puts [format "global route repair round %d: setup %.1f ps, hold %.1f ps" $round $setup $hold]
+    if {$setup >= 0 && $hold >= 0} {
+      break
+    }
+  }
 }
 
 # antennas, which the ASAP7 technology file does not rule; the check stays

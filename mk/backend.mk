@@ -90,9 +90,14 @@ ceq_GRT_PIN_BAND_BLOCKAGES = fakeram7_256x256 rd_out* M6 3 fakeram7_256x256 y33-
 # route and did not end in the session (runs/ceq_run26.rst). Since run 27 the
 # top repairs here with SLVT allowed and a bound, as its repair stage does,
 # which met setup on run 26's routed layout in about 845 iterations.
+# In the global route of run 27's first grid (probe 27a) the repair met
+# setup in a few minutes (326 slew buffers, 273 resizings, 244 of them
+# threshold swaps), but on the new routes of the moved cells setup read
+# -48.9 ps and hold -6.1 ps, so the top repairs in up to three rounds.
 ceq_port_ROUTE_REPAIR = 1
 ceq_ROUTE_REPAIR = 1
 ceq_ROUTE_REPAIR_ITERATIONS = 2500
+ceq_ROUTE_REPAIR_ROUNDS = 3
 
 # repair after routing
 # Sign-off holds clock pins to 60 ps of slew at TT. Leaves are driven 5 ps
@@ -137,7 +142,8 @@ grt_env = $(common_env) TIMING_VT='$(late_vt)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYE
   MIN_CLOCK_LAYER='$(min_clock_layer)' LAYER_ADJUSTMENTS='$(layer_adjustments)' \
   GRT_PIN_BAND_BLOCKAGES='$($(LEVEL)_GRT_PIN_BAND_BLOCKAGES)' SETUP_MARGIN='$(SETUP_MARGIN)' HOLD_MARGIN='$(HOLD_MARGIN)' \
   ROUTE_REPAIR='$($(LEVEL)_ROUTE_REPAIR)' GLOBAL_ROUTE_ARGS='$($(LEVEL)_GLOBAL_ROUTE_ARGS)' \
-  $(if $($(LEVEL)_ROUTE_REPAIR_ITERATIONS),ROUTE_REPAIR_ITERATIONS='$($(LEVEL)_ROUTE_REPAIR_ITERATIONS)')
+  $(if $($(LEVEL)_ROUTE_REPAIR_ITERATIONS),ROUTE_REPAIR_ITERATIONS='$($(LEVEL)_ROUTE_REPAIR_ITERATIONS)') \
+  $(if $($(LEVEL)_ROUTE_REPAIR_ROUNDS),ROUTE_REPAIR_ROUNDS='$($(LEVEL)_ROUTE_REPAIR_ROUNDS)')
 route_env = $(common_env) TIMING_VT='$(late_vt)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYER='$($(LEVEL)_MAX_LAYER)' \
   MIN_CLOCK_LAYER='$(min_clock_layer)' DETAIL_ROUTE_ITERATIONS='$(or $($(LEVEL)_DETAIL_ROUTE_ITERATIONS),$(DETAIL_ROUTE_ITERATIONS))'
 # thresholds from the tree stage on
