@@ -329,13 +329,32 @@ if {![level_step repair]} {
 }
 
 # new and resized cells are legalized around the fixed rest
+# A cell that only changed its threshold flavour keeps its place and its
+# wires: the kit's flavours of a cell differ only in their implant layers,
+# with the same outline and pin shapes (the trim stage relies on the same).
+# In run 26's repair 367 of the 383 setup resizings were such swaps.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {}
+}
 set changed {}
+set swapped {}
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    continue
+  }
+  set before [dict get $masters $name]
+  if {$before ne $master && [footprint $before] ne [footprint $master]} {
+    lappend changed $inst
+    continue
+  }
+  if {$before ne $master} {
+    lappend swapped $inst
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus FIRM
     lappend held $inst
   }
@@ -351,7 +370,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "eco: [llength $changed] new or resized cells, $resized_clock clock drivers and $resized_data data drivers resized, [llength $mirrored] cells mirrored"
+puts "eco: [llength $changed] new or resized cells, [llength $swapped] threshold swaps in place, $resized_clock clock drivers and $resized_data data drivers resized, [llength $mirrored] cells mirrored"
 
 # Every net whose pins changed, moved or were resized loses its wires.
 set moved $mirrored
@@ -514,7 +533,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $level_di
 set out [open $level_dir/reports/eco.rpt w]
 puts $out "before: $before"
 puts $out "after: $after"
-puts $out "[llength $changed] new or resized cells, $resized_clock clock drivers and $resized_data data drivers resized, $rerouted nets rerouted"
+puts $out "[llength $changed] new or resized cells, [llength $swapped] threshold swaps in place, $resized_clock clock drivers and $resized_data data drivers resized, $rerouted nets rerouted"
 puts $out "clock drivers over [format %.0f $clock_slew_limit] ps at TT after: [llength $slow]"
 puts $out "cells in V1 conflict: [llength $conflicts_before] before, [llength $conflicts_after] after $v1_rounds rounds"
 close $out
