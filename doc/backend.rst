@@ -140,6 +140,13 @@ the exclusion hold repair filled the enable tree with delay cells. Both
 settings are restored after the repair, and no exception is added to the
 constraints.
 
+At the top, SLVT is open to combinational cells from this stage on
+(``ceq_LATE_VT``; flops, latches and clock gates stay LVT). With LVT and RVT
+only, the top's setup repair here stopped at its bound at -125.1 ps, 823 of
+its 906 resizings threshold swaps; with SLVT it met setup within the repair
+in about 13 minutes for the whole stage, and the stage ended at -68.2 ps
+once the 3,113 hold buffers were placed (run 27, ``runs/ceq_run27.rst``).
+
 Routing
 -------
 
@@ -179,12 +186,23 @@ the same paths (route 5). ``repair_design`` and ``repair_timing`` (setup,
 then hold as above) then run between ``global_route -start_incremental`` and
 ``-end_incremental``, so that only the changed nets are routed again.
 
-The top skips that repair (``ceq_ROUTE_REPAIR = 0``) and leaves it to the
-repair stage on extracted parasitics. Its global routes detoured round the
-bank pairs, and repair on them stalled at -167.4 ps after 80 minutes (run
-19) or overflowed the incremental global route (run 20, GRT-0228). The top
-also keeps all of M6 in the global route (``ceq_LAYER_ADJUSTMENTS``), since
-M6 is the only east-west layer over its banks (*Floorplan*).
+Up to run 26 the top skipped that repair (``ceq_ROUTE_REPAIR = 0``) and
+left it to the repair stage on extracted parasitics: on the old floorplan
+its global routes detoured round the bank pairs, and repair on them stalled
+at -167.4 ps after 80 minutes (run 19) or overflowed the incremental global
+route (run 20, GRT-0228). Run 26 then reached the repair stage with 1,470
+slew and 377 setup misses, and that repair changed 2,183 cells and needed
+a full detailed route. Since run 27 the top repairs on its global routes
+too, with SLVT for combinational cells (as its tree stage now does), the
+setup repair bounded at 2,500 iterations (``ceq_ROUTE_REPAIR_ITERATIONS``)
+and up to three rounds (``ceq_ROUTE_REPAIR_ROUNDS``): a round ends with the
+moved cells' nets routed again and the slack read on the new routes, and
+another round follows while setup or hold is missed. In the first trial
+(probe 27a) one round met setup on the routes it started from in a few
+minutes and left -48.9 ps of setup and -6.1 ps of hold on the new ones
+(``runs/ceq_run27.rst``). The top also keeps all of M6 in the global route
+(``ceq_LAYER_ADJUSTMENTS``), since M6 is the only east-west layer over its
+banks (*Floorplan*).
 
 The top's global router runs resistance-aware and takes 10% of the nets as
 critical (``ceq_GLOBAL_ROUTE_ARGS``; the partition gives it no options).
@@ -264,6 +282,13 @@ An instance that carries the name of a net is renamed first, since a
 SPEF reader would drop that net's nodes. The clock tree stage now gives its
 buffers and nets different prefixes, after ``insert_buffer`` had numbered
 four place buffers of route 6 with the names of other buffers' nets.
+
+A cell that only changed its threshold flavour keeps its place and its
+wires: the kit's LVT, RVT and SLVT flavours of a cell differ only in their
+implant layers, with the same outline and pin shapes, which the threshold
+swaps of the trim stage rely on too. In run 26's repair 367 of the 383 setup
+resizings were such swaps (``runs/ceq_run26.rst``); since run 27 they no
+longer send their nets to the router.
 
 The new and resized cells are legalized with every other cell fixed, with a
 site of padding on each side, since a hold buffer abutting a flop once left

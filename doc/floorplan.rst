@@ -424,7 +424,7 @@ regfiles' M4 supply bars by the M5 straps crossing them.
    * - M6
      - horizontal
      - 0.288
-     - 5.4, and 16.2 over banks and regfiles
+     - 5.4, and 16.2 over banks
      - outside partitions
    * - M7
      - vertical
@@ -433,8 +433,8 @@ regfiles' M4 supply bars by the M5 straps crossing them.
      - whole core, partitions included
    * - M8
      - horizontal
-     - 1.6
-     - 10
+     - 1.5
+     - 5
      - whole core
    * - M9
      - vertical
@@ -459,7 +459,30 @@ The via arrays between M6 and M7 use a cut pitch of 0.078 um and those
 between M8 and M9 0.114 um, because the default arrays break the V6 and V8
 cut spacing. M8 and M9 have no resistance in the PDK's technology LEF, so
 the grid script sets 8.4e-3 and 8.9e-3 for them, the values of the
-extraction rules, to let the drop analysis run.
+extraction rules, to let the flow's own drop analysis run. Sign-off's drop
+analysis takes its own sheet resistances, the kit's per-um figures times
+each layer's minimum width, and gives M8 and M9 the figure of M7 (0.401
+ohm a square), so in sign-off the upper mesh is far more resistive than
+the flow's figures suggest.
+
+Each bank and regfile has a grid of its own over its outline and a ring 1
+um narrower than its 2 um placement halo. The ring ends 1 um short of the
+halo so that the core's M5 straps still cross the rail on the far edge of
+the last row of cells beside the macro: with the grid over the whole halo
+(up to run 26) the core straps ended 28 nm past that rail below the banks,
+too short for its via stack, and one row of cells was fed along 73 um of
+bare M2 (28 mV of VSS drop in sign-off 10, ``runs/ceq_run27.rst``). Over a
+bank the M6 straps stand 16.2 um apart, to leave the east-west layer to
+the nets crossing the bank pair. A regfile draws 5.6 mW on the workload
+over 8.36 by 33.6 um, about fifteen times the die's mean density, so its
+grid has M6 straps at the core's pitch: with them 16.2 um apart its current
+ran up to 8 um along the 0.12 um M5 straps, and the regfiles read 18 mV
+more than the cells beside them (29 mV in sign-off 10). M8 carries no
+signal, so its straps stand as close as its spacing rule allows (1.0 um
+beside straps of 1 um and more). An own drop analysis of run 27's placed
+top, which reads sign-off 10's figure to the digit on sign-off 10's own
+database, gave 4.13% on VDD for run 26's grid, 2.04% with the two macro
+grids changed, and 1.36% with M8 as well (``runs/ceq_run27.rst``).
 
 Bumps and IR drop
 -----------------

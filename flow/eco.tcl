@@ -216,13 +216,58 @@ set drivers {
   BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
   ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
 }
+# A driver that stands far from the registers it clocks is moved to their
+# centre instead: its slew grows along the wire, not at its output. On run
+# 26's route a BUFx16f of u_ingress.header_clk stood 80 um from its eight
+# registers, with 16.4 ps at its output and 72.6 ps at TT at the far pins,
+# and the repair's first run made it a BUFx24 to no avail (runs/ceq_run27.rst).
+set relocate_distance 20.0
+proc load_centre {driver} {
+  set x 0.0
+  set y 0.0
+  set n 0
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] eq $driver} {
+        continue
+      }
+      lassign [[$load getInst] getLocation] lx ly
+      set x [expr {$x + $lx}]
+      set y [expr {$y + $ly}]
+      incr n
+    }
+  }
+  if {$n == 0} {
+    return {}
+  }
+  list [expr {round($x / $n)}] [expr {round($y / $n)}]
+}
+set relocated {}
 set resized_clock 0
 foreach round {1 2} {
   set slow [slow_clock_drivers $clock_slew_limit]
   puts "round $round: [llength $slow] clock drivers over [format %.0f $clock_slew_limit] ps at TT"
   foreach name $slow {
+    if {$name in $relocated} {
+      continue
+    }
     set driver [$block findInst $name]
     set master [[$driver getMaster] getName]
+    set centre [load_centre $driver]
+    if {$centre ne {}} {
+      lassign [$driver getLocation] dx dy
+      lassign $centre cx cy
+      set distance [expr {hypot($cx - $dx, $cy - $dy) / double([$block getDbUnitsPerMicron])}]
+      if {$distance > $relocate_distance && [$driver getPlacementStatus] ne "FIRM"} {
+        puts [format "clock driver %s (%s) moved %.1f um to the centre of its loads" $name $master $distance]
+        $driver setLocation $cx $cy
+        lappend relocated $name
+        continue
+      }
+    }
     if {![dict exists $drivers $master]} {
       puts "clock driver $name ($master) has no larger size"
       continue
@@ -347,7 +392,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set before [dict get $masters $name]
-  if {$before ne $master && [footprint $before] ne [footprint $master]} {
+  if {($before ne $master && [footprint $before] ne [footprint $master]) || $name in $relocated} {
     lappend changed $inst
     continue
   }
@@ -370,7 +415,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "eco: [llength $changed] new or resized cells, [llength $swapped] threshold swaps in place, $resized_clock clock drivers and $resized_data data drivers resized, [llength $mirrored] cells mirrored"
+puts "eco: [llength $changed] new, resized or moved cells, [llength $swapped] threshold swaps in place, $resized_clock clock drivers resized and [llength $relocated] moved, $resized_data data drivers resized, [llength $mirrored] cells mirrored"
 
 # Every net whose pins changed, moved or were resized loses its wires.
 set moved $mirrored
@@ -533,7 +578,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $level_di
 set out [open $level_dir/reports/eco.rpt w]
 puts $out "before: $before"
 puts $out "after: $after"
-puts $out "[llength $changed] new or resized cells, [llength $swapped] threshold swaps in place, $resized_clock clock drivers and $resized_data data drivers resized, $rerouted nets rerouted"
+puts $out "[llength $changed] new, resized or moved cells, [llength $swapped] threshold swaps in place, $resized_clock clock drivers resized and [llength $relocated] moved, $resized_data data drivers resized, $rerouted nets rerouted"
 puts $out "clock drivers over [format %.0f $clock_slew_limit] ps at TT after: [llength $slow]"
 puts $out "cells in V1 conflict: [llength $conflicts_before] before, [llength $conflicts_after] after $v1_rounds rounds"
 close $out
