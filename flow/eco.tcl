@@ -280,6 +280,60 @@ foreach round {1 2} {
   }
 }
 
+# A register whose clock comes more than 45 ps before the mean arrival at SS
+# gets delay buffers on its own clock pin, about 20 ps each. Sign-off holds
+# registers on port paths to 5% of the period (60 ps) from the mean at every
+# corner, and on run 26's route port_rst_n came 60.3 ps early (sign-off 10).
+proc clock_arrival {pin corner} {
+  sta::find_timing
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) .*\(clock prop\)} [$path tag] -> scene clock] && $scene eq $corner \
+          && $clock eq "clk"} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  sta::time_sta_ui [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+set early_limit 45.0
+set mean_arrival [mean_clock_arrival clk SS]
+set early {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set ref [get_property [$pin instance] ref_name]
+  if {![sta::is_clock $pin] || ![string match {*DFF*} $ref] && ![string match {SDF*} $ref]} {
+    continue
+  }
+  set time [clock_arrival $pin SS]
+  if {$time ne "" && $time < $mean_arrival - $early_limit} {
+    lappend early [list $pin $time]
+  }
+}
+set clock_delays 0
+foreach entry $early {
+  lassign $entry pin time
+  set count [expr {int(ceil(($mean_arrival - $early_limit - $time) / 20.0))}]
+  set register [sta::sta_to_db_inst [$pin instance]]
+  lassign [$register getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "clock pin %s at %.1f ps, %.1f ps before the mean: %d delay buffers" [get_full_name $pin] $time \
+    [expr {$mean_arrival - $time}] $count]
+  for {set i 0} {$i < $count} {incr i} {
+    set name eco_clock_delay_[incr clock_delays]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $pin] \
+      -load_pins $pin -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name ${name}_buf -net_name $name]]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+  }
+}
+
 # Drivers of data pins over the slew limit less the margin, on the extracted
 # parasitics at SS, take the next larger drive of their family. repair_design
 # sees no extracted parasitics here (EST-0027), and in route 7 it left a BUFx2
@@ -415,7 +469,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "eco: [llength $changed] new, resized or moved cells, [llength $swapped] threshold swaps in place, $resized_clock clock drivers resized and [llength $relocated] moved, $resized_data data drivers resized, [llength $mirrored] cells mirrored"
+puts "eco: [llength $changed] new, resized or moved cells, [llength $swapped] threshold swaps in place, $resized_clock clock drivers resized and [llength $relocated] moved, $clock_delays clock delay buffers, $resized_data data drivers resized, [llength $mirrored] cells mirrored"
 
 # Every net whose pins changed, moved or were resized loses its wires.
 set moved $mirrored
@@ -578,7 +632,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $level_di
 set out [open $level_dir/reports/eco.rpt w]
 puts $out "before: $before"
 puts $out "after: $after"
-puts $out "[llength $changed] new, resized or moved cells, [llength $swapped] threshold swaps in place, $resized_clock clock drivers resized and [llength $relocated] moved, $resized_data data drivers resized, $rerouted nets rerouted"
+puts $out "[llength $changed] new, resized or moved cells, [llength $swapped] threshold swaps in place, $resized_clock clock drivers resized and [llength $relocated] moved, $clock_delays clock delay buffers, $resized_data data drivers resized, $rerouted nets rerouted"
 puts $out "clock drivers over [format %.0f $clock_slew_limit] ps at TT after: [llength $slow]"
 puts $out "cells in V1 conflict: [llength $conflicts_before] before, [llength $conflicts_after] after $v1_rounds rounds"
 close $out

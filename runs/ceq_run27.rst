@@ -1,0 +1,194 @@
+Top run 27: the top's grid, and repair on the global routes
+===========================================================
+
+Session of 2026-12-23. The machine and its build folders were kept from
+the last session of 2026-12-22 (the partition of route 9, run 26's top and
+sign-off 10's output). Run 27 builds the top again from its power grid,
+with the partition's views of sign-off 9 and the synthesis and floorplan
+of run 26 (their inputs are unchanged, so their stamps hold).
+
+The IR drop of sign-off 10
+--------------------------
+
+Sign-off 10 read 4.14% on VDD and 4.04% on VSS (29.0 and 28.3 mV at
+0.7 V) against the top's 2.0% share; the mean drop was 1.3 mV. Its
+``ir/NET.voltage.csv`` and ``ir/NET.current.csv`` were read:
+
+- VDD: the eight regfiles of ``u_slot_manager`` are the eight worst nodes
+  (20 to 29 mV), while the cells beside them read 9 to 10 mV. A regfile
+  draws 5.62 mW on the workload (4.62 mW from its Liberty view and the
+  specification's 1.0 mW added by sign-off), over 8.36 by 33.6 um. Its
+  8.0 mA entered through 4 M5-M6 and 2 M6-M7 via arrays inside its
+  outline, since the memories' grid put its M6 straps 16.2 um apart; from
+  there it ran up to 8 um along M5 straps 0.12 um wide (3.9 ohm/um with
+  the sheet resistance sign-off uses).
+- VSS: the worst nodes are one row of cells at y 48.06 um, below the buffer
+  banks 2/3 and 4/5 (x 200 to 280 um and 340 to 420 um), at 25 to 28 mV,
+  while the rows below read 4 to 7 mV. The rail at y 48.06 um had no via
+  to M5 from x 213 to 286 um and from 354 to 427 um (``final/ceq.def``):
+  the memories' grid covered the memory and its whole 2 um halo, which
+  ends at y 48.088 um, so the core's M5 straps stopped 28 nm above the
+  rail, too short for its via stack. The cells of that row were fed along
+  73 um of bare rail.
+
+IR probes
+~~~~~~~~~
+
+An own OpenROAD script (not committed: it served this choice only) loads
+a database, sets each layer's sheet resistance to the figures sign-off's
+IR script uses (the kit's per-um resistances times the minimum width; M8
+and M9 as M7), gives each instance its power from sign-off 10's
+``power/instances.tsv`` plus the specification's macro powers (5.0 mW a
+buffer bank, 1.0 mW a regfile) and 37.0 mW to each partition, and runs
+``analyze_power_grid`` on VDD with the bump pins as sources. On sign-off
+10's own ``layout/final.odb`` it read 4.14% and 29.0 mV, sign-off's
+figures to the digit, and 4.13% on run 26's tree-stage database.
+
+Grids for the comparison were built on run 27's placed top by stripping
+both supply nets and running a variant of the top's grid script, then
+written and read again. (Analysis in the session that had built the grid
+read far lower figures, 2.73% for the unchanged grid, and was not used.)
+
+.. list-table:: VDD drop on run 27's placed top, by grid
+   :header-rows: 1
+
+   * - grid
+     - drop
+     - worst regfile
+     - worst partition pin
+     - cells beside the regfiles
+   * - run 26's (sign-off 10), on run 26's tree
+     - 4.13%
+     - 28.9 mV
+     - 12.0 mV
+     - 11.0 mV
+   * - commit 33dec9e: memories' grid 1 um inside the halo, regfiles with M6 every 5.4 um
+     - 2.04%
+     - 14.3 mV
+     - 11.9 mV
+     - 9.3 mV
+   * - and regfiles with M5 every 1.35 um and M6 every 2.7 um (A)
+     - 1.73%
+     - 12.1 mV
+     - 11.9 mV
+     - 9.1 mV
+   * - A with M8 and M9 straps 2.0 um wide (B)
+     - 1.50%
+     - 10.1 mV
+     - 10.5 mV
+     - 7.4 mV
+   * - A with an M8 pair every 5 um, 1.5 um wide (D)
+     - 1.25%
+     - 7.5 mV
+     - 8.7 mV
+     - 5.5 mV
+   * - D with M9 2.0 um wide (E)
+     - 1.21%
+     - 7.1 mV
+     - 8.5 mV
+     - 5.1 mV
+   * - the M8 of D on the grid of 33dec9e (commit dc98cc1, run 27)
+     - 1.36%
+     - 9.5 mV
+     - 8.7 mV
+     - 5.6 mV
+
+The drop is the static one of sign-off's method on the placed cells only
+(the repair's buffers and the fillers are not yet placed), so sign-off's
+own figure on the finished top decides. Run 27 takes the last row: the
+two macro-grid faults are mended, the regfiles keep M5 at 2.7 um and M6 at
+5.4 um (the lighter of the two regfile grids, since their M5 and M6 carry
+signals too), and M8, which carries no signal, has a pair every 5 um, the
+closest its spacing rule allows at 1.5 um (1.0 um beside straps of 1 um and
+more; a first try at 1.6 um with 0.9 um broke that rule in the technology
+LEF and was not built). The partition pins read 8.7 mV: sign-off feeds a
+partition's 37 mW through its pin shapes, and that figure follows the top's
+upper mesh.
+
+Stages
+------
+
+Run 27 ran in a clone of main at dc98cc1 (grid), then a04d737 from the
+global route on (repair rounds), with ``THREADS=8`` up to the tree stage and
+``THREADS=14`` from the global route on. Synthesis and floorplan were
+taken from run 26, whose inputs are the same.
+
+- Grid, placement, scan: the placement is run 26's to the figure (-60.2 ps
+  after placement repair, 58.3% utilization, 45,942 cells), since the grid
+  does not enter placement.
+- Tree: with SLVT open to combinational cells the setup repair met setup
+  within the repair (471 resizings, 423 of them threshold swaps, 85
+  buffers), and the stage ended at -68.2 ps and -1,457.8 ps TNS at SS after
+  its 3,113 hold buffers were placed (run 26: -121.9 ps and -5,456.6 ps).
+  The stage took about 13 minutes (run 26: an hour). Insertion delays and
+  arrivals are run 26's: 417.7 ps to the partition pins and 698.3 ps mean
+  at the top's registers at SS (placement estimate).
+
+Probe 27a: one round of repair on the global routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first build of run 27 (at 33dec9e, on the grid that read 2.04%) was
+taken through the global route stage with one round of repair and stopped
+before the detailed route, since the grid was changed once more:
+
+- global route 24 minutes, 1,103.4 mm; on its routes -67.4 ps of setup and
+  -4.8 ps of hold;
+- ``repair_design``: 326 buffers on 310 nets (352 slew misses), 42
+  resizings;
+- setup repair: met on the routes it started from in about 5 minutes (273
+  resizings, 244 of them threshold swaps, 51 buffers, 2 clones);
+- hold repair: 120 buffers;
+- once the moved cells' nets were routed again: -48.9 ps of setup and
+  -6.1 ps of hold.
+
+So the stage now repairs in up to three rounds (``ceq_ROUTE_REPAIR_ROUNDS``,
+commit a04d737).
+
+Flat hold on the ingress inputs
+-------------------------------
+
+The own flat timing of sign-off 10's data read -12.5 ps of hold at SS and
+-6.0 ps at FF from ``in_data`` to the top's registers, where sign-off's
+timing of the top read +31.1 ps and -1.1 ps on the same path
+(``in_data[177]`` to ``u_ingress.cut_mask[113]``). Both were run again
+this session on the same netlist, parasitics and constraints, and the path
+was reported both ways. The data path, the capture clock, the uncertainty
+and the derates are equal to 0.1 ps. The two differ only in the reference
+pin that ``at_mean_arrival clk`` gives the ingress input delays. Sign-off
+reads the partitions as timing views and takes the mean over the top's
+4,373 registers (607.1 ps at SS), so its reference is a top register. The
+flat script runs in ``sta``, where the mean also takes the 30,536 registers
+inside the partitions and the 40 memory clock pins (560.5 ps), so its
+reference is a partition register that the clock reaches 43.6 ps earlier at
+SS and 4.8 ps earlier at FF.
+
+.. list-table:: in_data[177] to u_ingress.cut_mask[113], hold
+   :header-rows: 1
+
+   * - 
+     - flat, SS
+     - sign-off, SS
+     - flat, FF
+     - sign-off, FF
+   * - reference pin, early clock arrival (ps)
+     - 517.4
+     - 561.0
+     - 352.4
+     - 357.2
+   * - port to D (ps)
+     - 183.3
+     - 183.3
+     - 93.1
+     - 93.1
+   * - slack (ps)
+     - -12.5
+     - +31.1
+     - -6.0
+     - -1.1
+
+The port budgets of the specification count from the mean arrival at the
+block's registers, which sign-off measures on the top, so sign-off's
+figure is the one that holds them; the flat script's budgets start from the
+wrong register, which also makes its ingress setup 49.5 ps optimistic at
+SS. The flat script is still to take its reference from the top's own
+registers. The -1.1 ps at FF is one of sign-off 10's three hold misses.
