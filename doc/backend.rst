@@ -195,12 +195,14 @@ slew and 377 setup misses, and that repair changed 2,183 cells and needed
 a full detailed route. Since run 27 the top repairs on its global routes
 too, with SLVT for combinational cells (as its tree stage now does), the
 setup repair bounded at 2,500 iterations (``ceq_ROUTE_REPAIR_ITERATIONS``)
-and up to three rounds (``ceq_ROUTE_REPAIR_ROUNDS``): a round ends with the
-moved cells' nets routed again and the slack read on the new routes, and
-another round follows while setup or hold is missed. In the first trial
-(probe 27a) one round met setup on the routes it started from in a few
-minutes and left -48.9 ps of setup and -6.1 ps of hold on the new ones
-(``runs/ceq_run27.rst``). The top also keeps all of M6 in the global route
+and one round. A level may ask for more (``ROUTE_REPAIR_ROUNDS``): a round
+ends with the moved cells' nets routed again and the slack read on the new
+routes, and another round follows while setup or hold is missed. In the
+first trial (probe 27a) one round met setup on the routes it started from
+in a few minutes and left -48.9 ps of setup and -6.1 ps of hold on the new
+ones. In the next build the first round left -103.6 ps and -20.8 ps, and the
+second stopped in the incremental global route with GRT-0228, an edge usage
+of 65,535 (``runs/ceq_run27.rst``). The top also keeps all of M6 in the global route
 (``ceq_LAYER_ADJUSTMENTS``), since M6 is the only east-west layer over its
 banks (*Floorplan*).
 

@@ -93,11 +93,14 @@ ceq_GRT_PIN_BAND_BLOCKAGES = fakeram7_256x256 rd_out* M6 3 fakeram7_256x256 y33-
 # In the global route of run 27's first grid (probe 27a) the repair met
 # setup in a few minutes (326 slew buffers, 273 resizings, 244 of them
 # threshold swaps), but on the new routes of the moved cells setup read
-# -48.9 ps and hold -6.1 ps, so the top repairs in up to three rounds.
+# -48.9 ps and hold -6.1 ps. A second round, tried on the next build, stopped
+# in the incremental global route with GRT-0228 (an edge usage of 65,535
+# against 3,300) after its round 1 had read -103.6 ps and -20.8 ps, so the top
+# repairs once here and leaves the rest to the repair stage.
 ceq_port_ROUTE_REPAIR = 1
 ceq_ROUTE_REPAIR = 1
 ceq_ROUTE_REPAIR_ITERATIONS = 2500
-ceq_ROUTE_REPAIR_ROUNDS = 3
+ceq_ROUTE_REPAIR_ROUNDS = 1
 
 # repair after routing
 # Sign-off holds clock pins to 60 ps of slew at TT. Leaves are driven 5 ps
