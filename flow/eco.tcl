@@ -283,7 +283,7 @@ foreach round {1 2} {
 # A register whose clock comes more than 45 ps before the mean arrival at SS
 # gets delay buffers on its own clock pin, about 20 ps each. Sign-off holds
 # registers on port paths to 5% of the period (60 ps) from the mean at every
-# corner, and on run 26's route port_rst_n came 60.3 ps early (sign-off 10).
+# corner, and on run 26's route u_reset.core_synced came 60.2 ps early.
 proc clock_arrival {pin corner} {
   sta::find_timing
   set times {}

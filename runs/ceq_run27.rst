@@ -192,3 +192,29 @@ figure is the one that holds them; the flat script's budgets start from the
 wrong register, which also makes its ingress setup 49.5 ps optimistic at
 SS. The flat script is still to take its reference from the top's own
 registers. The -1.1 ps at FF is one of sign-off 10's three hold misses.
+
+The global route of run 27
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build at a04d737 repaired in rounds. Its global route matched probe
+27a's (27 minutes, -67.4 ps and -5.0 ps of hold on the routes), but its
+first round left -103.6 ps of setup (write data into the banks of
+``u_message_buffer``) and -20.8 ps of hold, and the second round stopped
+in the incremental global route:
+
+::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (832, 158) usage=65535 limit=3300
+
+Run 20 had stopped on the same error. The top now repairs in one round
+(be90b23), which is what probe 27a ran. So that the detailed route could
+start within the session, run 27 takes probe 27a's global-route database
+and rebuilds both supply nets on it with the grid script of dc98cc1 (an
+own script: supply wires and bump pins removed, the grid script and
+``pdngen`` run, ``check_power_grid`` passed on both nets). The global
+router and the detailed router route M2 to M7, and the two grids differ
+only in M8, so the routes are those the committed flow gives. The two
+trees differ in one cell: ``clock_delay_2_4_buf24172`` is mirrored (MY) in
+the build at dc98cc1 and not in probe 27a's (compared cell by cell, name,
+master, place and orientation, on both tree-stage databases). The stage's
+stamp was written again from the committed files.
