@@ -115,3 +115,10 @@ A clean run of commit 5e87036 (run 26's records, ``signoff/pending`` with
 the rows for gatesim and drc removed and one for ir added, the flow
 document) passed all eleven steps as well, 949 s by the steps' own times,
 on an otherwise idle machine.
+
+A clean run of commit be90b23 (run 27's grid, the top's repair on the
+global routes with SLVT from the tree stage on, the repair stage's
+in-place threshold swaps, moved clock drivers and clock delay buffers)
+with an empty HOME passed all eleven steps, in about 40 minutes beside the
+top's detailed route. CI does not reach the grid, route or repair stages of
+the top.
