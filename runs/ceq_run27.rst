@@ -218,3 +218,74 @@ trees differ in one cell: ``clock_delay_2_4_buf24172`` is mirrored (MY) in
 the build at dc98cc1 and not in probe 27a's (compared cell by cell, name,
 master, place and orientation, on both tree-stage databases). The stage's
 stamp was written again from the committed files.
+
+Detailed route
+--------------
+
+``make LEVEL=ceq THREADS=14 route`` from 05:04, at be90b23:
+
+.. list-table:: Markers after each pass (the router's log)
+   :header-rows: 1
+
+   * - pass
+     - run 26
+     - run 27
+   * - 0
+     - 21,654
+     - 33,503
+   * - 1
+     - 4,049
+     - 4,885
+   * - 2
+     - 2,930
+     - 3,225
+   * - 3
+     - 127
+     - 66
+   * - 4 to 6
+     - 8, 4, 4
+     - 3, 3, 0
+
+The route ended with no marker after 87.5 minutes (peak 27.3 GB); the
+stage's extraction and timing took about 20 more. 1,067.5 mm of wire
+(run 26: 1,023.4 mm) and 614,534 vias: M6 425.3 mm, M4 238.2 mm, M2 120.4
+mm, M5 96.4 mm, M3 95.7 mm and M7 91.5 mm.
+
+.. list-table:: The route stage's report (extracted parasitics, before the repair stage)
+   :header-rows: 1
+
+   * - 
+     - run 26
+     - run 27
+   * - setup at SS
+     - -140.1 ps
+     - -102.0 ps
+   * - TNS at SS
+     - -8,789.5 ps
+     - -8,737.6 ps
+   * - hold at FF
+     - -2.6 ps
+     - -11.8 ps
+   * - hold at SS
+     - not read
+     - +14.9 ps
+   * - slew misses at SS
+     - 1,470
+     - 1,099
+   * - mean clock arrival at SS
+     - 607.1 ps
+     - 618.6 ps
+
+The worst setup path now runs from ``u_write_buffer.copy_bank[3]`` to the
+write data of bank 1 (``wd_in[131]``): the register is clocked at 665.2
+ps and the bank at 522.5 ps (44.8 ps of it given back as reconvergence
+pessimism), and the last 247 ps are four buffers of a long wire, one
+BUFx3 driving 25.8 fF at 146.3 ps of slew. The global route read -48.9 ps
+on the same netlist, so its estimate of that wire was 50 ps short. The
+one round of repair on the global routes took the slew misses from 1,470
+to 1,099 only: most of them are on long nets that the global routes did not
+show as long.
+
+The own drop analysis (as above, sign-off 10's instance powers) on the
+routed database reads 1.38% on VDD (9.65 mV at the regfile of bank 2)
+against 4.14% on run 26's routed top.

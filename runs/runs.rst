@@ -613,3 +613,43 @@ finished without repair).
      - deck: only rules that stock blocks break (410 of 2,048 windows)
      - 4,785.3 um2
      - ceq_run26
+   * - top, IR probes (run 26's and run 27's grids)
+     - ``ceq``
+     - own static drop with sign-off's method (4.14% on sign-off 10's database, to the digit); run 27's placed top: 2.04% with the macro grids mended, 1.36% with an M8 pair every 5 um
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ceq_run27
+   * - probe 27a: one round of repair on the global routes
+     - ``ceq``
+     - tree with SLVT (-68.2 ps, 13 minutes); global route and one round of repair; stopped before the detailed route for the grid change
+     - -67.4 (global routes), -48.9 (after repair)
+     - -1,457.8 (tree)
+     - -6.1 (global routes, after repair)
+     - 0
+     - not run
+     - as run 26
+     - ceq_run27
+   * - top, three rounds of repair on the global routes
+     - ``ceq``
+     - round 1: -103.6 ps, -20.8 ps of hold; round 2 stopped in the incremental global route (GRT-0228)
+     - -103.6
+     - not read
+     - -20.8
+     - GRT-0228
+     - not run
+     - as run 26
+     - ceq_run27
+   * - top run 27
+     - ``ceq``
+     - probe 27a's global routes on the grid of dc98cc1; detailed route converged in 7 passes (87.5 minutes); repair stage started
+     - -102.0 (routed, extracted)
+     - -8,737.6
+     - -11.8 (FF)
+     - 0
+     - 0
+     - as run 26
+     - ceq_run27
