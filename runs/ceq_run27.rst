@@ -288,4 +288,4 @@ show as long.
 
 The own drop analysis (as above, sign-off 10's instance powers) on the
 routed database reads 1.38% on VDD (9.65 mV at the regfile of bank 2)
-against 4.14% on run 26's routed top.
+and 1.47% on VSS (10.3 mV), against 4.14% on VDD on run 26's routed top.

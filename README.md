@@ -53,7 +53,7 @@ parasitics and an ideal clock, which is not a sign-off figure.
 | partition utilization 52% | 52.5% at placement, 54.0% routed, repaired and trimmed (38,862 cells) | CI flow; route 8 (`runs/ceq_rebuild.rst`) | held at placement |
 | channels at most 12 um | 10.008 um | `make floorplan-figures` | held |
 | layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, top on M2-M7; sign-off routing check passes at both | sign-off 8; sign-off 10 | held |
-| static IR drop at most 3% (top 2.0%, partition 1.0%) | partition: 0.37% (VDD) at sign-off; top: 4.14% VDD and 4.04% VSS at sign-off, at the workload's power (269.6 mW) | sign-off 8; sign-off 10 | held in the partition, failed at the top |
+| static IR drop at most 3% (top 2.0%, partition 1.0%) | partition: 0.37% (VDD) at sign-off; top: 4.14% VDD and 4.04% VSS at sign-off, at the workload's power (269.6 mW); 1.38% VDD and 1.47% VSS on run 27's routed top by an own analysis with sign-off's method | sign-off 8; sign-off 10; run 27 (`runs/ceq_run27.rst`) | held in the partition, failed at the top in sign-off 10 |
 | 128 bits a cycle per port | 128.000 (slowest port), also in the bank-0 pattern of DR-16 | bench `test=workload`, `test=banks`, `test=single_queue` | met on RTL |
 | one commit every two cycles | 2.000 cycles per commit | bench `test=workload`, `test=hot_key`, `test=limits` | met on RTL |
 | acceptance to commit at most 7 cycles | 5 cycles, RTL assertion in every run | bench, all runs | met on RTL |
@@ -101,8 +101,15 @@ Open, in the order they block sign-off:
   drivers of `u_ingress.header_clk`'s gated branches at their largest
   size) and port skew (60.2 ps against 60) wait for the repair stage.
 - The top's IR drop at sign-off is 4.14% on VDD and 4.04% on VSS against
-  its 2.0% share (sign-off 10, 269.6 mW on the workload), with the worst
-  points in the south centre below the banks; the cause was not analysed.
+  its 2.0% share (sign-off 10, 269.6 mW on the workload). The causes were
+  found in run 27 (`runs/ceq_run27.rst`): the regfiles (5.6 mW each) fed
+  from M6 straps 16.2 um apart, a row of cells below the buffer banks whose
+  VSS rail had no via over 73 um because the banks' grid covered the whole
+  halo, and M8 pairs 10 um apart. Run 27's grid mends all three, and an own
+  analysis with sign-off's method, which gives sign-off 10's figure to the
+  digit on its database, reads 1.38% on VDD and 1.47% on VSS on run 27's
+  routed top. Sign-off
+  has not yet run on it.
 - Clock insertion delay and skew at SS over every register of the flat
   design: 678.1 ps (limit 595) and 161.6 ps (limit 100), on sign-off 10's
   data; the top's own registers span 531.1 to 678.1 ps, the partitions'
@@ -113,8 +120,14 @@ Open, in the order they block sign-off:
   in a probe, not taken, since the plan keeps clock buffers LVT).
 - Flat timing (`make flat-timing`, first run, sign-off 10's data) reads hold
   -12.5 ps at SS and -6.0 ps at FF on paths from `in_data` to top
-  registers, which sign-off's own timing of the top passes at SS; the
-  difference was not analysed. Shift mode misses hold by 6.9 and 4.4 ps.
+  registers, where sign-off's timing of the top reads +31.1 and -1.1 ps on
+  the same path. Analysed in run 27's record: the two differ only in the
+  reference register of the ingress input delays. The flat script runs in
+  `sta`, where the mean clock arrival also takes the partitions' registers,
+  so its reference is a partition register 43.6 ps earlier at SS. Sign-off's
+  figure is the one that holds the specification's port budgets; the flat
+  script is still to take its reference from the top's own registers.
+  Shift mode misses hold by 6.9 and 4.4 ps.
 - Port buffers: 672 top ports meet partition pins with no buffer at the
   top. Sign-off's electrical check reads each partition as a macro and
   cannot see the partition's own port buffers, so this item is a tool
