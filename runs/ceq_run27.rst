@@ -289,3 +289,42 @@ show as long.
 The own drop analysis (as above, sign-off 10's instance powers) on the
 routed database reads 1.38% on VDD (9.65 mV at the regfile of bank 2)
 and 1.47% on VSS (10.3 mV), against 4.14% on VDD on run 26's routed top.
+
+Repair stage
+------------
+
+Three changes went into the repair stage before it ran on run 27
+(097670e, f0a4aeb, c868738). A threshold swap keeps its place and its
+wires, since the kit's flavours of a cell differ only in their implant
+layers (compared in the three cell LEFs: every macro's text is the same
+but for the implant layer names). A clock driver over the TT slew limit
+that stands more than 20 um from the centre of its loads is moved there
+instead of resized: on run 26's route the leaf buffers of
+``u_ingress.header_clk`` stood 69 to 83 um from their registers, with 16.4
+ps of slew at the buffer and 72.6 ps at the far pins, and the repair's first
+run had made them BUFx24 to no avail. A register clocked more than 45 ps
+before the mean arrival at SS gets delay buffers on its own clock pin.
+
+A trial of the stage on run 26's route (the committed script, stopped
+before its detailed route) moved 6 clock drivers, added 5 delay buffers
+(``port_rst_n``, ``u_reset.core_synced`` and the core reset synchronizer's
+first stage), and left 346 threshold swaps in place, so it sent 1,836
+cells and 2,459 nets to the router against 2,183 and 3,214 in run 26's
+repair.
+
+On run 27's route, from 06:35:
+
+- 9 clock drivers moved (30 to 83 um; three of ``reg_clk``'s tree and six
+  leaf buffers of ``u_ingress.header_clk``), 4 delay buffers
+  (``port_rst_n`` and ``u_reset.core_synced`` at 568 ps, 50 ps before the
+  mean of 618.6 ps, and two for the synchronizer's first stage at 538 ps);
+- data drivers resized over five rounds, then ``repair_design``: 571
+  buffers on 602 slew misses;
+- setup repair: met on its own parasitics (+0.2 ps) after about 505
+  iterations, 159 resizings, 151 of them threshold swaps, 10 pin swaps;
+- hold repair: 92 buffers (from -11.9 ps);
+- 1,753 new, resized or moved cells and 149 threshold swaps in place;
+  2,287 nets rerouted.
+
+The repair took about 10 minutes before its detailed route started at
+06:45.

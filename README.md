@@ -31,7 +31,13 @@ route that a DRT-1231 forced, so the top was finished without repair and had its
 run as routed (sign-off 10, `runs/ceq_signoff10.txt`): SIGNOFF FAIL, 23
 checks passed (LVS and DRC among them), the IR drop over its share, and
 setup (-140.1 ps), hold (-2.6 ps), clock slew and port skew, and slew
-open. The RTL is frozen (*Specification*, section
+open. Run 27 (`runs/ceq_run27.rst`) rebuilt the top from its power grid,
+with the grid's three faults behind that drop mended (an own analysis with
+sign-off's method reads 1.38% on the routed top), repair on the global
+routes and a reworked repair stage, and routed it with no marker; its
+repair stage met setup and hold on its own parasitics, and its detailed
+route had not ended at the landing, so run 27 has not been through sign-off.
+The RTL is frozen (*Specification*, section
 *RTL freeze*, which lists the change since).
 
 ## Targets and results
@@ -80,21 +86,19 @@ bench).
 
 Open, in the order they block sign-off:
 
-- The top's repair stage (`runs/ceq_run26.rst`). Its first run at the
-  top, on run 26's routed database, changed 2,183 cells (638 slew buffers,
-  4,366 driver resizings in five rounds, 383 setup resizings, 367 of them
-  to SLVT, 12 hold buffers) and met setup on its own parasitics; then the
-  router stopped with DRT-1231 on a flop's SE pin that the repair had not
-  touched, and the full detailed route that follows began with 41,429 and
-  22,390 markers after passes 0 and 1 (route stage: 21,654 and 4,049). It
-  was stopped for the session's time, so no repaired top exists. The top
-  reaches this stage with 1,470 pins over the slew limit and 377 setup
-  misses, since its route stage repairs nothing on the global routes
-  (`ceq_ROUTE_REPAIR = 0`, set when runs 19 and 20 stalled or overflowed
-  there on the old floorplan). Why the full route starts with twice the
-  route stage's markers was not found; the repair's incremental global
-  route routes the changed nets without the held-back M6 bands, which
-  exist only while the global route stage runs.
+- The top's repair (`runs/ceq_run27.rst`). Run 27 repairs once on the
+  global routes, with SLVT for combinational cells from the tree stage on,
+  and reached its repair stage at -102.0 ps of setup (SS), -11.8 ps of
+  hold (FF) and 1,099 slew misses, against -140.1 ps, -2.6 ps and 1,470 in
+  run 26. A second round on the global routes stopped with GRT-0228 in the
+  incremental global route, and one round leaves the route stage 50 ps
+  worse than the global routes showed. The repair stage now keeps
+  threshold swaps in place, moves clock drivers that stand far from their
+  loads and gives early registers clock delay buffers. On run 27 it met
+  setup and hold on its own parasitics (1,753 cells changed, 149 swaps in
+  place, 2,287 nets rerouted); its detailed route, which passes over the
+  whole level as the first route does, had not ended at the landing, so no
+  repaired top exists yet.
 - Sign-off 10 (`runs/ceq_signoff10.txt`) on the top finished without
   repair: slack (-140.1 ps at SS, -2.6 ps of hold at FF), slew (1,470
   pins), clock slew at TT (72.6 ps on 25 register pins, three BUFx24
