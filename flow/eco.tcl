@@ -445,12 +445,12 @@ foreach inst [$block getInsts] {
     lappend changed $inst
     continue
   }
-  set before [dict get $masters $name]
-  if {($before ne $master && [footprint $before] ne [footprint $master]) || $name in $relocated} {
+  set previous [dict get $masters $name]
+  if {($previous ne $master && [footprint $previous] ne [footprint $master]) || $name in $relocated} {
     lappend changed $inst
     continue
   }
-  if {$before ne $master} {
+  if {$previous ne $master} {
     lappend swapped $inst
   }
   if {[$inst getPlacementStatus] eq "PLACED"} {
