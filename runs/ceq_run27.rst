@@ -328,3 +328,41 @@ On run 27's route, from 06:35:
 
 The repair took about 10 minutes before its detailed route started at
 06:45.
+
+Its detailed route, which again passed over the whole level, converged in
+8 passes and 63 minutes (31,207, 1,548, 809, 8, 5, 4, 4, 0 markers; peak
+32.1 GB), with no DRT-1231: 1,117.3 mm of wire and 652,536 vias. The
+stage's report on its own extraction (``reports/eco.rpt``; its line of
+slack before the repair was overwritten by a name clash in the script, fixed
+in the next commit, and the stage's log gives it):
+
+.. list-table:: The repair stage of run 27
+   :header-rows: 1
+
+   * - 
+     - before (route stage)
+     - after (extracted)
+   * - setup at SS
+     - -102.0 ps
+     - -78.1 ps
+   * - hold at SS
+     - +14.9 ps
+     - +23.1 ps
+   * - hold at FF
+     - -11.9 ps
+     - +0.1 ps
+   * - slew misses at SS
+     - 1,099
+     - 518
+   * - clock drivers over 55 ps at TT
+     - 9
+     - 1
+
+Setup met on the parasitics the repair started from and lost 78 ps once
+the changed nets were routed again. Of the 518 slew misses 289 are partition
+input pins (``rd_rsp_data`` from the banks to the partitions, up to 604
+ps) and 114 the inputs of ``repair_design``'s own wire buffers (up to 711
+ps): on the routed database ``repair_design`` sees no extracted parasitics
+(EST-0027) and places those buffers by its own estimate of the wire, which
+the detailed route does not follow. The repaired top was taken on to the
+trim and finishing stages from 07:54; it is not signed off.

@@ -34,9 +34,9 @@ setup (-140.1 ps), hold (-2.6 ps), clock slew and port skew, and slew
 open. Run 27 (`runs/ceq_run27.rst`) rebuilt the top from its power grid,
 with the grid's three faults behind that drop mended (an own analysis with
 sign-off's method reads 1.38% on the routed top), repair on the global
-routes and a reworked repair stage, and routed it with no marker; its
-repair stage met setup and hold on its own parasitics, and its detailed
-route had not ended at the landing, so run 27 has not been through sign-off.
+routes and a reworked repair stage, and routed and repaired it with no
+marker: -78.1 ps of setup at SS, +0.1 ps of hold at FF and 518 slew misses
+after the repair. Run 27 has not been through sign-off.
 The RTL is frozen (*Specification*, section
 *RTL freeze*, which lists the change since).
 
@@ -96,9 +96,11 @@ Open, in the order they block sign-off:
   threshold swaps in place, moves clock drivers that stand far from their
   loads and gives early registers clock delay buffers. On run 27 it met
   setup and hold on its own parasitics (1,753 cells changed, 149 swaps in
-  place, 2,287 nets rerouted); its detailed route, which passes over the
-  whole level as the first route does, had not ended at the landing, so no
-  repaired top exists yet.
+  place, 2,287 nets rerouted), and its detailed route converged with no
+  DRT-1231 in 63 minutes, but on the new routes setup read -78.1 ps at SS,
+  hold +0.1 ps at FF, and 518 pins missed the slew limit (289 partition
+  input pins on `rd_rsp_data`, 114 inputs of `repair_design`'s own wire
+  buffers, which it places without extracted parasitics).
 - Sign-off 10 (`runs/ceq_signoff10.txt`) on the top finished without
   repair: slack (-140.1 ps at SS, -2.6 ps of hold at FF), slew (1,470
   pins), clock slew at TT (72.6 ps on 25 register pins, three BUFx24
