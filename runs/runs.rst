@@ -645,10 +645,10 @@ finished without repair).
      - ceq_run27
    * - top run 27
      - ``ceq``
-     - probe 27a's global routes on the grid of dc98cc1; detailed route converged in 7 passes (87.5 minutes); repair stage started
-     - -102.0 (routed, extracted)
-     - -8,737.6
-     - -11.8 (FF)
+     - probe 27a's global routes on the grid of dc98cc1; detailed route converged in 7 passes (87.5 minutes); repair stage converged in 8 passes (63 minutes), 518 slew misses after it
+     - -102.0 (routed), -78.1 (repaired)
+     - -8,737.6 (routed)
+     - -11.8 (FF, routed), +0.1 (FF, repaired)
      - 0
      - 0
      - as run 26
