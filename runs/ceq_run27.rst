@@ -366,3 +366,16 @@ ps): on the routed database ``repair_design`` sees no extracted parasitics
 (EST-0027) and places those buffers by its own estimate of the wire, which
 the detailed route does not follow. The repaired top was taken on to the
 trim and finishing stages from 07:54; it is not signed off.
+
+The worst path after the repair (own timing of ``eco.odb`` with
+``eco.spef`` at SS) runs from ``u_bank_schedule.pointer[14]`` to the
+address of bank 7 (``addr_in[2]``). Its register is clocked at 652.6 ps
+and the bank at 522.7 ps (44.9 ps given back as reconvergence
+pessimism), and its last stage is one of ``repair_design``'s wire buffers,
+a BUFx3 driving 27.9 fF, with 198 ps of slew at the bank pin. The tree
+stage meant the banks to lead the registers by 20 ps (``CTS_BANK_LEAD``)
+and its placement estimate put bank 7 at 688.5 ps, but on the routes the
+banks come about 95 ps before the registers' mean (618.6 ps), so every path
+into a bank loses that much. Both run 26's and run 27's worst paths end at
+a bank. A repair that delays the bank clock pins to the intended lead, as
+this stage now does for early registers, was not run in the session.
