@@ -100,7 +100,9 @@ Open, in the order they block sign-off:
   DRT-1231 in 63 minutes, but on the new routes setup read -78.1 ps at SS,
   hold +0.1 ps at FF, and 518 pins missed the slew limit (289 partition
   input pins on `rd_rsp_data`, 114 inputs of `repair_design`'s own wire
-  buffers, which it places without extracted parasitics).
+  buffers, which it places without extracted parasitics). The worst paths
+  end at the buffer banks, which the routed tree clocks about 95 ps before
+  the registers' mean where the tree stage meant a 20 ps lead.
 - Sign-off 10 (`runs/ceq_signoff10.txt`) on the top finished without
   repair: slack (-140.1 ps at SS, -2.6 ps of hold at FF), slew (1,470
   pins), clock slew at TT (72.6 ps on 25 register pins, three BUFx24
