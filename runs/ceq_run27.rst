@@ -379,3 +379,31 @@ banks come about 95 ps before the registers' mean (618.6 ps), so every path
 into a bank loses that much. Both run 26's and run 27's worst paths end at
 a bank. A repair that delays the bank clock pins to the intended lead, as
 this stage now does for early registers, was not run in the session.
+
+Trim and finishing stages
+-------------------------
+
+``make LEVEL=ceq THREADS=14 finish`` from 07:54 (both stages took about 9
+minutes). The trim stage swapped one cell's threshold for a hold miss of
++0.14 ps against its 1 ps margin (``_36173_`` to RVT, 0.14 to 3.07 ps at a
+regfile's write address) and left one endpoint, ``u_ingress.cut_mask[2]``'s
+SI pin, to its margin. The finished top's report (own extraction):
+
+.. list-table:: The finished top of run 27
+   :header-rows: 1
+
+   * - 
+     - run 27
+   * - setup at SS
+     - -78.1 ps, -230.2 ps TNS
+   * - hold at SS and FF
+     - +23.1 ps and +0.9 ps
+   * - mean clock arrival, SS and FF
+     - 618.9 ps and 394.1 ps
+   * - cells (fillers and taps aside)
+     - 35,689, 5,032 um2, utilization 58.4%
+
+.. image:: ceq_run27.png
+
+Run 27's finished top as the finishing stage draws it (``final/ceq.png``,
+reduced to this size).
