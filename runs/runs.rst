@@ -645,11 +645,11 @@ finished without repair).
      - ceq_run27
    * - top run 27
      - ``ceq``
-     - probe 27a's global routes on the grid of dc98cc1; detailed route converged in 7 passes (87.5 minutes); repair stage converged in 8 passes (63 minutes), 518 slew misses after it
-     - -102.0 (routed), -78.1 (repaired)
-     - -8,737.6 (routed)
-     - -11.8 (FF, routed), +0.1 (FF, repaired)
+     - probe 27a's global routes on the grid of dc98cc1; detailed route converged in 7 passes (87.5 minutes); repair stage converged in 8 passes (63 minutes), 518 slew misses after it; finished
+     - -102.0 (routed), -78.1 (finished)
+     - -8,737.6 (routed), -230.2 (finished)
+     - -11.8 (FF, routed), +0.9 (FF, finished)
      - 0
      - 0
-     - as run 26
+     - 5,032 um2, 35,689 cells (finished)
      - ceq_run27
