@@ -407,3 +407,24 @@ SI pin, to its margin. The finished top's report (own extraction):
 
 Run 27's finished top as the finishing stage draws it (``final/ceq.png``,
 reduced to this size).
+
+Partial sign-off of run 27 (sign-off 11)
+----------------------------------------
+
+With the time left, ``signoff run --only`` (no sign-off) ran on run 27's
+finished top from 08:04, in two runs of 6 cores beside each other:
+``slack,clocks,electrical`` and ``power,ir``. The first ``power,ir`` run
+found no sign-off output of the partition in that checkout, so it gave each
+partition no power; it was stopped, and the second run, with the
+partition's sign-off 9 output in place, gave each partition the 37.02 mW of
+its own run, as sign-off 10 did.
+
+- slack: 35 of 36 items pass. Every hold item passes, in both modes at
+  every corner (sign-off 10: hold failed at FF). Setup at SS misses by
+  78.1 ps on 22 of 12,907 endpoints, 230.2 ps in all, worst
+  ``u_bank_schedule.pointer[14]`` to bank 7's ``addr_in[2]`` (sign-off 10:
+  -140.1 ps on 377 endpoints, -8.79 ns).
+- electrical: slew over 320 ps on 229 pins at SS, 143 at TT and 130 at
+  FF, worst the input of ``repair_design``'s wire buffer ``wire28386`` at
+  711 ps (sign-off 10: 1,470 at SS); the port-buffer item fails as before
+  (672 ports, the 'tool:' row).
