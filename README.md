@@ -50,8 +50,8 @@ parasitics and an ideal clock, which is not a sign-off figure.
 
 | target (the specification's) | measured | run | state |
 |---|---|---|---|
-| core clock 833.3 MHz (1.2 ns) at SS, 0.63 V, 100 C | partition: +5.2 ps at sign-off; top: -78.1 ps (22 endpoints) in sign-off 11's partial run on run 27, -140.1 ps at sign-off on the routed top before repair (the cut mask's popcount into `u_slot_manager.allocate_count`, 164 ps of it clock skew); flat timing the same | partition: sign-off 8 (`runs/ceq_rebuild.rst`); top: sign-off 10 and `make flat-timing` (`runs/ceq_run26.rst`) | met in the partition, open at the top |
-| hold also at FF | partition: +2.5 ps at sign-off; top: every hold item passes in sign-off 11's partial run on run 27, -2.6 ps at sign-off before repair; flat timing -6.0 ps at FF and -12.5 ps at SS (`in_data` to top registers) | sign-off 8; sign-off 10 and `make flat-timing` | met in the partition, open at the top |
+| core clock 833.3 MHz (1.2 ns) at SS, 0.63 V, 100 C | partition: +5.2 ps at sign-off; top: -78.1 ps (22 endpoints) in sign-off 11's partial run on run 27, -140.1 ps at sign-off on the routed top before repair (the cut mask's popcount into `u_slot_manager.allocate_count`, 164 ps of it clock skew); flat timing the same on run 26 | partition: sign-off 8 (`runs/ceq_rebuild.rst`); top: sign-off 11, partial (`runs/ceq_run27.rst`), sign-off 10 and `make flat-timing` (`runs/ceq_run26.rst`) | met in the partition, open at the top |
+| hold also at FF | partition: +2.5 ps at sign-off; top: every hold item passes in sign-off 11's partial run on run 27, -2.6 ps at sign-off before repair; flat timing -6.0 ps at FF and -12.5 ps at SS (`in_data` to top registers, a reference-register artefact of the flat script, `runs/ceq_run27.rst`) | sign-off 8; sign-off 11, partial; sign-off 10 and `make flat-timing` | met in the partition, open at the top until a whole sign-off run |
 | register clock 125 MHz, asynchronous; scan shift 100 MHz | constrained in both modes; sign-off's sdc, constrained, exceptions and crossings checks pass on the routed partition and on the routed top | sign-off 8; sign-off 10 | held |
 | uncertainty 36 ps setup, 8 ps hold | in both SDC files | sign-off sdc check | held |
 | ingress 480/540 ps, egress 600/420 ps, register port 3.6 ns | port budgets by `at_mean_arrival`; partition port registers within 47.1 ps of the mean at SS, none over 60; top: 1 of 1,191 port registers at 60.2 ps (`u_reset.core_synced`) | sign-off 6; sign-off 10 | met in the partition, open at the top |
