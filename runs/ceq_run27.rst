@@ -428,3 +428,12 @@ its own run, as sign-off 10 did.
   FF, worst the input of ``repair_design``'s wire buffer ``wire28386`` at
   711 ps (sign-off 10: 1,470 at SS); the port-buffer item fails as before
   (672 ports, the 'tool:' row).
+- clocks: 12 of 16 items pass. Port skew at SS is 78.2 ps against 60
+  (43 of 1,191 port registers over, worst ``u_ingress.cut_mask[2]`` at
+  697.1 ps against a mean of 618.9 ps), and 61.2 ps at TT; the repair stage
+  delays early registers but not late ones, and the ingress registers are
+  the late side. Clock slew at TT reaches 77.1 ps on 6 pins, worst
+  ``u_reset.u_reg_sync.stage1`` (sign-off 10: 72.6 ps on 25 pins, and
+  60.2 ps of port skew).
+- ir (second run): 1.38% on VDD, the own analysis's figure, at the
+  workload's power with each partition at 37.02 mW.
