@@ -107,10 +107,12 @@ Open, in the order they block sign-off:
   end at the buffer banks, which the routed tree clocks about 95 ps before
   the registers' mean where the tree stage meant a 20 ps lead.
 - Sign-off 10 (`runs/ceq_signoff10.txt`) on the top finished without
-  repair: slack (-140.1 ps at SS, -2.6 ps of hold at FF), slew (1,470
-  pins), clock slew at TT (72.6 ps on 25 register pins, three BUFx24
-  drivers of `u_ingress.header_clk`'s gated branches at their largest
-  size) and port skew (60.2 ps against 60) wait for the repair stage.
+  repair failed slack, slew, clock slew at TT and port skew. Sign-off 11's
+  partial run on run 27 (`runs/ceq_run27.rst`) still fails setup at SS
+  (-78.1 ps, 22 endpoints into the banks), slew (229 pins at SS), port
+  skew at SS (78.2 ps against 60: the ingress registers now come late,
+  and the repair stage delays only early registers) and clock slew at TT
+  (77.1 ps on 6 pins, worst `u_reset.u_reg_sync.stage1`).
 - The top's IR drop at sign-off is 4.14% on VDD and 4.04% on VSS against
   its 2.0% share (sign-off 10, 269.6 mW on the workload). The causes were
   found in run 27 (`runs/ceq_run27.rst`): the regfiles (5.6 mW each) fed
