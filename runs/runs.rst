@@ -653,3 +653,13 @@ finished without repair).
      - 0
      - 5,032 um2, 35,689 cells (finished)
      - ceq_run27
+   * - sign-off 11, partial (top, run 27)
+     - ``ceq``
+     - ``--only slack,clocks,electrical`` and ``--only power,ir``: every hold item passes; setup, slew, port skew and clock slew open; VDD drop 1.38%
+     - -78.1 (sign-off)
+     - -230.2 (sign-off)
+     - +0.9 (FF, sign-off)
+     - 0
+     - not run
+     - as run 27
+     - ceq_run27
