@@ -435,5 +435,7 @@ its own run, as sign-off 10 did.
   the late side. Clock slew at TT reaches 77.1 ps on 6 pins, worst
   ``u_reset.u_reg_sync.stage1`` (sign-off 10: 72.6 ps on 25 pins, and
   60.2 ps of port skew).
-- ir (second run): 1.38% on VDD, the own analysis's figure, at the
-  workload's power with each partition at 37.02 mW.
+- power and ir (second run): 270.9 mW on the workload, each partition at
+  37.02 mW. The drop is 1.38% on VDD and 1.48% on VSS against the top's
+  2.0% share, so both nets pass; the check failed only on the pending row
+  ceq:ir, which had nothing left under it and was removed.

@@ -62,7 +62,7 @@ parasitics and an ideal clock, which is not a sign-off figure.
 | partition utilization 52% | 52.5% at placement, 54.0% routed, repaired and trimmed (38,862 cells) | CI flow; route 8 (`runs/ceq_rebuild.rst`) | held at placement |
 | channels at most 12 um | 10.008 um | `make floorplan-figures` | held |
 | layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, top on M2-M7; sign-off routing check passes at both | sign-off 8; sign-off 10 | held |
-| static IR drop at most 3% (top 2.0%, partition 1.0%) | partition: 0.37% (VDD) at sign-off; top: 4.14% VDD and 4.04% VSS at sign-off, at the workload's power (269.6 mW); 1.38% VDD and 1.47% VSS on run 27's routed top by an own analysis with sign-off's method | sign-off 8; sign-off 10; run 27 (`runs/ceq_run27.rst`) | held in the partition, failed at the top in sign-off 10 |
+| static IR drop at most 3% (top 2.0%, partition 1.0%) | partition: 0.37% (VDD) at sign-off; top: 4.14% VDD and 4.04% VSS at sign-off, at the workload's power (269.6 mW); 1.38% VDD and 1.48% VSS (270.9 mW) in sign-off 11's partial run on run 27 | sign-off 8; sign-off 10; sign-off 11, partial (`runs/ceq_run27.rst`) | held in the partition; at the top failed in sign-off 10, held in sign-off 11's partial run |
 | 128 bits a cycle per port | 128.000 (slowest port), also in the bank-0 pattern of DR-16 | bench `test=workload`, `test=banks`, `test=single_queue` | met on RTL |
 | one commit every two cycles | 2.000 cycles per commit | bench `test=workload`, `test=hot_key`, `test=limits` | met on RTL |
 | acceptance to commit at most 7 cycles | 5 cycles, RTL assertion in every run | bench, all runs | met on RTL |
@@ -113,16 +113,12 @@ Open, in the order they block sign-off:
   skew at SS (78.2 ps against 60: the ingress registers now come late,
   and the repair stage delays only early registers) and clock slew at TT
   (77.1 ps on 6 pins, worst `u_reset.u_reg_sync.stage1`).
-- The top's IR drop at sign-off is 4.14% on VDD and 4.04% on VSS against
-  its 2.0% share (sign-off 10, 269.6 mW on the workload). The causes were
-  found in run 27 (`runs/ceq_run27.rst`): the regfiles (5.6 mW each) fed
-  from M6 straps 16.2 um apart, a row of cells below the buffer banks whose
-  VSS rail had no via over 73 um because the banks' grid covered the whole
-  halo, and M8 pairs 10 um apart. Run 27's grid mends all three, and an own
-  analysis with sign-off's method, which gives sign-off 10's figure to the
-  digit on its database, reads 1.38% on VDD and 1.47% on VSS on run 27's
-  routed top. Sign-off
-  has not yet run on it.
+- The top's IR drop, 4.14% on VDD and 4.04% on VSS in sign-off 10, was
+  mended in run 27 (`runs/ceq_run27.rst`): the regfiles fed from M6 straps
+  16.2 um apart, a row of cells below the banks whose VSS rail had no via
+  over 73 um, and M8 pairs 10 um apart. Sign-off 11's partial run on run 27
+  reads 1.38% on VDD and 1.48% on VSS (270.9 mW), within the 2.0% share,
+  and the pending row was removed; a whole run has still to confirm it.
 - Clock insertion delay and skew at SS over every register of the flat
   design: 678.1 ps (limit 595) and 161.6 ps (limit 100), on sign-off 10's
   data; the top's own registers span 531.1 to 678.1 ps, the partitions'
