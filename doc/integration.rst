@@ -122,7 +122,8 @@ delay from that pin to each core register is at most 595 ps at SS, which
 lets the chip balance the block with the MACs that it feeds. The budget is
 derived in *Specification*, section *Clocking*. ``reg_clk`` runs at 125 MHz
 with no phase relation to ``clk`` and enters on the west edge by the
-register port.
+register port. ``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are low
+and ``reg_rst_n`` is high.
 
 ``rst_n`` and ``reg_rst_n`` are active low and asynchronous. Either can be
 asserted and released at any time, alone or together, and each is

@@ -167,15 +167,16 @@ count in the cycle after its header. One with a length of 0 or over 64
 consumes its header beat alone. One with a valid length and an empty mask
 consumes its header and its data beats.
 
-``in_ready`` is low while the core is in reset. A well-formed update takes
-its slot in the cycle after its header, so ``in_ready`` is low for a header
-beat while no message buffer slot is free. ``updates`` counts the update in
-that same cycle. The data beats of an update never wait for a slot: with
-every slot taken, the last update completes and the next header is not taken.
-``in_ready`` can also fall at any beat for internal back-pressure (write
-buffer full, updates still being offered to the ports). A well-formed update
-takes one slot, which holds its rows until every queue that received it has
-sent or dropped it.
+``in_ready`` is low while the core is in reset (see *Resets*). A well-formed
+update takes its slot in the cycle after its header, so ``in_ready`` is low
+for a header beat while no message buffer slot is free. ``updates`` counts the
+update in that same cycle. The data beats of an update never wait for a slot:
+with every slot taken, the last update completes and the next header is not
+taken. ``in_ready`` can also fall at any beat for internal back-pressure
+(write buffer full, updates still being offered to the ports). ``in_valid``
+may fall, and ``in_data`` change, before ``in_ready`` is high, because only a
+beat with both high is taken. A well-formed update takes one slot, which holds
+its rows until every queue that received it has sent or dropped it.
 
 Egress
 ------
@@ -186,19 +187,21 @@ bits ``[127:0]`` and beat ``2r + 1`` is row r bits ``[255:128]``.
 queue on all its beats. Messages of one port are never interleaved, and a
 decided message is always sent whole, whatever ``egP_pause`` does.
 
-``egP_valid`` stays high with the data unchanged until the beat is taken.
-The port's dequeue picks the next queue round robin, starting after the queue
-last picked, among the queues that hold a message and whose pause bit is low.
-After a core reset the search starts at queue 0.
-A pause bit that has been high for two cycles or more stops every later
-decision for its queue; messages decided before the bit rose can still leave
-up to 16 cycles after it rose. After a pause bit falls, a waiting message of
-that queue can be decided two cycles later, and its first beat leaves within
-16 cycles of the fall while ``egP_ready`` is high and no other queue is
-ahead of it.
+``egP_valid`` stays high with the data unchanged until the beat is taken. The
+port's dequeue picks the next queue round robin, starting after the queue last
+picked, among the queues that hold a message and whose pause bit is low. After
+a core reset the search starts at queue 0. A pause bit that has been high for
+two cycles or more stops every later decision for its queue. Every beat of the
+queue leaves at most 16 cycles after the first rising edge of ``clk`` that
+samples the bit high, plus one cycle for each of those cycles with
+``egP_ready`` low. After a pause bit falls, a waiting message of that queue
+can be decided two cycles later, and its first beat leaves within 16 cycles of
+the fall while ``egP_ready`` is high and no other queue is ahead of it.
 
 With ``egP_ready`` high, the first beat of a message leaves at most 12 cycles
-after its decision.
+after its decision. In an idle block, with ``egP_ready`` high, the first beat
+of an update to an empty queue that is not paused leaves at most 21 cycles
+after its header is taken.
 
 Queues and conflation
 ---------------------
@@ -314,14 +317,16 @@ Register port handshake
 -----------------------
 
 The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
-and holds them all until ``reg_ack`` rises. It then lowers ``reg_req`` and
-may raise it again only after ``reg_ack`` has fallen. After a read,
-``reg_rdata`` holds the value until ``reg_ack`` falls; after a write it is 0.
-The request is registered in ``reg_clk``, crosses to ``clk`` through a
-two-flop synchronizer and is carried out there; the acknowledge returns the
-same way. An access takes about three ``reg_clk`` cycles each way. A read and
-a write of one register are carried out the same number of ``clk`` cycles
-after their request has crossed.
+and holds them all until ``reg_ack`` rises. It then lowers ``reg_req`` and may
+raise it again only after ``reg_ack`` has fallen. After a read, ``reg_rdata``
+holds the value until ``reg_ack`` falls; after a write it is 0. The request is
+registered in ``reg_clk``, crosses to ``clk`` through a two-flop synchronizer
+and is carried out there; the acknowledge returns the same way. ``reg_ack``
+rises at the fourth rising edge of ``reg_clk`` after ``reg_req`` rises for a
+top register and at the fourth or fifth for a port register, as the phase of
+the two clocks decides. It falls at the second edge after ``reg_req`` falls. A
+read and a write of one register are carried out the same number of ``clk``
+cycles after their request has crossed.
 
 Where requests meet
 -------------------
@@ -355,6 +360,10 @@ Where requests meet
        within two cycles of each other
      - the update may be dropped as if the decided message were still
        waiting; an update checked later sees the lower count
+   * - an update that needs a pool entry while the pool is full, and a
+       decision in that port, within three cycles of each other
+     - the update may be dropped as if the decided message still held its
+       entry
    * - limit written while updates for the queue are in flight
      - operations checked after the write use the new limit; no waiting
        message is removed
@@ -365,15 +374,18 @@ Resets
 The core reset ``rst_n`` and the register port reset ``reg_rst_n`` are
 asynchronous inputs, each synchronized in its own domain by two flops. The
 core reset then passes a two-stage pipeline, so every core flop of the top
-and of the four ports enters and leaves reset on the same edge, four
-``clk`` cycles after ``rst_n`` changes. ``test_mode`` holds both resets
-inactive.
+and of the four ports enters and leaves reset on the same edge. Counting as
+edge 1 the first rising edge of ``clk`` after ``rst_n`` changes, ``in_ready``
+is low from edge 5 after ``rst_n`` falls and high again at edge 5 after it
+rises, and every ``egP_valid`` is low from edge 6 after the fall to edge 5
+after the rise. ``test_mode`` holds both resets inactive.
 
-A core reset alone empties every queue, frees every slot, clears every
-counter and sets every limit to 1024; message buffer and pool contents are
-not cleared and are never read before they are written again. While the core
-is in reset ``in_ready`` and ``egP_valid`` are low, a message on the egress
-is abandoned mid-transfer, and a register request is held unacknowledged
+A core reset alone empties every queue, frees every slot, clears every counter
+and sets every limit to 1024; message buffer and pool contents are not cleared
+and are never read before they are written again. A message that is leaving
+on the egress is abandoned, and a beat taken at edge 5 after the fall is its
+last.
+A register request made while the core is in reset is held unacknowledged
 until the core leaves reset and carries it out. An access that was
 acknowledged before the core reset began is not carried out again, and
 ``reg_ack`` stays high until ``reg_req`` falls. In the first cycle after the

@@ -527,14 +527,14 @@ fed at that rate without conflation needs one commit every two cycles. Each
 partition accepts one operation every two cycles. Cycles per commit is
 therefore 2.0 at best, and the workload run must show 2.0.
 
-To keep all four ports busy with one-row messages and one subscriber a port,
-the ingress must take one update, a header and one row, every two cycles,
-which is one beat a cycle with ``in_ready`` high in every cycle (213 Gb/s of
-beats, half of them rows). An update with several subscribers in one port
-costs that partition two cycles for each, and the partitions, not the
-ingress, limit updates with wide masks. Two-row updates take three ingress
-beats against four egress cycles at each port and leave the ingress with
-margin.
+To keep all four ports busy with one-row messages and one subscriber a port
+(each update selects one queue, any queue, in every port), the ingress must
+take one update, a header and one row, every two cycles, which is one beat a
+cycle with ``in_ready`` high in every cycle (213 Gb/s of beats, half of them
+rows). An update with several subscribers in one port costs that partition two
+cycles for each, and the partitions, not the ingress, limit updates with wide
+masks. Two-row updates take three ingress beats against four egress cycles at
+each port and leave the ingress with margin.
 
 Each one-row update is written to two banks. The write buffer writes both in
 one cycle when both banks are free and otherwise in two, over the one write

@@ -299,16 +299,13 @@ other address reads 0 and ignores writes. ``cfg_we``, ``cfg_addr`` and
 ``cfg_wdata`` are shared by the four ports and stay stable from the cycle
 before ``cfg_req`` until the next access.
 
-The core then raises its acknowledge, a flip-flop, which crosses back
-through a two-flop synchronizer. ``reg_ack`` rises one ``reg_clk`` cycle
-after the synchronizer output, and ``reg_rdata`` is loaded on the same edge
-and held until the next access. After a write ``reg_rdata`` is 0. A top
-register access acknowledges four ``reg_clk`` cycles after ``reg_req``
-rises, and a port register access one cycle later with a partition that
-answers within a few ``clk`` cycles. ``reg_ack`` falls two ``reg_clk``
-cycles after ``reg_req`` falls. A new request is registered only once the
-core's acknowledge has fallen, which is about three more ``reg_clk``
-cycles.
+The core then raises its acknowledge, a flip-flop, which crosses back through
+a two-flop synchronizer. ``reg_ack`` rises one ``reg_clk`` cycle after the
+synchronizer output, and ``reg_rdata`` is loaded on the same edge and held
+until the next access. After a write ``reg_rdata`` is 0. The edges on which
+``reg_ack`` rises and falls are given in *Interface*, section *Register port
+handshake*. A new request is registered only once the core's acknowledge has
+fallen, which is about three more ``reg_clk`` cycles.
 
 A request made during core reset is held by the ``reg_clk`` side and carried
 out once the core leaves reset. A core reset during an access restarts it
