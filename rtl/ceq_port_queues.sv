@@ -79,14 +79,16 @@ module ceq_port_queues
     assign request[31:QUEUES] = '0;
   end
 
-  // The decision rule gates only the round robin's one-hot result, which keeps decision_open off
-  // the path to the refill address. Each queue's permission comes from flops: its head's row
-  // count picks the one-row or the two-row flag, so the stricter limit holds back only a two-row
-  // message and the round robin still never passes a queue over.
+  // The decision rule and the one-cycle holds gate only the round robin's one-hot result, which
+  // keeps decision_open off the path to the refill address. A held or refused candidate stops
+  // every decision in that cycle and leaves the pointer where it is, so no queue is passed over.
+  // Each queue's permission comes from flops: its head's row count picks the one-row or the
+  // two-row flag, so the stricter limit holds back only a two-row message.
   logic [31:0]       grant_candidate;
   logic              candidate_valid;
   logic [QUEUES-1:0] two_rows;
   logic [QUEUES-1:0] allowed;
+  logic [QUEUES-1:0] waiting;
 
   ceq_port_round_robin u_round_robin (
     .clk(clk),
@@ -100,14 +102,14 @@ module ceq_port_queues
 
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_rows
     assign two_rows[queue] = head_words[queue][ROWS_BIT];
-    assign allowed[queue] = dequeue_open && (two_rows_open || !two_rows[queue]);
+    assign allowed[queue] = dequeue_open && (two_rows_open || !two_rows[queue]) && !waiting[queue];
   end
 
   assign grant = grant_candidate[QUEUES-1:0] & allowed;
   assign grant_valid = |grant;
 
   // a push waits in every cycle in which a decision can be made, because the refill bank is known late
-  assign decision_possible = candidate_valid && dequeue_open;
+  assign decision_possible = candidate_valid && dequeue_open && (grant_candidate[QUEUES-1:0] & waiting) == '0;
 
   logic [31:0] chosen_word;
   logic [9:0]  chosen_entry;
@@ -176,7 +178,8 @@ module ceq_port_queues
     logic [31:0] head_word;
 
     // a queue waits while a hit on it is at E4 or slipped to E5, and while its refill bank is taken
-    assign request[queue] = ready[queue] && !held[queue] && !(slip_valid && slip_hit && slip_queue == 5'(queue)) && !(slip_valid && head_word[NEXT_LSB +: 2] == slip_bank);
+    assign request[queue] = ready[queue];
+    assign waiting[queue] = held[queue] || (slip_valid && slip_hit && slip_queue == 5'(queue)) || (slip_valid && head_word[NEXT_LSB +: 2] == slip_bank);
     assign granted = grant[queue];
     assign landing = d1_valid && d1_queue == 5'(queue);
     assign written = head_write_match && head_write_queue == 5'(queue);
