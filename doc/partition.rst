@@ -387,9 +387,9 @@ Dequeue
    * - stage
      - work
    * - D0
-     - round robin among the eligible queues. The chosen queue's head
-       register gives the slot and rows, and its link addresses the refill
-       read of the new head. Head pointer and count are updated and egress
+     - round robin among the queues that hold a landed message and are not
+       paused. The chosen queue's head register gives the slot and rows, and
+       its link addresses the refill read of the new head. Head pointer and count are updated and egress
        rows reserved
    * - D1
      - read request registered at the pins and taken by the top at the end of
@@ -410,25 +410,26 @@ Dequeue
    * - D6
      - first beat on ``eg_*``
 
-A queue is eligible in D0 when it holds a message, its head register has
-landed, its pause bit was low in the cycle before, no hit on it is at E4 or
-waits at E5, and its refill bank holds no slipped write. The round robin
-starts after the queue last decided, in a two-level search over groups of
-eight queues, and queue 0 is first after reset. The decision rule, room in
-the freed queue and a reserved place in the release queue are needed for
-every decision. These conditions are registered flags that gate the round
-robin's choice, not its requests, so they stay off the path from the choice
-to the refill address, and the round robin moves on only when the decision
-is made.
+A queue takes part in the round robin in D0 when it holds a message, its head
+register has landed and its pause bit was low in the cycle before. The round
+robin starts after the queue last decided, in a two-level search over groups
+of eight queues, and queue 0 is first after reset. Every decision also needs
+the decision rule, room in the freed queue, a reserved place in the release
+queue, and three one-cycle holds to be clear for the chosen queue: no hit on
+it at E4 or waiting at E5, and no slipped write on its refill bank. These
+conditions gate the round robin's choice, not its requests, so they stay off
+the path from the choice to the refill address. The round robin moves on only
+when the decision is made, so a hold delays the queue's decision by a cycle
+and never moves the round robin past it.
 
 The rule gives one flag for a one-row message (``decision_open``) and one for
 a two-row message (``two_rows_open``). Each queue picks the flag for its own
 head from the rows bit of its head register, before the choice, so the row
 count of the chosen message never passes through the choice multiplexer.
 When the queue that the round robin picks may not be decided, no queue is
-decided in that cycle. The pool is told of a possible decision whenever a
-queue is eligible and a one-row message could be decided, and a push waits
-in every such cycle.
+decided in that cycle. The pool is told of a possible decision whenever the
+chosen queue is not held and a one-row message could be decided, and a push
+waits in every such cycle.
 
 Head register
 ~~~~~~~~~~~~~
@@ -436,8 +437,8 @@ Head register
 Each queue has a head register with the head entry's next, slot, rows, bucket,
 way and indexed flag, so D0 needs no pool read. A decision starts the refill of
 the new head entry in D0, and the head register loads at the end of D1. The
-queue is not eligible again until it has landed, which allows one decision
-every two cycles on a single queue.
+queue takes no part in the round robin again until it has landed, which
+allows one decision every two cycles on a single queue.
 
 A pool write to the entry in a queue's head register updates the register in
 the cycle of the write: a hit on the head message, or the append that fills the

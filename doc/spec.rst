@@ -163,7 +163,7 @@ slot, so either of the two banks can return it.
 Data flow
 ~~~~~~~~~
 
-Ingress beats enter on the south edge. Rows go through a four-beat write
+Ingress beats enter on the south edge. Rows go through a six-entry write
 buffer into the buffer banks, the row of a one-row message into both rows of
 its slot, and the update offer goes north to the four partitions on
 ``upd_*`` once every write is done. A partition's read requests
@@ -538,10 +538,16 @@ each port and leave the ingress with margin.
 
 Each one-row update is written to two banks. The write buffer writes both in
 one cycle when both banks are free and otherwise in two, over the one write
-bus, against one entry every two cycles from the ingress. Reads mark at most
-four banks busy in a cycle, so an entry seldom needs the second cycle, and
-the workload run still shows 2.0 cycles per commit and 128 bits a cycle. The
-offer waits for the last write.
+bus, against one entry every two cycles from the ingress. The offer waits for
+the last write, and a write waits while reads hold its banks, for several
+cycles when the ports read different slots of one bank pair. Nothing after
+the ingress runs faster than one update every two cycles, so a wait in the
+write buffer or the offer path must be absorbed by buffering ahead of the
+ports, or it costs the ingress an update for good. The top holds eight update
+records and six write buffer entries for this, and the workload run, with
+each port's queue drawn at random for every update, must show 2.0 cycles per
+commit, 128 bits a cycle on every port and ``in_ready`` high in every cycle of
+its window.
 
 Message buffer
 ~~~~~~~~~~~~~~

@@ -52,7 +52,7 @@ share of the mask to bits below ``QUEUES``, checks the length, counts the
 bits that are left and, for a well-formed update, takes the next spare slot.
 A data beat that arrives in the parse cycle is written to that slot, row 0.
 
-A well-formed update becomes one of three update records (slot, key, rows,
+A well-formed update becomes one of eight update records (slot, key, rows,
 cut mask and the ports still to be offered). A record is offered once all of
 its data beats have arrived and none of its rows is still in the write
 buffer. Each port has its own offer register driving ``upd_*``, which is
@@ -91,9 +91,9 @@ parse cycle. Their data beats are consumed without being written.
 ``in_ready`` is a register. It is low during core reset. Otherwise it is high
 only when the next beat, whatever its type, can be taken, which needs a
 spare slot, a free write buffer entry and, for a header, a free update
-record by the time the header is parsed. Records and write buffer entries
-freed in the current cycle are not counted, which costs nothing at the rates
-above. ``in_ready`` also falls while no spare slot is left and a refill from
+record by the time the header is parsed. A record that leaves in the current
+cycle is counted as free, and a write buffer entry freed in the current cycle
+is not. ``in_ready`` also falls while no spare slot is left and a refill from
 the free lists is still under way. The register loads one in the last cycle
 of core reset, so ``in_ready`` is high in the first cycle after the reset
 ends.
@@ -158,7 +158,7 @@ errs only towards low, and ``rd_req_ready`` is high at the latest in the
 fourth cycle after a take. A port whose rows meet free banks has one request
 taken every cycle, which lets it make up for a row that had to wait.
 
-Ingress rows wait in the four-entry write buffer. An entry holds one row,
+Ingress rows wait in the six-entry write buffer. An entry holds one row,
 and for a one-row message it also owes the copy. A bank is written only in a
 cycle in which it is marked free, and then by the oldest entry with a write
 for it. The buffer writes one entry a cycle over a data bus shared by the
@@ -181,8 +181,11 @@ keeps the bus below one entry a cycle. A write waits as long as reads hold
 its bank. When ports keep reading one-row messages of bank b, banks b and
 ``b ^ 4`` both stay busy, and the rows of new slots in them wait. Slots are
 handed out in rotation over the banks, so about two updates in eight are
-held, and ``in_ready`` falls once four entries wait, until the reads move
-on.
+held. Each port takes one offer every two cycles, as fast as the ingress
+brings them, so an offer that a held write makes miss its cycle leaves the
+offers one record further behind for as long as the ingress stays saturated.
+Eight records and six entries absorb these waits, and ``in_ready`` stays high
+in the one-row workload with queues drawn at random.
 
 Read return
 -----------
@@ -400,14 +403,14 @@ large registers that load only on an event.
    * - header register (168 bits)
      - 1
      - header accepted
-   * - update records (173 bits each)
-     - 3
+   * - update records (174 bits each)
+     - 8
      - record allocated
    * - offer registers (75 bits each)
      - 4
      - offer loaded
-   * - write buffer entries (269 bits each)
-     - 4
+   * - write buffer entries (270 bits each)
+     - 6
      - data beat captured
    * - read-return registers (256 bits each)
      - 4

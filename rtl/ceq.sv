@@ -107,10 +107,10 @@ module ceq
   logic                  capture;
   logic [2:0]            capture_bank;
   logic [7:0]            capture_address;
-  logic [1:0]            capture_tag;
+  logic [2:0]            capture_tag;
   logic                  capture_copy;
   logic [2:0]            free_entries;
-  logic [3:0]            tag_pending;
+  logic [7:0]            tag_pending;
   logic [7:0]            write_enable;
   logic [7:0]            write_row;
   logic [6:0]            write_address;

@@ -15,10 +15,10 @@ module ceq_ingress
   output logic         capture,
   output logic [2:0]   capture_bank,
   output logic [7:0]   capture_address,
-  output logic [1:0]   capture_tag,
+  output logic [2:0]   capture_tag,
   output logic         capture_copy,
   input  logic [2:0]   free_entries,
-  input  logic [3:0]   tag_pending,
+  input  logic [7:0]   tag_pending,
 
   output logic         allocate,
   output logic [7:0]   allocate_references,
@@ -36,7 +36,9 @@ module ceq_ingress
   output logic [31:0]           upd_mask [PARTITIONS]
 );
 
-  localparam int RECORDS = 3;
+  localparam int RECORDS = 8;
+  localparam int INDEX_BITS = $clog2(RECORDS);
+  localparam int COUNT_BITS = $clog2(RECORDS + 1);
   localparam logic [31:0] QUEUE_MASK = 32'((64'd1 << QUEUES) - 64'd1);
 
   logic         header_clk;
@@ -52,9 +54,9 @@ module ceq_ingress
   logic         discard;
   logic [9:0]   current_slot;
   logic         current_rows;
-  logic [1:0]   current_tag;
-  logic [1:0]   current_record;
-  logic [1:0]   next_tag;
+  logic [2:0]   current_tag;
+  logic [INDEX_BITS-1:0] current_record;
+  logic [2:0]   next_tag;
 
   logic [127:0] cut_mask;
   logic [PARTITIONS-1:0] port_used;
@@ -70,13 +72,13 @@ module ceq_ingress
   logic [9:0]   beat_slot;
   logic         beat_row;
 
-  logic [1:0]   record_count;
-  logic [1:0]   read_pointer;
-  logic [1:0]   write_pointer;
+  logic [COUNT_BITS-1:0] record_count;
+  logic [INDEX_BITS-1:0] read_pointer;
+  logic [INDEX_BITS-1:0] write_pointer;
   logic [RECORDS-1:0] record_clk;
   logic [RECORDS-1:0] record_complete;
   logic [PARTITIONS-1:0] record_ports [RECORDS];
-  logic [1:0]   record_tag [RECORDS];
+  logic [2:0]   record_tag [RECORDS];
   logic [9:0]   record_slot [RECORDS];
   logic [31:0]  record_key [RECORDS];
   logic         record_rows [RECORDS];
@@ -198,7 +200,7 @@ module ceq_ingress
         discard <= port_used == '0;
       end
       if (allocate) begin
-        next_tag <= next_tag + 2'd1;
+        next_tag <= next_tag + 3'd1;
       end
     end
   end
@@ -216,12 +218,12 @@ module ceq_ingress
   for (genvar r = 0; r < RECORDS; r++) begin : g_record
     ceq_clock_gate u_gate (
       .clk(clk),
-      .enable(allocate && write_pointer == 2'(r)),
+      .enable(allocate && write_pointer == INDEX_BITS'(r)),
       .test_enable(scan_en),
       .gated_clk(record_clk[r])
     );
 
-    logic [1:0]   tag;
+    logic [2:0]   tag;
     logic [9:0]   slot;
     logic [31:0]  key;
     logic         rows;
@@ -242,7 +244,7 @@ module ceq_ingress
     assign record_mask[r] = mask;
   end
 
-  assign head_ready = record_count != 2'd0 && record_complete[read_pointer] && !tag_pending[record_tag[read_pointer]];
+  assign head_ready = record_count != '0 && record_complete[read_pointer] && !tag_pending[record_tag[read_pointer]];
   assign head_ports = record_ports[read_pointer];
 
   always_comb begin
@@ -263,9 +265,9 @@ module ceq_ingress
         record_ports[r] <= '0;
       end
     end else begin
-      record_count <= record_count + {1'b0, allocate} - {1'b0, leave};
+      record_count <= record_count + COUNT_BITS'(allocate) - COUNT_BITS'(leave);
       if (allocate) begin
-        write_pointer <= write_pointer == 2'(RECORDS - 1) ? 2'd0 : write_pointer + 2'd1;
+        write_pointer <= write_pointer + 1'b1;
         record_complete[write_pointer] <= data_accept & ~two_rows;
         record_ports[write_pointer] <= port_used;
       end
@@ -276,7 +278,7 @@ module ceq_ingress
         record_ports[read_pointer] <= head_ports & ~load;
       end
       if (leave) begin
-        read_pointer <= read_pointer == 2'(RECORDS - 1) ? 2'd0 : read_pointer + 2'd1;
+        read_pointer <= read_pointer + 1'b1;
       end
     end
   end
@@ -318,9 +320,11 @@ module ceq_ingress
 
   // ready for the next beat
   // in_ready rises in the last reset cycle, so the port is ready in the first
-  // cycle after reset. The checks assume the worst next beat.
+  // cycle after reset. The checks assume the worst next beat. A record that
+  // leaves now is counted as free: with every port taking one offer every two
+  // cycles, a cycle lost here would cost the ingress an update for good.
   assign entries_ok = free_entries > {2'b00, capture};
-  assign records_ok = {1'b0, record_count} + {2'b00, allocate} < 3'(RECORDS);
+  assign records_ok = record_count + COUNT_BITS'(allocate) - COUNT_BITS'(leave) < COUNT_BITS'(RECORDS);
 
   always_ff @(posedge clk) begin
     if (!next_rst_n) begin

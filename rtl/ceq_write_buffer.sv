@@ -6,7 +6,7 @@ module ceq_write_buffer (
   input  logic         capture,
   input  logic [2:0]   capture_bank,
   input  logic [7:0]   capture_address,
-  input  logic [1:0]   capture_tag,
+  input  logic [2:0]   capture_tag,
   input  logic         capture_copy,
   input  logic [255:0] capture_data,
 
@@ -17,10 +17,10 @@ module ceq_write_buffer (
   output logic [255:0] write_data,
 
   output logic [2:0]   free_entries,
-  output logic [3:0]   tag_pending
+  output logic [7:0]   tag_pending
 );
 
-  localparam int ENTRIES = 4;
+  localparam int ENTRIES = 6;
 
   logic [ENTRIES-1:0] own_left;
   logic [ENTRIES-1:0] copy_left;
@@ -38,7 +38,7 @@ module ceq_write_buffer (
   logic [2:0]         entry_bank [ENTRIES];
   logic [2:0]         copy_bank [ENTRIES];
   logic [7:0]         entry_address [ENTRIES];
-  logic [1:0]         entry_tag [ENTRIES];
+  logic [2:0]         entry_tag [ENTRIES];
   logic [255:0]       entry_data [ENTRIES];
 
   // An entry is valid until its row and, for a one-row message, the copy in row 1 are both
@@ -66,7 +66,7 @@ module ceq_write_buffer (
 
     logic [2:0]   bank;
     logic [7:0]   address;
-    logic [1:0]   tag;
+    logic [2:0]   tag;
     logic [255:0] data;
 
     always_ff @(posedge gated_clk[e]) begin
