@@ -216,6 +216,11 @@ module ceq_tb;
     return {1'b1, 23'(number), key_salt};
   endfunction
 
+  // an odd multiplier is a bijection, so these keys are distinct as well
+  function automatic logic [31:0] scattered_key(int number);
+    return (32'(number) * 32'h9e37_79b1) ^ {4{key_salt}};
+  endfunction
+
   function automatic logic [31:0] bucket_key(int q, int bucket, int number);
     logic [31:0] key;
     key[31:8] = {1'b1, 23'(number + 'h400000)};
@@ -231,11 +236,13 @@ module ceq_tb;
   typedef struct packed {
     logic [31:0] id;
     logic [1:0] state;
+    logic [31:0] visible;
   } pending_t;
 
   typedef struct packed {
     logic [31:0] id;
     logic way;
+    logic [31:0] visible;
   } entry_t;
 
   typedef struct packed {
@@ -284,7 +291,10 @@ module ceq_tb;
       model_drops[index / 32][index % 32] = 0;
     end
     for (int index = 0; index < PORTS * 256; index++) model_ways[index / 256][index % 256].delete();
+    for (int index = 0; index < PORTS * 32; index++) passed_over[index / 32][index % 32] = 0;
+    offer_free = 0;
     for (int p = 0; p < PORTS; p++) begin
+      partition_free[p] = 0;
       round_robin_last[p] = -1;
       model_free_entries[p] = ENTRIES - QUEUES;
       operations[p] = 0;
@@ -310,7 +320,7 @@ module ceq_tb;
   endfunction
 
   // paused queues: the outcome of every operation is known
-  function automatic void model_enqueue(int p, int q, int id);
+  function automatic void model_enqueue(int p, int q, int id, int unsigned visible);
     logic [31:0] key;
     int bucket;
     key = update_key[id];
@@ -334,10 +344,10 @@ module ceq_tb;
     end
     if (model_ways[p][bucket].size() < 3) begin
       model_ways[p][bucket].push_back('{queue: 5'(q), key: key});
-      model_queue[p][q].push_back('{id: id, way: 1'b1});
+      model_queue[p][q].push_back('{id: id, way: 1'b1, visible: visible});
     end else begin
       model_full[p]++;
-      model_queue[p][q].push_back('{id: id, way: 1'b0});
+      model_queue[p][q].push_back('{id: id, way: 1'b0, visible: visible});
     end
     model_free_entries[p]--;
     model_total++;
@@ -433,13 +443,13 @@ module ceq_tb;
     round_robin_last[p] = q;
   endfunction
 
-  function automatic void enqueue_operation(int p, int q, int id);
+  function automatic void enqueue_operation(int p, int q, int id, int unsigned visible);
     operations[p]++;
     used_queues[p][q] = 1'b1;
     if (exact[p][q]) begin
-      model_enqueue(p, q, id);
+      model_enqueue(p, q, id, visible);
     end else begin
-      pending[p][q].push_back('{id: 32'(id), state: 2'(PENDING)});
+      pending[p][q].push_back('{id: 32'(id), state: 2'(PENDING), visible: visible});
       pending_total++;
     end
   endfunction
@@ -459,6 +469,9 @@ module ceq_tb;
   int unsigned window_start = 0;
   int unsigned window_end = 0;
   int window_in_beats = 0;
+  int window_headers = 0;
+  int window_ready_low = 0;
+  int window_valid_low = 0;
   int unsigned header_cycle = 0;
   int unsigned header_cycles [MAX_UPDATES];
 
@@ -507,8 +520,17 @@ module ceq_tb;
     ingress_fifo.push_back(update);
   endtask
 
+  // the cycle by which each operation has surely committed: the offer
+  // reaches the partitions within 16 cycles of the last beat and not before
+  // every partition has taken the operations of the updates before it, a
+  // partition takes one operation every two cycles, lowest queue first, and
+  // commits it within 7 cycles, with margin
+  int unsigned partition_free [PORTS];
+  int unsigned offer_free = 0;
+
   function automatic void accept_update(update_t update);
     int id;
+    int unsigned start;
     if (update.id == '1) begin
       errors_count++;
       return;
@@ -517,9 +539,18 @@ module ceq_tb;
     updates_count++;
     update_accepted[id] = 1'b1;
     for (int p = 0; p < PORTS; p++) begin
+      if (partition_free[p] > offer_free) offer_free = partition_free[p];
+    end
+    if (cycle + 16 > offer_free) offer_free = cycle + 16;
+    for (int p = 0; p < PORTS; p++) begin
+      start = offer_free;
       for (int q = 0; q < QUEUES; q++) begin
-        if (update_mask[id][32 * p + q]) enqueue_operation(p, q, id);
+        if (update_mask[id][32 * p + q]) begin
+          enqueue_operation(p, q, id, start + 24);
+          start += 2;
+        end
       end
+      if (update_mask[id][32 * p +: 32] != '0) partition_free[p] = start;
     end
   endfunction
 
@@ -530,6 +561,11 @@ module ceq_tb;
   int ingress_beats = 0;
 
   always @(posedge clk) begin
+    if (cycle >= window_start && cycle < window_end) begin
+      if (!in_ready) window_ready_low++;
+      if (!in_valid) window_valid_low++;
+      if (in_valid && in_ready && ingress_busy && ingress_beat == 0) window_headers++;
+    end
     if (in_valid && in_ready && ingress_busy) begin
       last_activity = cycle;
       if (cycle >= window_start && cycle < window_end) window_in_beats++;
@@ -566,12 +602,12 @@ module ceq_tb;
 
   // traffic profiles
   localparam int RANDOM_QUEUES = 0;
-  localparam int ROTATING_QUEUE = 1;
-  localparam int RANDOM_QUEUE = 2;
-  localparam int FIXED_MASK = 3;
+  localparam int RANDOM_QUEUE = 1;
+  localparam int FIXED_MASK = 2;
   localparam int UNIQUE_KEYS = 0;
   localparam int SET_KEYS = 1;
   localparam int FIXED_KEY = 2;
+  localparam int SCATTERED_KEYS = 3;
 
   int profile_pattern = RANDOM_QUEUES;
   int profile_key_mode = UNIQUE_KEYS;
@@ -583,7 +619,6 @@ module ceq_tb;
   int profile_port_chance = 60;
   int profile_bits = 2;
   logic [31:0] profile_queues [PORTS];
-  int profile_count = 0;
 
   function automatic int random_queue(int p);
     int q;
@@ -615,21 +650,20 @@ module ceq_tb;
           mask = queue_bit(p, random_queue(p));
         end
       end
-      ROTATING_QUEUE: begin
-        for (p = 0; p < PORTS; p++) mask |= queue_bit(p, (profile_count + 11 * p) % QUEUES);
-      end
       RANDOM_QUEUE: begin
-        for (p = 0; p < PORTS; p++) mask |= queue_bit(p, random_queue(p));
+        for (p = 0; p < PORTS; p++) begin
+          if (profile_queues[p] != '0) mask |= queue_bit(p, random_queue(p));
+        end
       end
       default: mask = profile_mask;
     endcase
     case (profile_key_mode)
       UNIQUE_KEYS: key = unique_key(unique_count++);
       SET_KEYS: key = set_key(int'(random_below(profile_keys)));
+      SCATTERED_KEYS: key = scattered_key(unique_count++);
       default: key = profile_key;
     endcase
     length = chance(profile_two_rows) ? 8'(33 + random_below(32)) : 8'(1 + random_below(32));
-    profile_count++;
     send(key, length, mask, profile_gap, 4);
   endtask
 
@@ -675,6 +709,7 @@ module ceq_tb;
   int ready_percent [PORTS];
   logic [31:0] pause_next [PORTS];
   int unsigned pause_since [PORTS][32];
+  int unsigned pause_change [PORTS][32];
   bit pause_bound_on = 1'b0;
   int unsigned pause_release = 0;
 
@@ -687,6 +722,7 @@ module ceq_tb;
   always @(negedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
       for (int q = 0; q < 32; q++) begin
+        if (pause_next[p][q] != eg_pause[p][q]) pause_change[p][q] = cycle;
         if (pause_next[p][q] && !eg_pause[p][q]) pause_since[p][q] = cycle;
         if (!pause_next[p][q] && eg_pause[p][q]) pause_release = cycle;
       end
@@ -710,6 +746,42 @@ module ceq_tb;
   int window_idle [PORTS];
   int unsigned window_first_idle [PORTS];
   int unsigned started_cycle [PORTS][$];
+  int message_queues [PORTS][$];
+
+  // round robin between messages: a queue that holds a message and is not
+  // paused sees at most QUEUES - 1 messages of other queues between two of
+  // its own. With egP_ready high a first beat leaves at most 12 cycles after
+  // its decision, and every message decided before it has left, so a queue
+  // surely held a message at that decision when one of its messages had
+  // committed 12 cycles before the first beat and has not been sent.
+  int passed_over [PORTS][32];
+  int passed_over_largest = 0;
+  int round_robin_misses = 0;
+  int unsigned ready_from [PORTS];
+
+  function automatic bit surely_waiting(int p, int s);
+    if (s >= QUEUES || drops_allowed[p][s] || eg_pause[p][s] || cycle < pause_change[p][s] + 20) return 1'b0;
+    if (model_queue[p][s].size() != 0) return model_queue[p][s][0].visible + 12 <= cycle;
+    for (int i = 0; i < pending[p][s].size(); i++) begin
+      if (pending[p][s][i].state == 2'(PENDING)) return pending[p][s][i].visible + 12 <= cycle;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void round_robin_step(int p, int r);
+    for (int s = 0; s < 32; s++) begin
+      if (s == r || cycle < ready_from[p] + 40 || !surely_waiting(p, s)) begin
+        passed_over[p][s] = 0;
+      end else begin
+        passed_over[p][s]++;
+        if (passed_over[p][s] > passed_over_largest) passed_over_largest = passed_over[p][s];
+        if (passed_over[p][s] == QUEUES) begin
+          round_robin_misses++;
+          $display("round robin: port %0d sent %0d messages of other queues, the last on queue %0d, while queue %0d held a message (cycle %0d)", p, QUEUES, r, s, cycle);
+        end
+      end
+    end
+  endfunction
 
   function automatic void egress_beat(int p);
     logic [255:0] row;
@@ -729,6 +801,8 @@ module ceq_tb;
       message_beat[p] = 0;
       message_queue[p] = eg_queue[p];
       started_cycle[p].push_back(cycle);
+      message_queues[p].push_back(int'(eg_queue[p]));
+      round_robin_step(p, int'(eg_queue[p]));
       if (int'(eg_queue[p]) >= QUEUES || !update_mask[id][32 * p + int'(eg_queue[p])]) begin
         fail($sformatf("port %0d sent update %0d on queue %0d, which it was not sent to", p, id, eg_queue[p]));
       end
@@ -756,6 +830,7 @@ module ceq_tb;
 
   always @(posedge clk) begin
     for (int p = 0; p < PORTS; p++) begin
+      if (!eg_ready[p]) ready_from[p] = cycle + 1;
       if (checks_on && eg_valid[p] && eg_ready[p]) egress_beat(p);
       if (cycle >= window_start && cycle < window_end && !(eg_valid[p] && eg_ready[p])) begin
         if (window_idle[p] == 0) window_first_idle[p] = cycle;
@@ -1194,6 +1269,8 @@ module ceq_tb;
         end
       end
     end
+    $display("round robin: at most %0d messages of other queues in a row while a queue held a message", passed_over_largest);
+    if (round_robin_misses != 0) fail($sformatf("round robin passed over a waiting queue %0d times", round_robin_misses));
   endtask
 
   task automatic finish_run();
@@ -1216,6 +1293,9 @@ module ceq_tb;
     window_start = cycle + 1;
     window_end = window_start + 32'(length);
     window_in_beats = 0;
+    window_headers = 0;
+    window_ready_low = 0;
+    window_valid_low = 0;
     for (int p = 0; p < PORTS; p++) begin
       window_beats[p] = 0;
       window_idle[p] = 0;
@@ -1239,47 +1319,319 @@ module ceq_tb;
   endfunction
 
   // runs
+  task automatic saturated_window(string label, int length, output real lowest, output real commit_cycles);
+    lowest = lowest_port_bits(label, length);
+
+    // every update is two beats with one operation for each port, and the top
+    // holds the ingress while any partition is behind, so ingress beats give
+    // the commit rate of the slowest partition
+    commit_cycles = (window_in_beats == 0) ? 1.0e9 : length / (window_in_beats / 2.0);
+    $display("%s: ingress took %0d beats and %0d headers in %0d cycles, in_ready low in %0d", label, window_in_beats, window_headers, length, window_ready_low);
+    if (window_valid_low != 0) fail($sformatf("%s: the bench left in_valid low in %0d cycles of the window", label, window_valid_low));
+    if (lowest < 128.0) phase_fail($sformatf("%s: a port sent %0.3f bits per cycle, below 128", label, lowest));
+    if (commit_cycles > 2.0) phase_fail($sformatf("%s: %0.3f cycles per commit, more than 2", label, commit_cycles));
+    if (window_ready_low != 0) phase_fail($sformatf("%s: in_ready low in %0d cycles with a beat offered in every cycle", label, window_ready_low));
+    if (window_headers != length / 2) phase_fail($sformatf("%s: %0d updates taken in %0d cycles, expected one every two cycles", label, window_headers, length));
+  endtask
+
+  // one-row updates with one random queue in each port's share
+  task automatic saturated_profile();
+    set_ready(100);
+    profile_all_queues();
+    profile_pattern = RANDOM_QUEUE;
+    profile_key_mode = SCATTERED_KEYS;
+    profile_two_rows = 0;
+    profile_gap = 0;
+  endtask
+
   task automatic run_workload();
     int length;
-    real lowest_bits;
+    real lowest;
     real commit_cycles;
     real start_ns;
     real end_ns;
     length = 4000;
     cycle_limit = 30000;
     full_buckets_unknown = 1'b1;
-    set_ready(100);
-    profile_all_queues();
-    profile_pattern = ROTATING_QUEUE;
-    profile_key_mode = UNIQUE_KEYS;
-    profile_two_rows = 0;
-    profile_gap = 0;
+    begin_phase("workload");
+    saturated_profile();
 
     // backlog
     pause_all(1'b1);
-    generate_updates(8 * QUEUES);
+    generate_updates(240);
     wait_ingress_idle();
     wait_cycles(40);
 
     // steady state with the ingress saturated
     start_background();
     pause_all(1'b0);
-    wait_cycles(200);
+    wait_cycles(300);
     start_ns = $realtime;
     measure_window(length);
     end_ns = $realtime;
     stop_background();
-    lowest_bits = lowest_port_bits("workload", length);
-
-    // every update is two beats with one operation for each port, and the top
-    // holds the ingress while any partition is behind, so ingress beats give
-    // the commit rate of the slowest partition
-    commit_cycles = (window_in_beats == 0) ? 1.0e9 : length / (window_in_beats / 2.0);
-    $display("workload: ingress took %0d beats in %0d cycles", window_in_beats, length);
-    $display("FIGURE port_bits_per_cycle %0.3f", lowest_bits);
+    saturated_window("workload", length, lowest, commit_cycles);
+    $display("FIGURE port_bits_per_cycle %0.3f", lowest);
     $display("FIGURE cycles_per_commit %0.3f", commit_cycles);
+    $display("FIGURE in_ready_low_cycles %0d", window_ready_low);
     $display("FIGURE window_start_ns %0.1f", start_ns);
     $display("FIGURE window_end_ns %0.1f", end_ns);
+  endtask
+
+  // three ports backlogged, and a fourth with no backlog fed only by the
+  // updates that arrive
+  task automatic fresh_port_phase();
+    int length;
+    int fresh;
+    real lowest;
+    real commit_cycles;
+    length = 4000;
+    fresh = PORTS - 1;
+    cycle_limit = cycle + 20000;
+    full_buckets_unknown = 1'b1;
+    begin_phase("fresh_port");
+    saturated_profile();
+    profile_queues[fresh] = '0;
+    pause_all(1'b1);
+    generate_updates(300);
+    wait_ingress_idle();
+    wait_cycles(40);
+
+    profile_queues[fresh] = '1;
+    start_background();
+    pause_all(1'b0);
+    wait_cycles(300);
+    measure_window(length);
+    stop_background();
+    saturated_window("fresh port", length, lowest, commit_cycles);
+    $display("fresh port: port %0d sent %0d beats in %0d cycles, %0.4f beats per cycle", fresh, window_beats[fresh], length, window_beats[fresh] * 1.0 / length);
+    $display("FIGURE fresh_port_bits_per_cycle %0.3f", window_bits(fresh, length));
+    $display("FIGURE fresh_port_updates %0d", window_headers);
+    $display("FIGURE fresh_port_in_ready_low_cycles %0d", window_ready_low);
+  endtask
+
+  // messages of other queues sent before each of the first count messages
+  // of queue q, from entry first of the port's list of messages on
+  function automatic int largest_gap(int p, int q, int first, int count);
+    int gap;
+    int largest;
+    int served;
+    gap = 0;
+    largest = 0;
+    served = 0;
+    for (int i = first; i < message_queues[p].size() && served < count; i++) begin
+      if (message_queues[p][i] == q) begin
+        served++;
+        gap = 0;
+      end else begin
+        gap++;
+        if (gap > largest) largest = gap;
+      end
+    end
+    return largest;
+  endfunction
+
+  function automatic int messages_since(int p, int first);
+    return message_queues[p].size() - first;
+  endfunction
+
+  function automatic int queue_messages_since(int p, int q, int first);
+    int count;
+    count = 0;
+    for (int i = first; i < message_queues[p].size(); i++) begin
+      if (message_queues[p][i] == q) count++;
+    end
+    return count;
+  endfunction
+
+  bit stream_on = 1'b0;
+  bit stream_busy = 1'b0;
+
+  // one-row updates of one key for one queue, back to back or with an update
+  // for another port between each two
+  task automatic key_stream(int p, int q, logic [31:0] key, bit spaced);
+    stream_busy = 1'b1;
+    while (stream_on) begin
+      send(key, 8'(1 + random_below(32)), queue_bit(p, q), 0, 2);
+      if (spaced) send(unique_key(unique_count++), 8'(1 + random_below(32)), queue_bit((p + 1) % PORTS, int'(random_below(QUEUES))), 0, 2);
+    end
+    stream_busy = 1'b0;
+  endtask
+
+  // updates with fresh keys, each for one of the given queues
+  task automatic append_stream(int p, int targets [4]);
+    stream_busy = 1'b1;
+    while (stream_on) send(unique_key(unique_count++), 8'(1 + random_below(64)), queue_bit(p, targets[random_below(4)]), 0, 2);
+    stream_busy = 1'b0;
+  endtask
+
+  task automatic stop_stream();
+    stream_on = 1'b0;
+    while (stream_busy) @(posedge clk);
+    wait_ingress_idle();
+  endtask
+
+  int hit_queue_ahead = 0;
+  int hit_queue_gap = 0;
+  int key_number = 0;
+
+  // queue q of port p holds one message of key K and every other queue of
+  // the port holds fill messages. From the release on, every update of K is
+  // a hit on q's waiting message. A hit only delays a decision on its queue,
+  // so q must still be chosen within one round. The partition takes
+  // operations on one cycle parity, so the release is placed on a given
+  // parity to set the decisions against the hits.
+  task automatic hit_queue_case(string name, int p, int q, int fill, bit two_rows, bit spaced, int parity);
+    int first;
+    int others;
+    int ahead;
+    int gap;
+    int largest;
+    int unsigned start;
+    logic [31:0] key;
+    logic [31:0] value;
+    begin_phase(name);
+    set_ready(100);
+    set_exact(1'b0);
+    pause_next[p] = '1;
+    wait_cycles(4);
+
+    // K alone in bucket 250 of q, at most three keys in any other bucket
+    key = bucket_key(q, 250, 'h5000 + key_number++);
+    for (int round = 0; round < fill; round++) begin
+      for (int s = 0; s < QUEUES; s++) begin
+        if (s != q) send(bucket_key(s, (round * QUEUES + s) % 199, 'h5000 + key_number++), two_rows ? 8'(33 + random_below(32)) : 8'(1 + random_below(32)), queue_bit(p, s), 0);
+      end
+    end
+    send(key, 8'(1 + random_below(32)), queue_bit(p, q), 0);
+    settle();
+
+    while (cycle % 2 != 32'(parity)) @(posedge clk);
+    first = message_queues[p].size();
+    others = fill * (QUEUES - 1);
+    stream_on = 1'b1;
+    pause_next[p] = '0;
+    fork
+      key_stream(p, q, key, spaced);
+    join_none
+    start = cycle;
+    while (messages_since(p, first) - queue_messages_since(p, q, first) < others) begin
+      @(posedge clk);
+      if (cycle > start + 32'(8 * others)) fail($sformatf("%s: the other queues of port %0d did not drain", name, p));
+    end
+    stop_stream();
+    drain(4000);
+
+    ahead = largest_gap(p, q, first, 1);
+    largest = 0;
+    for (int s = 0; s < QUEUES; s++) begin
+      if (s != q) begin
+        gap = largest_gap(p, s, first, fill);
+        if (gap > largest) largest = gap;
+      end
+    end
+    $display("%s: port %0d sent %0d messages of other queues before the first of queue %0d, %0d of its messages in all, largest gap of another queue %0d",
+             name, p, ahead, q, queue_messages_since(p, q, first), largest);
+    if (ahead > hit_queue_ahead) hit_queue_ahead = ahead;
+    if (largest > hit_queue_gap) hit_queue_gap = largest;
+    if (ahead > QUEUES - 1) phase_fail($sformatf("%s: queue %0d of port %0d waited behind %0d messages of other queues, more than %0d", name, q, p, ahead, QUEUES - 1));
+    if (largest > QUEUES - 1) phase_fail($sformatf("%s: a queue of port %0d waited behind %0d messages of other queues, more than %0d", name, p, largest, QUEUES - 1));
+
+    // the fresh keys of the other port can fill a bucket
+    if (spaced) begin
+      reg_read(port_register((p + 1) % PORTS, FULL_BUCKETS), value);
+      model_full[(p + 1) % PORTS] = int'(value);
+    end
+  endtask
+
+  task automatic run_hit_queue();
+    cycle_limit = cycle + 20000;
+    hit_queue_case("two_rows_even", 1, 13, 8, 1'b1, 1'b0, 0);
+    hit_queue_case("two_rows_odd", 1, 13, 8, 1'b1, 1'b0, 1);
+    hit_queue_case("one_row", 2, QUEUES - 1, 14, 1'b0, 1'b0, 0);
+    hit_queue_case("spaced", 0, 6, 8, 1'b1, 1'b1, 1);
+    $display("FIGURE hit_queue_messages_ahead %0d", hit_queue_ahead);
+    $display("FIGURE hit_queue_largest_gap %0d", hit_queue_gap);
+  endtask
+
+  int append_gap = 0;
+  int append_first_gap = 0;
+
+  // every queue of port 3 holds 12 one-row messages, each queue filled in
+  // turn so that its entries lie in every pool bank. Four queues other than
+  // queue 0 take appends back to back, from lead cycles before the release.
+  // Every queue holds a message until it has sent its twelfth, so none of
+  // those waits more than one round.
+  //
+  // A slipped pool write meets a decision only when decisions come in
+  // successive cycles, as they do while the egress buffer refills after a
+  // release. With a period, the whole port is paused for 12 cycles in every
+  // period to repeat that refill. A pause of every queue at once keeps their
+  // order in the round robin.
+  task automatic append_queues_case(string name, int targets [4], int lead, int period);
+    int p;
+    int first;
+    int gap;
+    int largest;
+    int unsigned start;
+    bit done;
+    logic [31:0] value;
+    p = 3;
+    begin_phase(name);
+    set_ready(100);
+    set_exact(1'b0);
+    pause_next[p] = '1;
+    wait_cycles(4);
+    for (int index = 0; index < 12 * QUEUES; index++) send(unique_key(unique_count++), 8'(1 + random_below(32)), queue_bit(p, index / 12), 0);
+    settle();
+
+    first = message_queues[p].size();
+    stream_on = 1'b1;
+    fork
+      append_stream(p, targets);
+    join_none
+    wait_cycles(lead);
+    pause_next[p] = '0;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      pause_next[p] = (period != 0 && (cycle - start) % 32'(period) >= 32'(period - 12)) ? '1 : '0;
+      if (cycle > start + 6000) fail($sformatf("%s: the queues of port %0d did not send their first 12 messages", name, p));
+      done = 1'b1;
+      for (int s = 0; s < QUEUES; s++) begin
+        if (queue_messages_since(p, s, first) < 12) done = 1'b0;
+      end
+    end while (!done);
+    stop_stream();
+    drain(8000);
+
+    largest = 0;
+    for (int s = 0; s < QUEUES; s++) begin
+      gap = largest_gap(p, s, first, 12);
+      if (gap > largest) largest = gap;
+    end
+    gap = largest_gap(p, 0, first, 12);
+    $display("%s: appends from %0d cycles before the release, pause period %0d, to queues %0d, %0d, %0d and %0d of port %0d, largest gap %0d messages, queue 0 %0d", name, lead, period, targets[0], targets[1], targets[2], targets[3], p, largest, gap);
+    if (largest > append_gap) append_gap = largest;
+    if (gap > append_first_gap) append_first_gap = gap;
+    if (largest > QUEUES - 1) phase_fail($sformatf("%s: a waiting queue of port %0d saw %0d messages of other queues between two of its own, more than %0d", name, p, largest, QUEUES - 1));
+
+    // fresh keys can fill a bucket, so the count is taken as read
+    reg_read(port_register(p, FULL_BUCKETS), value);
+    model_full[p] = int'(value);
+  endtask
+
+  task automatic run_append_queues();
+    int targets [4];
+    cycle_limit = cycle + 30000;
+    for (int index = 0; index < 6; index++) begin
+      if (index % 2 == 0) targets = '{1, 2, 3, 4};
+      else targets = '{5, 11, 17, QUEUES - 1};
+      if (index < 2) append_queues_case($sformatf("lead_%0d", index), targets, index, 0);
+      else append_queues_case($sformatf("paused_%0d", index - 2), targets, index - 2, 150);
+    end
+    $display("FIGURE append_queues_largest_gap %0d", append_gap);
+    $display("FIGURE append_queues_queue0_gap %0d", append_first_gap);
   endtask
 
   task automatic check_throughput(string label, string figure, int length);
@@ -2078,6 +2430,9 @@ module ceq_tb;
     measure_window(1500);
     stop_background();
     check_throughput("single queue", "single_queue_bits_per_cycle", 1500);
+    drain(20000);
+
+    fresh_port_phase();
   endtask
 
   // entries held as the bench counts them, from ingress to the last beat,
@@ -2310,6 +2665,10 @@ module ceq_tb;
       wait_messages(4000);
     end
     $display("order: %0d operations on port 0, %0d replaced a waiting message, %0d missed in a full bucket", operations[0], model_hits[0], model_full[0]);
+    drain(20000);
+
+    run_hit_queue();
+    run_append_queues();
   endtask
 
   task automatic run_registers();
@@ -2933,6 +3292,9 @@ module ceq_tb;
     $display("run %s, seed %0d, clk period %0.3f ns, QUEUES %0d", test_name, seed, period_ns, QUEUES);
     case (test_name)
       "workload": run_workload();
+      "fresh_port": fresh_port_phase();
+      "hit_queue": run_hit_queue();
+      "append_queues": run_append_queues();
       "banks": run_banks();
       "hot_key": run_hot_key();
       "burst": run_burst();
