@@ -823,10 +823,12 @@ take ``+seed=N``.
    * - run
      - what it drives and checks
    * - ``test=workload``
-     - sustained traffic into backlogged queues with no pause and no
-       conflation in the measured window. Prints ``port_bits_per_cycle``,
-       the smallest over the four ports, and ``cycles_per_commit``, the
-       largest over the partitions, and gives the activity for power
+     - sustained one-row traffic into backlogged queues, each port's queue
+       drawn at random for every update, with no pause and no conflation
+       in the measured window and a beat offered in every cycle. Prints
+       ``port_bits_per_cycle``, the smallest over the four ports,
+       ``cycles_per_commit``, the largest over the partitions, and
+       ``in_ready_low_cycles``, and gives the activity for power
    * - ``test=banks``
      - one-row messages whose slots all fall on bank 0, drained by all four
        ports together, then one-row messages at random slots, then messages
@@ -847,14 +849,21 @@ take ``+seed=N``.
    * - ``test=single_queue``
      - two-row messages on banks 0 and 4, two ports sharing one stream,
        then one backlogged queue with the others paused, with port
-       throughput
+       throughput, then a port with no backlog fed only by fresh updates
+       beside three backlogged ports (``fresh_port``), which must send a
+       beat in every cycle
    * - ``test=limits``
      - four queues filling the pool, then one of them alone fed at the full
        rate (no drop while entries are free), then one queue's limit above
        the pool size, with drops and drop counters
    * - ``test=order``
      - pause and ``egP_ready`` back-pressure, full buckets, and the exact
-       order of queues paused while they fill
+       order of queues paused while they fill, then a queue whose waiting
+       message is hit every two or four cycles among backlogged queues of
+       one-row and two-row messages (``hit_queue``), and appends to a few
+       queues of a backlogged port (``append_queues``). In every run the
+       scoreboard checks that a queue holding a message and not paused
+       waits for at most ``QUEUES`` - 1 messages of other queues
    * - ``test=registers``
      - register accesses that meet traffic on counters, limits and
        occupancy, every limit and drop counter of every port written and
@@ -917,8 +926,8 @@ transaction level. Both are described in *Models*.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 9d67f85, the last commit that changed
-``rtl/``. The freeze was declared after the partition's sign-off 4 and the
+The RTL was frozen at commit 9d67f85, and every change since is listed
+below with its reason. The freeze was declared after the partition's sign-off 4 and the
 top's runs 16 to 18, in which no miss called for a change of the RTL: the
 read request path was closed by a new budget split between the levels, the
 top's routing congestion by the clock tree, and the remaining top-level
@@ -942,3 +951,11 @@ Changes since the freeze:
   cells against 32,126 from the RTL before the change), so the partition
   was built and signed off again.
 
+- Commits deb4e0f and e106628 (reason: bench runs with each port's queue
+  drawn at random, ``runs/rtl_rates.rst``). The port's one-cycle decision
+  holds gate the round robin's choice instead of its requests, so a held
+  queue is no longer passed over (*Port partition*, section *Dequeue*). The
+  ingress has eight update records instead of three and six write buffer
+  entries instead of four, and counts a record that leaves in the current
+  cycle as free (*Top level*, section *Ingress*). Both levels are built and
+  signed off again.

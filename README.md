@@ -63,8 +63,8 @@ parasitics and an ideal clock, which is not a sign-off figure.
 | channels at most 12 um | 10.008 um | `make floorplan-figures` | held |
 | layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, top on M2-M7; sign-off routing check passes at both | sign-off 8; sign-off 10 | held |
 | static IR drop at most 3% (top 2.0%, partition 1.0%) | partition: 0.37% (VDD) at sign-off; top: 4.14% VDD and 4.04% VSS at sign-off, at the workload's power (269.6 mW); 1.38% VDD and 1.48% VSS (270.9 mW) in sign-off 11's partial run on run 27 | sign-off 8; sign-off 10; sign-off 11, partial (`runs/ceq_run27.rst`) | held in the partition; at the top failed in sign-off 10, held in sign-off 11's partial run |
-| 128 bits a cycle per port | 128.000 (slowest port), also in the bank-0 pattern of DR-16 | bench `test=workload`, `test=banks`, `test=single_queue` | met on RTL |
-| one commit every two cycles | 2.000 cycles per commit | bench `test=workload`, `test=hot_key`, `test=limits` | met on RTL |
+| 128 bits a cycle per port | 128.000 on the slowest backlogged port, with each port's queue drawn at random for every update, also in the bank-0 pattern of DR-16; 127.936 on a port with no backlog fed only by fresh updates (one message of two beats missed in 4,000 cycles, in 4 of 6 seeds) | bench `test=workload`, `test=banks`, `test=single_queue` (phase `fresh_port`) on commit 211219e (`runs/rtl_rates.rst`) | met by backlogged ports; missed by a port with no backlog (`signoff/pending`) |
+| one commit every two cycles | 2.000 cycles per commit, 2,000 updates in 4,000 cycles with `in_ready` high in every cycle (queues drawn at random) | bench `test=workload`, `test=hot_key`, `test=limits` on commit 211219e | met on RTL |
 | acceptance to commit at most 7 cycles | 5 cycles, RTL assertion in every run | bench, all runs | met on RTL |
 | decision to first beat at most 12 cycles | at most 12, RTL assertion in every run | bench, all runs | met on RTL |
 | planned size 24,000 cells a partition, 15,000 at the top | 31,713 and 20,032 at first synthesis (plan corrected, `QUEUES` = 24); the partition routed and repaired has 38,862 cells, the top 45,357 placed | `runs/first_synthesis.rst`, route 8, the top's rebuild (`runs/ceq_rebuild.rst`) | reported |
