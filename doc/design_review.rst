@@ -396,8 +396,38 @@ within about 490 um, inside the read return's outside budget of 720 ps.
        carried out again.
      - ``test=core_reset``, phase ``reset_ack``: 45 reset placements around
        the acknowledge
+   * - DR-21
+     - low
+     - On port 0 of ``test=core_reset`` (seed 1), a decision's refill and an
+       E4 append met on pool bank 0 and the append slipped. The next
+       candidate had its refill on that bank and was held, and in the cycle
+       after that a hit on it was at E4. The queue waited two cycles, and no
+       queue of the port was decided in either, where *Port partition* said
+       a hold delays a decision by one cycle.
+     - None needed in the design. *Port partition*, sections *Dequeue* and
+       *Special cases*, now give two cycles at most.
+     - the round-robin check of the bench's scoreboard in every run (at
+       most ``QUEUES`` - 1 messages of other queues ahead)
+   * - DR-22
+     - low
+     - Built with ``QUEUES`` = 32, ``test=banks`` fails in its
+       ``bank_pattern`` phase ("free_slots reads 193, expected 39"): its
+       broadcasts put 961 messages and up to 247 more into one port, more
+       than a port's 992 entries hold, so messages are dropped and slots
+       freed. With 24 queues they fit. The fault is in the bench and is
+       older than the change.
+     - Open: the phase is to size its broadcast rounds from ``QUEUES``.
+     - none yet
 
 DR-16 to DR-20 came from a third reading of the plan, done after the design
 was built. Each case was turned into a phase of a bench run and run against
 the design as built. Three of them (DR-17 to DR-19) were already handled by
 the design, and the fix column of those rows says where.
+
+DR-21 and DR-22 came from a fourth review, of the round robin's holds and of
+the ingress's eight update records and six write buffer entries, made on the
+changed RTL before the layouts were built again. It worked cases through both
+changes and ran the bench and a stress bench of the ingress and write buffer
+against a copy of the message buffer, with checks added to a copy of the RTL
+for the head register, the record count, the tags and the offers. It found no
+fault in the design. The timing of the added logic was left to the layouts.

@@ -200,7 +200,7 @@ What the models leave out
 
 The slot ownership model makes each port operation, decision and row read one
 step, so the cycle-level hazards inside a port are left to the pipeline
-model. The ingress handles one update at a time (the top has three update
+model. The ingress handles one update at a time (the top has eight update
 records), allocation may take any free slot and writes the count at once, and
 bucket fullness is a free choice at every miss. A port has one release queue
 with both reservations, where the partition has separate enqueue and dequeue

@@ -256,8 +256,9 @@ Hazards
        most once
 
 The decision hold is taken for any hit on the queue, not only for a hit on its
-head entry, so the check needs no compare with the head pointer. It can delay a
-decision by one cycle.
+head entry, so the check needs no compare with the head pointer. A queue is held
+for at most two cycles in a row (a slipped write on its refill bank, then a hit
+on it at E4), and no queue of the port is decided while the chosen one is held.
 
 Index and pool
 --------------
@@ -419,8 +420,8 @@ queue, and three one-cycle holds to be clear for the chosen queue: no hit on
 it at E4 or waiting at E5, and no slipped write on its refill bank. These
 conditions gate the round robin's choice, not its requests, so they stay off
 the path from the choice to the refill address. The round robin moves on only
-when the decision is made, so a hold delays the queue's decision by a cycle
-and never moves the round robin past it.
+when the decision is made, so a hold delays the queue's decision by one or two
+cycles and never moves the round robin past it.
 
 The rule gives one flag for a one-row message (``decision_open``) and one for
 a two-row message (``two_rows_open``). Each queue picks the flag for its own

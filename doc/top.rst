@@ -19,7 +19,7 @@ distributes the core reset. The partitions are the four instances
      - header register and parse, update records, offers to the ports,
        ``in_ready``
    * - ``ceq_write_buffer``
-     - four rows, and the copies of one-row messages, waiting for free banks
+     - six rows, and the copies of one-row messages, waiting for free banks
    * - ``ceq_read_queue``
      - held read request and ``rd_req_ready`` of one port (four instances)
    * - ``ceq_bank_schedule``
