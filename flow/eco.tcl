@@ -557,15 +557,39 @@ if {[llength $changed] + [llength $mirrored] > 0} {
   eco_route_retried
 }
 
-set markers 0
-if {[file exists $level_dir/reports/eco_drc.rpt]} {
-  set report [open $level_dir/reports/eco_drc.rpt]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type*" $line]} {
-      incr markers
+# Markers left by the router are closed in up to two more rounds, in which
+# every signal and clock net that a marker names loses its wires. In route
+# 10 the full route after a DRT-1231 stopped at 230 markers after 64
+# iterations, most of them beside the gated clock nets of u_egress, whose
+# drivers the repair had moved (runs/ceq_port_route10.rst).
+proc marker_count {report} {
+  set count 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if {[string match "violation type*" $line]} {
+        incr count
+      }
     }
+    close $file
+  }
+  return $count
+}
+set markers [marker_count $level_dir/reports/eco_drc.rpt]
+set marker_rounds 0
+while {$markers > 0 && $marker_rounds < 2} {
+  incr marker_rounds
+  set names {}
+  set report [open $level_dir/reports/eco_drc.rpt]
+  foreach {-> name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    dict set names [string map [list "\\" ""] $name] 1
   }
   close $report
+  destroy_wires [lmap name [dict keys $names] {$block findNet $name}]
+  puts "eco: marker round $marker_rounds, $markers markers, [dict size $names] nets named"
+  file rename -force $level_dir/reports/eco_drc.rpt $level_dir/reports/eco_drc_round$marker_rounds.rpt
+  eco_route
+  set markers [marker_count $level_dir/reports/eco_drc.rpt]
 }
 if {$markers > 0} {
   write_db $level_dir/eco_failed.odb

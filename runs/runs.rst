@@ -663,3 +663,13 @@ finished without repair).
      - not run
      - as run 27
      - ceq_run27
+   * - partition route 10 (changed RTL)
+     - ``ceq_port``
+     - routed with no marker; repair stage met setup on its own parasitics, its full route after a DRT-1231 stopped at 230 markers; marker rounds by hand unfinished
+     - -49.7 (routed)
+     - -640.1 (routed)
+     - +1.7 (FF, routed)
+     - 0
+     - 230 (repair stage)
+     - 37,089 cells (placed)
+     - ceq_port_route10

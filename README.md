@@ -18,30 +18,28 @@ buffer in the north part. It draws 37.0 mW at TT on the workload run
 (sign-off 8's power check, an estimate, since the SRAM models are typical
 only).
 
-The design is **not signed off**. The partition `ceq_port` (route 9,
-rebuilt by make from the repository, `runs/ceq_run25.rst`) passes its whole
-`signoff run`: **SIGNOFF PASS**, 27 checks, setup +5.2 ps, hold +2.5 ps
-(sign-off 9, `runs/ceq_port_signoff9.txt`). Its views are the ones the top
-reads. The top `ceq` of the rebuild (34 um strip, die 640 x 320 um) was
-routed with no marker in run 26, once the global route also held back one
-M6 track in three over the centre band of each bank (`runs/ceq_run26.rst`).
-Its repair stage, run at the top for the first time, met setup on its own
-parasitics but was stopped, for the session's time, in the full detailed
-route that a DRT-1231 forced, so the top was finished without repair and had its whole sign-off
-run as routed (sign-off 10, `runs/ceq_signoff10.txt`): SIGNOFF FAIL, 23
-checks passed (LVS and DRC among them), the IR drop over its share, and
-setup (-140.1 ps), hold (-2.6 ps), clock slew and port skew, and slew
-open. Run 27 (`runs/ceq_run27.rst`) rebuilt the top from its power grid,
-with the grid's three faults behind that drop mended (an own analysis with
-sign-off's method reads 1.38% on the routed top), repair on the global
-routes and a reworked repair stage, and routed and repaired it with no
-marker: -78.1 ps of setup at SS, +0.1 ps of hold at FF and 518 slew misses
-after the repair. A partial sign-off of the finished run 27 (sign-off 11,
-`--only`, so no sign-off) passed every hold item and missed setup at SS by
-78.1 ps on 22 endpoints and slew on 229 pins; the whole run is still to
-come.
-The RTL is frozen (*Specification*, section
-*RTL freeze*, which lists the change since).
+The design is **not signed off**. The RTL changed after the layouts of
+the earlier sessions (commits deb4e0f and e106628, `runs/rtl_rates.rst`):
+the port's round robin no longer passes over a queue held for one cycle,
+and the ingress takes one update every two cycles with each port's queue
+drawn at random, through eight update records and six write buffer
+entries. A port fed only by fresh updates still misses one message of two
+beats in 4,000 cycles in most seeds, which stands in `signoff/pending`,
+together with coverage and mutants, which cannot run while that bench run
+fails. The partition was built again on the changed RTL
+(`runs/ceq_port_route10.rst`): it routed with no marker (-49.7 ps at SS
+before repair), and its repair stage met setup on its own parasitics but
+left 230 router markers after the full route that a DRT-1231 forced. The
+stage now closes such markers in up to two more rounds, which had not
+finished when this work was landed, so route 10 has no finished database,
+views or sign-off. The partition's last whole sign-off, SIGNOFF PASS
+(sign-off 9, `runs/ceq_port_signoff9.txt`), was of the RTL before the
+change. The top has not been built
+again on the changed RTL. Its figures below (run 27 and the partial
+sign-off 11, `runs/ceq_run27.rst`; run 26 and sign-off 10,
+`runs/ceq_run26.rst`) are of the RTL before the change, with three update
+records and four write buffer entries, and stand until the top's rebuild
+reaches them again.
 
 ## Targets and results
 
@@ -74,14 +72,14 @@ parasitics and an ideal clock, which is not a sign-off figure.
 As of the commit that last changed this file.
 
 Closed: the specification and interface (`doc/`), the protocol models and
-the reference model (`make model`), the RTL of both levels, now frozen, the
-self-checking bench (twelve runs, all passing on RTL; lines 99.5%, branches
-99.0%; mutants 29 of 30 and 19 of 20 over the whole design, 27 of 30 and 19
-of 20 over the partition), the constraints of both modes, synthesis,
+the reference model (`make model`), the RTL of both levels, the
+self-checking bench (twelve runs, eleven passing on the changed RTL; before
+the change lines 99.5%, branches 99.0%, mutants 29 of 30 and 19 of 20 over
+the whole design, 27 of 30 and 19 of 20 over the partition, none measured
+since), the constraints of both modes, synthesis,
 floorplans, power grids, placement and scan stitching of both levels, the
-partition to GDS with the top's budgets and a whole sign-off run that
-passes (sign-off 9 on the partition rebuilt again, as sign-offs 6 and 8
-before it), the
+partition to GDS with the top's budgets (a whole sign-off run passed on the
+RTL before the change: sign-off 9, as sign-offs 6 and 8 before it), the
 last hold misses of a repaired layout by threshold swaps that change no
 wire (the trim stage, `doc/backend.rst`), the top's clock tree on the partition's final views
 with hold met after it, and CI (`make ci`, which runs coverage with the
@@ -89,6 +87,17 @@ bench).
 
 Open, in the order they block sign-off:
 
+- The top is to be built again on the changed RTL (the partition's new
+  views, eight update records and six write buffer entries at the top),
+  then routed, repaired and signed off. Its synthesis grew from 22,395 to
+  25,278 cells.
+- The port fed only by fresh updates (`test=single_queue`, phase
+  `fresh_port`) sends 127.936 bits a cycle in 4 of 6 seeds: a write of an
+  ingress row can wait without bound while reads hold its banks, and since
+  the ports take offers exactly as fast as the ingress brings them, the
+  longest wait so far costs that port a message for good
+  (`runs/rtl_rates.rst`). Coverage and mutants cannot run while this run
+  fails.
 - The top's repair (`runs/ceq_run27.rst`). Run 27 repairs once on the
   global routes, with SLVT for combinational cells from the tree stage on,
   and reached its repair stage at -102.0 ps of setup (SS), -11.8 ps of
@@ -165,6 +174,10 @@ Open, in the order they block sign-off:
 - Four ports that release a different slot of one regfile bank with every
   message share one bank operation a cycle (DR-16, not fixed, a limit of
   the slot manager's memories).
+- The bench is written for any `QUEUES` from 24 to 32, but with 32 its
+  `banks` run fails in phase `bank_pattern`, which puts more messages into
+  one port than its pool holds (DR-22, a fault of the bench; the design is
+  built with 24).
 
 ## Using the repository
 
