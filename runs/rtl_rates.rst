@@ -128,6 +128,17 @@ to yield their banks, and the 12-cycle bound from decision to first beat
 leaves no room for that. The miss stands in ``signoff/pending`` for the
 bench of both levels.
 
+Coverage and mutants cannot run while a bench run fails. A diagnostic run
+(``--only lock,design,bench,coverage,mutants``, 4 jobs) on the changed RTL
+with a copy of the bench whose ``single_queue`` run leaves the
+``fresh_port`` phase out, which is not the project's bench and not a
+sign-off, read lines 99.5% and branches 99.0%, and the bench caught 29 of
+30 mutants over the whole design and 19 of 20 in control logic. The two
+survivors are ``rtl/ceq_port_release.sv`` line 75 (bit 7 of ``rel_slot``'s
+reset constant inverted) and ``rtl/ceq_port_egress.sv`` line 235
+(``decision_rows`` stuck at 1 in ``row_last``); neither has a better test
+yet.
+
 Size
 ----
 
