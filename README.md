@@ -75,8 +75,9 @@ Closed: the specification and interface (`doc/`), the protocol models and
 the reference model (`make model`), the RTL of both levels, the
 self-checking bench (twelve runs, eleven passing on the changed RTL; before
 the change lines 99.5%, branches 99.0%, mutants 29 of 30 and 19 of 20 over
-the whole design, 27 of 30 and 19 of 20 over the partition, none measured
-since), the constraints of both modes, synthesis,
+the whole design, 27 of 30 and 19 of 20 over the partition; on the changed
+RTL a diagnostic run without the failing phase read the same over the whole
+design, `runs/rtl_rates.rst`), the constraints of both modes, synthesis,
 floorplans, power grids, placement and scan stitching of both levels, the
 partition to GDS with the top's budgets (a whole sign-off run passed on the
 RTL before the change: sign-off 9, as sign-offs 6 and 8 before it), the
