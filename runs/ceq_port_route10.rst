@@ -48,12 +48,79 @@ Closing the markers
 
 The repair stage now ends with up to two rounds in which every signal and
 clock net named by a marker loses its wires and the router runs again
-(``flow/eco.tcl``). The same rounds were started by hand on the saved
-database (``eco_failed.odb``, a script not committed): 62 nets lost their
-wires, and the router's first iteration read 989 markers. Each iteration
-took about ten minutes over the whole partition, and the run was stopped
-unfinished when the session's work was landed. Route 10 therefore has no
-finished database, no views and no sign-off run.
+(``flow/eco.tcl``). The same round was run by hand on the saved database
+(``eco_failed.odb``) with a script that is not committed, since it only
+repeats the stage's new rounds on that database:
 
-Not run: the trim and finishing stages, the partition's views, its
-sign-off, and the top on the changed RTL.
+::
+
+  eco markers: round 1, 230 markers, 62 nets lose their wires
+  [INFO DRT-0199]   Number of violations = 989.
+  [INFO DRT-0199]   Number of violations = 452.
+  ...
+  [INFO DRT-0199]   Number of violations = 0.
+  eco markers: SS wns 3.5 ps, worst hold 21.6 ps; FF wns 152.7 ps, worst hold 4.1 ps
+
+One round closed every marker in about 45 minutes, each router iteration
+taking about ten minutes over the whole partition while CI ran beside it.
+Its database and extracted parasitics stand as the repair stage's output of
+route 10; the stage's stamp was taken from the committed inputs of commit
+deb4e0f, whose repair stage had no marker rounds yet, so a rebuild by make
+runs the stage whole, rounds included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed
+     - repaired, markers closed
+   * - setup at SS
+     - -49.7 ps (TNS -640.1 ps)
+     - +3.5 ps
+   * - hold at FF
+     - +1.7 ps
+     - +4.1 ps
+   * - router markers
+     - 0
+     - 0
+
+Trim and finishing
+------------------
+
+The trim stage found no hold miss to mend. The finished partition
+(``make LEVEL=ceq_port THREADS=8 views`` from the repaired database) reads
+SS wns +3.5 ps (TNS 0), FF hold +4.1 ps, 39,138 cells, 5,913 um2 of cells
+and 54.2% utilization, and its views were written one corner a session.
+Its picture is ``runs/ceq_port_route10.png``.
+
+Partial sign-off 12
+-------------------
+
+``signoff run signoff/ceq_port.toml --only slack,clocks,electrical,routing,placement``
+(8 jobs) on the finished route 10, not a sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - placement, routing, electrical
+     - pass (4, 6 and 13 items)
+   * - slack
+     - pass, 36 of 36 items: setup +3.5 ps, hold +4.1 ps
+   * - clocks
+     - fail, 5 of 10 items: port skew 97.3 ps at SS (37 of 653 port
+       registers over 60 ps, worst ``u_egress/eg_data[0]`` at 347.9 ps
+       against a mean of 250.6 ps), 74.5 ps at TT and 61.8 ps at FF; clock
+       slew 60.9 ps at TT on 3 of 7,634 pins
+       (``u_egress/g_row[2].data[184]``)
+
+Route 9 passed both clock items on the RTL before the change. The late
+registers are the egress's. The repair stage moved two clock drivers of
+that region, and the marker round rerouted 62 nets, most of them the
+egress's gated clock nets. Either may have made them late. The cause was
+not checked net by net, and no fix has been tried. Not run in this session:
+the rest of the partition's sign-off (bench, gate-level simulation,
+equivalence, DRC, LVS, power and IR among them) and the top on the changed
+RTL.
+

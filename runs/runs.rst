@@ -665,11 +665,21 @@ finished without repair).
      - ceq_run27
    * - partition route 10 (changed RTL)
      - ``ceq_port``
-     - routed with no marker; repair stage met setup on its own parasitics, its full route after a DRT-1231 stopped at 230 markers; marker rounds by hand unfinished
-     - -49.7 (routed)
-     - -640.1 (routed)
-     - +1.7 (FF, routed)
+     - routed with no marker; repair stage met setup on its own parasitics, its full route after a DRT-1231 stopped at 230 markers; one marker round closed them; trimmed, finished, views written
+     - -49.7 (routed), +3.5 (finished)
+     - -640.1 (routed), 0 (finished)
+     - +1.7 (FF, routed), +4.1 (FF, finished)
      - 0
-     - 230 (repair stage)
-     - 37,089 cells (placed)
+     - 0 (after the marker round)
+     - 5,913 um2, 39,138 cells (finished)
+     - ceq_port_route10
+   * - sign-off 12, partial (partition, route 10)
+     - ``ceq_port``
+     - ``--only slack,clocks,electrical,routing,placement``: slack, electrical, routing and placement pass; port skew at SS, TT and FF and clock slew at TT fail
+     - +3.5 (sign-off)
+     - 0
+     - +4.1 (FF, sign-off)
+     - 0
+     - not run
+     - as route 10
      - ceq_port_route10

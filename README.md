@@ -9,14 +9,14 @@ place. Each egress port sends 128 bits a cycle. The block is built in ASAP7
 at 833.3 MHz as a top level `ceq` with four hardened partitions `ceq_port`,
 40 SRAM macros in all.
 
-![routed partition](runs/ceq_port_route.png)
+![routed partition](runs/ceq_port_route10.png)
 
-The routed and repaired partition `ceq_port` (route 8, finished, of
-`runs/ceq_rebuild.rst`): pool banks in the west and east columns, the two
-index banks back to back in the centre, queue registers and the egress
-buffer in the north part. It draws 37.0 mW at TT on the workload run
-(sign-off 8's power check, an estimate, since the SRAM models are typical
-only).
+The routed and repaired partition `ceq_port` (route 10, finished, of
+`runs/ceq_port_route10.rst`, on the changed RTL): pool banks in the west
+and east columns, the two index banks back to back in the centre, queue
+registers and the egress buffer in the north part. Route 8 drew 37.0 mW at
+TT on the workload run (sign-off 8's power check, an estimate, since the
+SRAM models are typical only); route 10's power was not measured.
 
 The design is **not signed off**. The RTL changed after the layouts of
 the earlier sessions (commits deb4e0f and e106628, `runs/rtl_rates.rst`):
@@ -28,12 +28,15 @@ beats in 4,000 cycles in most seeds, which stands in `signoff/pending`,
 together with coverage and mutants, which cannot run while that bench run
 fails. The partition was built again on the changed RTL
 (`runs/ceq_port_route10.rst`): it routed with no marker (-49.7 ps at SS
-before repair), and its repair stage met setup on its own parasitics but
-left 230 router markers after the full route that a DRT-1231 forced. The
-stage now closes such markers in up to two more rounds, which had not
-finished when this work was landed, so route 10 has no finished database,
-views or sign-off. The partition's last whole sign-off, SIGNOFF PASS
-(sign-off 9, `runs/ceq_port_signoff9.txt`), was of the RTL before the
+before repair), its repair stage left 230 router markers after the full
+route that a DRT-1231 forced, and one round that gave the nets named by
+the markers new wires closed them all, a round the stage now runs itself.
+Finished, it reads +3.5 ps at SS and +4.1 ps of hold at FF with
+extracted parasitics (39,138 cells, 54.2% utilization), and its views are
+written. A partial sign-off (sign-off 12, `--only`) passed slack, electrical,
+routing and placement and failed clocks: port skew 97.3 ps at SS on the
+egress's output registers and clock slew 60.9 ps at TT on 3 pins. The partition's last whole sign-off, SIGNOFF
+PASS (sign-off 9, `runs/ceq_port_signoff9.txt`), was of the RTL before the
 change. The top has not been built
 again on the changed RTL. Its figures below (run 27 and the partial
 sign-off 11, `runs/ceq_run27.rst`; run 26 and sign-off 10,
@@ -92,6 +95,10 @@ Open, in the order they block sign-off:
   views, eight update records and six write buffer entries at the top),
   then routed, repaired and signed off. Its synthesis grew from 22,395 to
   25,278 cells.
+- The partition's clocks on route 10 (`runs/ceq_port_route10.rst`):
+  port skew 97.3 ps at SS on the egress's output registers and clock slew
+  60.9 ps at TT on 3 pins, in a partial sign-off; the rest of its
+  sign-off has not run on the changed RTL.
 - The port fed only by fresh updates (`test=single_queue`, phase
   `fresh_port`) sends 127.936 bits a cycle in 4 of 6 seeds: a write of an
   ingress row can wait without bound while reads hold its banks, and since
