@@ -315,13 +315,44 @@ SLVT fillers. The first run at the top (run 26) met setup after about 845
 iterations and then met a DRT-1231; its full reroute started with twice the
 route stage's markers and was stopped for time (``runs/ceq_run26.rst``).
 
+Port register clock balance
+---------------------------
+
+Sign-off holds every register on a port path to 5% of the period (60 ps)
+from the mean clock arrival, at each corner. The tree stage balances each
+gate's branch on placement parasitics, and on route 10 the routed wires
+of one branch made its registers late: the 128 egress output registers below
+``u_egress/u_beat_gate`` came 52 to 97 ps after the mean at SS. Placement had
+put 90 of them along the north edge, 33 among the egress rows in the south and
+5 in between, so no gap between them was as wide as the tree stage's 50 um
+split, and one four-level tree spans 130 um (``runs/ceq_port_balance.rst``).
+
+``flow/balance.tcl`` reads the repaired database and its extracted
+parasitics at SS, TT and FF. It finds the port registers (those that an
+input port reaches, or that reach an output port, through logic alone, with
+``clk``, ``scan_en`` and ``test_mode`` left out), measures each register's
+rising clock arrival at SS as the mean of its earliest and latest propagated
+arrival, and takes the mean over all registers. A clock gate whose port
+registers come more than ``BALANCE_AIM`` (40 ps) after that mean is tried on
+each buffered net further up its branch, and keeps the one on which its port
+registers lie nearest the mean on both sides. A register clock pin over the
+clock slew limit less its margin at TT gets the next larger driver. Setup
+and hold (with ``scan_en`` released) are then repaired as in the repair
+stage; new and resized cells are legalized with a site of padding, and the
+nets that changed lose their wires and are routed again, the global routes
+incrementally. Markers are closed in up to two rounds as in the repair
+stage; a pin without an access point ends the stage instead of a new route
+of the whole level. The stage writes ``balance.odb``, ``balance.spef`` and
+``reports/balance.rpt`` (slack before and after, the port registers' spread
+on the new parasitics, and the changes).
+
 Threshold swaps after the repair
 --------------------------------
 
-``flow/trim.tcl`` reads the repaired database with the repair stage's
-extracted parasitics (``eco.spef``) at SS and FF. The repair stage repairs on
-the routes that it starts from; when it has to route the level anew after a
-DRT-1231, the new routes can leave a small hold miss (route 8: -0.39 ps at
+``flow/trim.tcl`` reads the balanced database with the balance stage's
+extracted parasitics (``balance.spef``) at SS and FF. The repair stage
+repairs on the routes that it starts from; when it has to route the level
+anew after a DRT-1231, the new routes can leave a small hold miss (route 8: -0.39 ps at
 FF on ``u_pool/g_bank[0]`` ``wd_in[18]``, which sign-off 8's first run
 found too). For each endpoint that misses hold by less than
 ``TRIM_HOLD_MARGIN`` (1 ps), worst first, the cells of its path from the end
@@ -400,9 +431,13 @@ Each step is one OpenROAD script with its own checkpoint under
      - ``flow/eco.tcl``
      - ``route.odb``, ``route.spef``
      - ``eco.odb``, ``eco.spef``, ``reports/eco*.rpt``
+   * - balance
+     - ``flow/balance.tcl``
+     - ``eco.odb``, ``eco.spef``
+     - ``balance.odb``, ``balance.spef``, ``reports/balance*.rpt``
    * - trim
      - ``flow/trim.tcl``
-     - ``eco.odb``, ``eco.spef``
+     - ``balance.odb``, ``balance.spef``
      - ``trim.odb``, ``reports/trim.rpt``
    * - finish
      - ``flow/finish.tcl``
@@ -413,7 +448,7 @@ Each step is one OpenROAD script with its own checkpoint under
      - ``route.odb``, ``route.spef``
      - ``views/ceq_port.lef``, ``views/ceq_port_{SS,TT,FF}.lib``
 
-``make LEVEL=ceq_port cts``, ``grt``, ``route``, ``eco``, ``trim``, ``finish`` and ``views`` run them.
+``make LEVEL=ceq_port cts``, ``grt``, ``route``, ``eco``, ``balance``, ``trim``, ``finish`` and ``views`` run them.
 As in the earlier stages, each stage depends on a stamp that holds a hash of
 its input database, scripts, constraints and settings, so a stage runs again
 when one of those changes in content. Thread counts follow ``THREADS``.

@@ -6,21 +6,22 @@ source flow/parasitics.tcl
 # regular-threshold twin, which is slower, as long as every path through it
 # keeps its setup slack at SS. The twins have the same pins and
 # obstructions, which is checked cell by cell, so no wire changes and the
-# repair stage's extracted parasitics stay valid. Nothing is routed here.
-# The repair stage repairs on the routes that it starts from; when it has
-# to route the whole level again (DRT-1231), the new routes can leave a hold
-# miss of a fraction of a picosecond (route 8: -0.4 ps at FF on one bank
-# input, runs/ceq_rebuild.rst). Setup misses are reported, not repaired.
+# balance stage's extracted parasitics stay valid. Nothing is routed here.
+# The repair and balance stages repair on the routes that they start from;
+# when the repair stage has to route the whole level again (DRT-1231), the
+# new routes can leave a hold miss of a fraction of a picosecond (route 8:
+# -0.4 ps at FF on one bank input, runs/ceq_rebuild.rst). Setup misses are
+# reported, not repaired.
 
 read_timing_libraries {SS FF}
-read_db $level_dir/eco.odb
+read_db $level_dir/balance.odb
 apply_dont_use
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
-read_constraints_extracted func $level_dir/eco.spef {SS FF}
+read_constraints_extracted func $level_dir/balance.spef {SS FF}
 
 set hold_margin [expr {$::env(TRIM_HOLD_MARGIN) * 1e-12}]
 set setup_floor [expr {$::env(TRIM_SETUP_FLOOR) * 1e-12}]

@@ -166,6 +166,10 @@ eco_env = $(common_env) TIMING_VT='$(late_vt)' MIN_LAYER='$(MIN_LAYER)' MAX_LAYE
   SETUP_MARGIN='$(SETUP_MARGIN)' ECO_HOLD_MARGIN='$(ECO_HOLD_MARGIN)' ECO_SLEW_MARGIN='$(ECO_SLEW_MARGIN)' \
   CLOCK_SLEW_LIMIT='$(CLOCK_SLEW_LIMIT)' CLOCK_SLEW_MARGIN='$(CLOCK_SLEW_MARGIN)' \
   ECO_REPAIR_ITERATIONS='$($(LEVEL)_ECO_REPAIR_ITERATIONS)'
+# port registers of a clock gate may come this far (ps) after the mean at SS
+# before the gate is fed from further up its branch (flow/balance.tcl)
+BALANCE_AIM = 40
+balance_env = $(eco_env) BALANCE_AIM='$(BALANCE_AIM)'
 finish_env = $(common_env) TIMING_VT='$(late_vt)' FILL_CELLS='$(FILL_CELLS)'
 # threshold swaps for the last hold misses: hold met with this margin (ps),
 # worst setup kept at or above the floor (ps) or where it was, at most this
@@ -178,12 +182,13 @@ trim_env = $(common_env) TIMING_VT='$(late_vt)' TRIM_HOLD_MARGIN='$(TRIM_HOLD_MA
 
 final_dir = $(level_dir)/final
 
-.PHONY: cts grt route eco trim finish
+.PHONY: cts grt route eco balance trim finish
 
 cts: $(level_dir)/cts.odb
 grt: $(level_dir)/grt.odb
 route: $(level_dir)/route.odb
 eco: $(level_dir)/eco.odb
+balance: $(level_dir)/balance.odb
 trim: $(level_dir)/trim.odb
 finish: $(final_dir)/$(LEVEL).gds
 
@@ -226,10 +231,20 @@ $(level_dir)/eco.odb: $(stamp_dir)/eco
 	$(eco_env) $(openroad_run) -log $(log_dir)/eco.log flow/eco.tcl
 	@cat $(level_dir)/reports/eco.rpt
 
-# threshold swaps for the hold misses that the repair stage left, on its
+# port registers' clock balance, with setup and hold repaired again and the
+# changed nets rerouted
+$(stamp_dir)/balance: $(level_dir)/eco.odb FORCE
+	@flow/stamp.sh $@ $< $(level_dir)/eco.spef flow/common.tcl flow/parasitics.tcl flow/balance.tcl constraints/$(LEVEL).sdc \
+	  $(views_lib) -- $(balance_env)
+
+$(level_dir)/balance.odb: $(stamp_dir)/balance
+	$(balance_env) $(openroad_run) -log $(log_dir)/balance.log flow/balance.tcl
+	@cat $(level_dir)/reports/balance.rpt
+
+# threshold swaps for the hold misses that the balance stage left, on its
 # extracted parasitics; no wire changes
-$(stamp_dir)/trim: $(level_dir)/eco.odb FORCE
-	@flow/stamp.sh $@ $< $(level_dir)/eco.spef flow/common.tcl flow/parasitics.tcl flow/trim.tcl constraints/$(LEVEL).sdc \
+$(stamp_dir)/trim: $(level_dir)/balance.odb FORCE
+	@flow/stamp.sh $@ $< $(level_dir)/balance.spef flow/common.tcl flow/parasitics.tcl flow/trim.tcl constraints/$(LEVEL).sdc \
 	  $(views_lib) -- $(trim_env)
 
 $(level_dir)/trim.odb: $(stamp_dir)/trim

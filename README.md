@@ -203,7 +203,7 @@ and the early sign-off of the placed partition and of the synthesized top.
 | `make model` | the two Murphi models and the reference model's tests (outside CI) |
 | `make xprop` | four-state simulation in Icarus: no control output unknown after reset |
 | `make LEVEL=ceq_port route` | clock tree, chain order and routing of the partition (about 70 minutes on 10 threads) |
-| `make LEVEL=ceq_port finish` | repair after routing, threshold swaps for the last hold misses (`trim`), fill, netlist, GDS and picture of the partition |
+| `make LEVEL=ceq_port finish` | repair after routing, clock balance of the port registers (`balance`), threshold swaps for the last hold misses (`trim`), fill, netlist, GDS and picture of the partition |
 | `make LEVEL=ceq scan-check scan-sim` | chain check and shift simulation of the stitched top; `scan-check-fault` shows the check failing on a chain that passes a top flop before its partition |
 | `make partition-ports` | own check of the top ports that meet only partition pins (stands in for sign-off's port-buffer rule at the top); `make measure-faults` includes its fault case |
 | `make signoff` | both levels to GDS, their whole sign-off runs and the own checks (hours) |
