@@ -97,9 +97,15 @@ ceq_GRT_PIN_BAND_BLOCKAGES = fakeram7_256x256 rd_out* M6 3 fakeram7_256x256 y33-
 # in the incremental global route with GRT-0228 (an edge usage of 65,535
 # against 3,300) after its round 1 had read -103.6 ps and -20.8 ps, so the top
 # repairs once here and leaves the rest to the repair stage.
+# On the changed RTL (this session's rebuild) the global routes read -69.6 ps;
+# the setup repair reached -31.7 ps at rel_ready[0] (from u_port0's rel_valid
+# through three long-wire buffers) within 64 iterations and then held there
+# while it worked down the total slack of 371 endpoints at about five
+# iterations a minute, so 2,500 iterations would take about eight hours. The
+# bound is 200, and the repair stage takes the rest.
 ceq_port_ROUTE_REPAIR = 1
 ceq_ROUTE_REPAIR = 1
-ceq_ROUTE_REPAIR_ITERATIONS = 2500
+ceq_ROUTE_REPAIR_ITERATIONS = 200
 ceq_ROUTE_REPAIR_ROUNDS = 1
 
 # repair after routing
