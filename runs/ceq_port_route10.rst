@@ -124,3 +124,9 @@ the rest of the partition's sign-off (bench, gate-level simulation,
 equivalence, DRC, LVS, power and IR among them) and the top on the changed
 RTL.
 
+
+The clocks miss of sign-off 12 was traced and mended by the balance stage
+(``runs/ceq_port_balance.rst``): the egress output registers were late on
+the routed wires of their gate's tree already before the repair stage, so
+neither its moved drivers nor its marker round, which this record named
+as possible causes, made them late.

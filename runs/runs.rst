@@ -7,8 +7,9 @@ the clock is ideal and hold is not a finding. Overflow is global-route
 overflow, DRC the detailed router's count. Each run has a record in this
 folder. ``signoff.csv`` holds the figures of the last whole sign-off run
 of each level, written by ``signoff run --record`` (the partition's from
-``make signoff-port``, sign-off 9; the top's from sign-off 10, on the top
-finished without repair).
+``make signoff-port``, sign-off 13b on the changed RTL; the top's from
+sign-off 10, on the top finished without repair and on the RTL before the
+change).
 
 .. list-table::
    :header-rows: 1
@@ -683,3 +684,33 @@ finished without repair).
      - not run
      - as route 10
      - ceq_port_route10
+   * - partition balance (route 10)
+     - ``ceq_port``
+     - balance stage on route 10's repaired database: the egress beat gate fed from before two tree buffers, one clock leaf resized, 7 hold buffers; detailed route in 4 passes (66.5 minutes); trimmed (no swap), finished, views written
+     - +2.3 (finished)
+     - 0 (finished)
+     - +4.1 (FF, finished)
+     - 0
+     - 0
+     - 5,913 um2, 39,145 cells (finished)
+     - ceq_port_balance
+   * - sign-off 13a (partition, balance)
+     - ``ceq_port``
+     - whole run (``make signoff-port``): clocks, slack, electrical, routing, drc, lvs, power, ir and the rest pass; bench open (fresh_port); coverage, mutants and gatesim failed for want of pending rows for the same miss, clocks on its stale pending row; lock not compared (run outside the project's folder)
+     - +2.3 (sign-off)
+     - 0
+     - +4.1 (FF, sign-off)
+     - 0
+     - 0 (sampled windows)
+     - as the balance run
+     - ceq_port_balance
+   * - sign-off 13b (partition, balance)
+     - ``ceq_port``
+     - whole run (``make signoff-port``) with the pending list brought up to date: SIGNOFF OPEN, 23 checks pass; bench, coverage, mutants and gatesim open on the fresh_port miss alone
+     - +2.3 (sign-off)
+     - 0
+     - +4.1 (FF, sign-off)
+     - 0
+     - 0 (sampled windows)
+     - as the balance run
+     - ceq_port_balance

@@ -1,0 +1,54 @@
+Top run 28: rebuild on the changed RTL
+======================================
+
+Run 28 builds the top again on the RTL of commit e106628 (eight update
+records, six write buffer entries; ``runs/rtl_rates.rst``), whose top
+synthesis has 25,278 cells. Every stage ran with 8 threads, beside the
+partition's balance stage and sign-off on 6 or 7.
+
+Attempt 28a, on route 10's views
+--------------------------------
+
+The first attempt took the partition's views of route 10 before its
+balance stage (``runs/ceq_port_route10.rst``), from the flow of commit
+770f3c9.
+
+- Placement: 49,345 cells, 58.7% utilization, -21.8 ps at SS with
+  placement parasitics (-123.8 ps before the setup repair), -217.4 ps TNS.
+- Clock tree stage: -29.4 ps of setup at SS (-965.6 ps TNS), +14.5 ps of
+  hold at SS and +5.9 ps at FF after 2,648 hold buffers; mean clock arrival
+  694.1 ps at SS and 459.9 ps at FF; the four partition clock pins at 416.3
+  to 419.4 ps at SS (3.1 ps apart).
+- Global route: 42 minutes 52 seconds, 1,140.9 mm, no overflow after its
+  extra rounds; on the global routes -69.6 ps of setup and -2.2 ps of hold.
+- Repair on the global routes: ``repair_design`` found 373 slew misses
+  (51 resizings, 355 buffers on 322 nets). The setup repair reached
+  -31.7 ps at ``rel_ready[0]`` within 64 iterations and stayed there: the
+  path runs from ``u_port0``'s ``rel_valid`` pin (510 ps after the clock
+  pin in the partition's view) through three BUFx3 wire buffers of about
+  100 ps each. The repair then worked down the total slack of 371
+  endpoints at about five iterations a minute (iteration 120 after 11
+  minutes, -4,182 ps of endpoint TNS), so its bound of 2,500 iterations
+  would have taken about eight hours. The run was stopped there.
+
+The bound of the top's repair on the global routes is now 200 iterations
+(``ceq_ROUTE_REPAIR_ITERATIONS``, commit b090da9); the repair stage takes
+the rest.
+
+Attempt 28b, on the balanced partition's views
+----------------------------------------------
+
+The partition's balance stage (``runs/ceq_port_balance.rst``) changed its
+timing views (the egress output registers clocked about 78 ps earlier), so
+the top was built again from its floorplan on the final views, at commit
+b090da9. Synthesis was kept (its stamp did not change).
+
+- Placement: 49,373 cells, 58.7% utilization, -42.1 ps at SS with
+  placement parasitics (-122.1 ps before the setup repair), -416.5 ps TNS.
+
+- Clock tree stage: -5.3 ps of setup at SS (-10.9 ps TNS), +16.1 ps of
+  hold at SS and +8.1 ps at FF after 2,788 hold buffers; mean clock arrival
+  661.3 ps at SS and 440.2 ps at FF (694.1 and 459.9 ps in 28a); the four
+  partition clock pins at 419.3 to 421.1 ps at SS (1.8 ps apart).
+
+- Global route: running when this record was written.

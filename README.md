@@ -9,14 +9,14 @@ place. Each egress port sends 128 bits a cycle. The block is built in ASAP7
 at 833.3 MHz as a top level `ceq` with four hardened partitions `ceq_port`,
 40 SRAM macros in all.
 
-![routed partition](runs/ceq_port_route10.png)
+![routed partition](runs/ceq_port_balance.png)
 
-The routed and repaired partition `ceq_port` (route 10, finished, of
-`runs/ceq_port_route10.rst`, on the changed RTL): pool banks in the west
-and east columns, the two index banks back to back in the centre, queue
-registers and the egress buffer in the north part. Route 8 drew 37.0 mW at
-TT on the workload run (sign-off 8's power check, an estimate, since the
-SRAM models are typical only); route 10's power was not measured.
+The routed, repaired and balanced partition `ceq_port` (route 10 with the
+balance stage, finished, of `runs/ceq_port_balance.rst`, on the changed
+RTL): pool banks in the west and east columns, the two index banks back to
+back in the centre, queue registers and the egress buffer in the north
+part. It draws 37.73 mW at TT on the workload run (sign-off 13a's power
+check, an estimate, since the SRAM models are typical only).
 
 The design is **not signed off**. The RTL changed after the layouts of
 the earlier sessions (commits deb4e0f and e106628, `runs/rtl_rates.rst`):
@@ -24,21 +24,22 @@ the port's round robin no longer passes over a queue held for one cycle,
 and the ingress takes one update every two cycles with each port's queue
 drawn at random, through eight update records and six write buffer
 entries. A port fed only by fresh updates still misses one message of two
-beats in 4,000 cycles in most seeds, which stands in `signoff/pending`,
-together with coverage and mutants, which cannot run while that bench run
-fails. The partition was built again on the changed RTL
-(`runs/ceq_port_route10.rst`): it routed with no marker (-49.7 ps at SS
-before repair), its repair stage left 230 router markers after the full
-route that a DRT-1231 forced, and one round that gave the nets named by
-the markers new wires closed them all, a round the stage now runs itself.
-Finished, it reads +3.5 ps at SS and +4.1 ps of hold at FF with
-extracted parasitics (39,138 cells, 54.2% utilization), and its views are
-written. A partial sign-off (sign-off 12, `--only`) passed slack, electrical,
-routing and placement and failed clocks: port skew 97.3 ps at SS on the
-egress's output registers and clock slew 60.9 ps at TT on 3 pins. The partition's last whole sign-off, SIGNOFF
-PASS (sign-off 9, `runs/ceq_port_signoff9.txt`), was of the RTL before the
-change. The top has not been built
-again on the changed RTL. Its figures below (run 27 and the partial
+beats in 4,000 cycles in most seeds. That miss stands in `signoff/pending`
+for the bench and for the gate-level runs of the partition, and with it
+coverage and mutants, which cannot run while that bench run fails.
+
+The partition was built again on the changed RTL (`runs/ceq_port_route10.rst`)
+and its clocks balanced by a new stage (`runs/ceq_port_balance.rst`). Its
+whole sign-off run (sign-off 13b, `runs/ceq_port_signoff13.txt`) ends in
+SIGNOFF OPEN: 23 checks pass, and bench, coverage, mutants and gatesim are
+open on the fresh-fed port's miss alone. Every layout check passed: +2.3 ps of
+setup at SS, +4.1 ps of hold at FF, port registers within 30.7 ps of the
+mean clock arrival at SS (limit 60), clock slew 54.3 ps at TT (limit 60),
+IR drop 0.47%, 39,145 cells at 54.2% utilization.
+
+The top has not been routed on the changed RTL. Its rebuild on the
+partition's final views (`runs/ceq_run28.rst`) had reached its global route when
+this file last changed; no detailed route of it exists. Its figures below (run 27 and the partial
 sign-off 11, `runs/ceq_run27.rst`; run 26 and sign-off 10,
 `runs/ceq_run26.rst`) are of the RTL before the change, with three update
 records and four write buffer entries, and stand until the top's rebuild
@@ -51,19 +52,19 @@ parasitics and an ideal clock, which is not a sign-off figure.
 
 | target (the specification's) | measured | run | state |
 |---|---|---|---|
-| core clock 833.3 MHz (1.2 ns) at SS, 0.63 V, 100 C | partition: +5.2 ps at sign-off; top: -78.1 ps (22 endpoints) in sign-off 11's partial run on run 27, -140.1 ps at sign-off on the routed top before repair (the cut mask's popcount into `u_slot_manager.allocate_count`, 164 ps of it clock skew); flat timing the same on run 26 | partition: sign-off 8 (`runs/ceq_rebuild.rst`); top: sign-off 11, partial (`runs/ceq_run27.rst`), sign-off 10 and `make flat-timing` (`runs/ceq_run26.rst`) | met in the partition, open at the top |
-| hold also at FF | partition: +2.5 ps at sign-off; top: every hold item passes in sign-off 11's partial run on run 27, -2.6 ps at sign-off before repair; flat timing -6.0 ps at FF and -12.5 ps at SS (`in_data` to top registers, a reference-register artefact of the flat script, `runs/ceq_run27.rst`) | sign-off 8; sign-off 11, partial; sign-off 10 and `make flat-timing` | met in the partition, open at the top until a whole sign-off run |
-| register clock 125 MHz, asynchronous; scan shift 100 MHz | constrained in both modes; sign-off's sdc, constrained, exceptions and crossings checks pass on the routed partition and on the routed top | sign-off 8; sign-off 10 | held |
+| core clock 833.3 MHz (1.2 ns) at SS, 0.63 V, 100 C | partition: +2.3 ps at sign-off (changed RTL); top: -78.1 ps (22 endpoints) in sign-off 11's partial run on run 27, -140.1 ps at sign-off on the routed top before repair (the cut mask's popcount into `u_slot_manager.allocate_count`, 164 ps of it clock skew); flat timing the same on run 26 | partition: sign-off 13a (`runs/ceq_port_balance.rst`); top: sign-off 11, partial (`runs/ceq_run27.rst`), sign-off 10 and `make flat-timing` (`runs/ceq_run26.rst`) | met in the partition, open at the top |
+| hold also at FF | partition: +4.1 ps at sign-off (changed RTL); top: every hold item passes in sign-off 11's partial run on run 27, -2.6 ps at sign-off before repair; flat timing -6.0 ps at FF and -12.5 ps at SS (`in_data` to top registers, a reference-register artefact of the flat script, `runs/ceq_run27.rst`) | sign-off 13a; sign-off 11, partial; sign-off 10 and `make flat-timing` | met in the partition, open at the top until a whole sign-off run |
+| register clock 125 MHz, asynchronous; scan shift 100 MHz | constrained in both modes; sign-off's sdc, constrained, exceptions and crossings checks pass on the routed partition and on the routed top | sign-off 13a; sign-off 10 | held |
 | uncertainty 36 ps setup, 8 ps hold | in both SDC files | sign-off sdc check | held |
-| ingress 480/540 ps, egress 600/420 ps, register port 3.6 ns | port budgets by `at_mean_arrival`; partition port registers within 47.1 ps of the mean at SS, none over 60; top: 1 of 1,191 port registers at 60.2 ps (`u_reset.core_synced`) | sign-off 6; sign-off 10 | met in the partition, open at the top |
+| ingress 480/540 ps, egress 600/420 ps, register port 3.6 ns | port budgets by `at_mean_arrival`; partition port registers within 30.7 ps of the mean at SS (25.6 at TT, 22.6 at FF), none over 60; top: 1 of 1,191 port registers at 60.2 ps (`u_reset.core_synced`) | sign-off 13a; sign-off 10 | met in the partition, open at the top |
 | insertion delay at most 595 ps, skew at most 100 ps | flat, every register at SS: 678.1 ps, skew 161.6 ps (top registers 531.1 to 678.1 ps, partitions 516.5 to 612.8 ps); at FF 429.5 ps, skew 80.6 ps | `make clock-tree-report` on sign-off 10's data (`runs/ceq_run26.rst`) | open: over the limit at SS |
 | modes func and shift, full scan, clock gating | 2 chains in each partition, 9 at the top; chains of both levels ordered by clock arrival after the tree; shift simulation passes every chain | `make scan-check scan-sim` (`doc/scan.rst`) | held at placement |
 | SLVT at most 35% of cells | 0% at both levels | `make slvt-share` on the finished netlists (sign-off 10's top, before any repair) | held |
 | outline about twice as wide as tall, partitions in a row on the north edge | die 640 x 320 um; partitions 147.96 um square, 3.98 um from the north edge | `runs/ceq_placement.rst`, top run 25 | held |
-| partition utilization 52% | 52.5% at placement, 54.0% routed, repaired and trimmed (38,862 cells) | CI flow; route 8 (`runs/ceq_rebuild.rst`) | held at placement |
+| partition utilization 52% | 52.5% at placement, 54.2% routed, repaired, balanced and finished (39,145 cells, changed RTL) | CI flow; route 10 with the balance stage (`runs/ceq_port_balance.rst`) | held at placement |
 | channels at most 12 um | 10.008 um | `make floorplan-figures` | held |
-| layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, top on M2-M7; sign-off routing check passes at both | sign-off 8; sign-off 10 | held |
-| static IR drop at most 3% (top 2.0%, partition 1.0%) | partition: 0.37% (VDD) at sign-off; top: 4.14% VDD and 4.04% VSS at sign-off, at the workload's power (269.6 mW); 1.38% VDD and 1.48% VSS (270.9 mW) in sign-off 11's partial run on run 27 | sign-off 8; sign-off 10; sign-off 11, partial (`runs/ceq_run27.rst`) | held in the partition; at the top failed in sign-off 10, held in sign-off 11's partial run |
+| layers: partition M1-M6, top M1-M7, M8-M9 power | partition routed on M2-M6, top on M2-M7; sign-off routing check passes at both | sign-off 13a; sign-off 10 | held |
+| static IR drop at most 3% (top 2.0%, partition 1.0%) | partition: 0.47% (VSS) at sign-off, 37.73 mW; top: 4.14% VDD and 4.04% VSS at sign-off, at the workload's power (269.6 mW); 1.38% VDD and 1.48% VSS (270.9 mW) in sign-off 11's partial run on run 27 | sign-off 13a; sign-off 10; sign-off 11, partial (`runs/ceq_run27.rst`) | held in the partition; at the top failed in sign-off 10, held in sign-off 11's partial run |
 | 128 bits a cycle per port | 128.000 on the slowest backlogged port, with each port's queue drawn at random for every update, also in the bank-0 pattern of DR-16; 127.936 on a port with no backlog fed only by fresh updates (one message of two beats missed in 4,000 cycles, in 4 of 6 seeds) | bench `test=workload`, `test=banks`, `test=single_queue` (phase `fresh_port`) on commit 211219e (`runs/rtl_rates.rst`) | met by backlogged ports; missed by a port with no backlog (`signoff/pending`) |
 | one commit every two cycles | 2.000 cycles per commit, 2,000 updates in 4,000 cycles with `in_ready` high in every cycle (queues drawn at random) | bench `test=workload`, `test=hot_key`, `test=limits` on commit 211219e | met on RTL |
 | acceptance to commit at most 7 cycles | 5 cycles, RTL assertion in every run | bench, all runs | met on RTL |
@@ -83,29 +84,30 @@ RTL a diagnostic run without the failing phase read the same over the whole
 design, `runs/rtl_rates.rst`), the constraints of both modes, synthesis,
 floorplans, power grids, placement and scan stitching of both levels, the
 partition to GDS with the top's budgets (a whole sign-off run passed on the
-RTL before the change: sign-off 9, as sign-offs 6 and 8 before it), the
-last hold misses of a repaired layout by threshold swaps that change no
-wire (the trim stage, `doc/backend.rst`), the top's clock tree on the partition's final views
-with hold met after it, and CI (`make ci`, which runs coverage with the
-bench).
+RTL before the change: sign-off 9, as sign-offs 6 and 8 before it; on the
+changed RTL every layout check of sign-off 13 passes), the clock balance of
+port registers on the routed layout (the balance stage), the last hold
+misses of a repaired layout by threshold swaps that change no wire (the
+trim stage, `doc/backend.rst`), the top's clock tree on the partition's
+final views with hold met after it, and CI (`make ci`, which runs coverage
+with the bench).
 
 Open, in the order they block sign-off:
 
-- The top is to be built again on the changed RTL (the partition's new
+- The top is to be built again on the changed RTL (the partition's final
   views, eight update records and six write buffer entries at the top),
   then routed, repaired and signed off. Its synthesis grew from 22,395 to
-  25,278 cells.
-- The partition's clocks on route 10 (`runs/ceq_port_route10.rst`):
-  port skew 97.3 ps at SS on the egress's output registers and clock slew
-  60.9 ps at TT on 3 pins, in a partial sign-off; the rest of its
-  sign-off has not run on the changed RTL.
+  25,278 cells. This session's rebuild (`runs/ceq_run28.rst`) reached
+  its global route; its detailed route, repair, finishing and sign-off
+  are still to run.
 - The port fed only by fresh updates (`test=single_queue`, phase
   `fresh_port`) sends 127.936 bits a cycle in 4 of 6 seeds: a write of an
   ingress row can wait without bound while reads hold its banks, and since
   the ports take offers exactly as fast as the ingress brings them, the
   longest wait so far costs that port a message for good
   (`runs/rtl_rates.rst`). Coverage and mutants cannot run while this run
-  fails.
+  fails, and the partition's gate-level runs of the same test miss in the
+  same phase (sign-off 13a).
 - The top's repair (`runs/ceq_run27.rst`). Run 27 repairs once on the
   global routes, with SLVT for combinational cells from the tree stage on,
   and reached its repair stage at -102.0 ps of setup (SS), -11.8 ps of
@@ -170,9 +172,12 @@ Open, in the order they block sign-off:
   route 9), and the trim stage fixed the hold miss of
   -0.39 ps that the new routes left.
 - `make signoff` has not yet run clean from a checkout in one go: the
-  partition's sign-off 9 and the top's sign-off 10 ran on builds made
-  stage by stage, and the top's through the finishing stage without its
-  repair stage.
+  partition's sign-offs 9 and 13 and the top's sign-off 10 ran on builds
+  made stage by stage, the top's through the finishing stage without its
+  repair stage. Route 10's repaired database came from its repair stage
+  and one marker round run by hand, which the repair stage has scripted
+  since; its stamp was written again for that script
+  (`runs/ceq_port_balance.rst`).
 - The design check runs in CI on the partition only, since CI places only
   the partition. On the placed top (run 20) it passes since it takes a macro
   input as an endpoint only where the macro's timing view checks it, and
