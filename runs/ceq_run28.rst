@@ -51,4 +51,24 @@ b090da9. Synthesis was kept (its stamp did not change).
   661.3 ps at SS and 440.2 ps at FF (694.1 and 459.9 ps in 28a); the four
   partition clock pins at 419.3 to 421.1 ps at SS (1.8 ps apart).
 
-- Global route: running when this record was written.
+- Global route: 58 minutes 23 seconds, 1,136.8 mm, no overflow after 21
+  extra rounds; on the global routes -39.0 ps of setup and -6.2 ps of hold
+  (28a: -69.6 and -2.2 ps).
+- Repair on the global routes, bounded to 200 setup iterations: ``repair_design`` put 315
+  buffers on 292 nets and resized 49 cells for 373 slew misses; the setup
+  repair ended its 200 iterations at -32.4 ps on its own routes (763
+  resizings, 748 of them threshold swaps, 15 buffers, 22 pin swaps), and
+  the hold repair added buffers. Once the moved cells' nets were routed
+  again the stage read::
+
+      global route repair round 1: setup -128.9 ps, hold -49.7 ps
+
+  ``grt.odb`` was written at 06:50 (58 minutes of global route and about
+  33 of repair). The paths behind the -128.9 ps and -49.7 ps were not read
+  in this session. In 28a's first grid (probe 27a) the same round went from
+  met on its own routes to -48.9 ps and -6.1 ps; here the loss is larger.
+
+Not run: the detailed route, repair, balance, trim and finishing stages of
+the top and any top sign-off on the changed RTL. The next step is to read
+the worst paths on ``grt.odb`` before starting the detailed route, since the
+flow's rule is to start it only with timing nearly met.

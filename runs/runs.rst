@@ -714,3 +714,13 @@ change).
      - 0 (sampled windows)
      - as the balance run
      - ceq_port_balance
+   * - top run 28 (changed RTL)
+     - ``ceq``
+     - 28a on route 10's views stopped in the repair on the global routes (held at -31.7 ps); 28b on the balanced partition's views: placed, tree, global route with no overflow, one bounded repair round
+     - -39.0 (global routes), -128.9 (after the repair round)
+     - not read
+     - -6.2 (global routes), -49.7 (after the repair round)
+     - 0
+     - not run
+     - 49,373 cells (placed)
+     - ceq_run28

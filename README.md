@@ -38,8 +38,10 @@ mean clock arrival at SS (limit 60), clock slew 54.3 ps at TT (limit 60),
 IR drop 0.47%, 39,145 cells at 54.2% utilization.
 
 The top has not been routed on the changed RTL. Its rebuild on the
-partition's final views (`runs/ceq_run28.rst`) had reached its global route when
-this file last changed; no detailed route of it exists. Its figures below (run 27 and the partial
+partition's final views (`runs/ceq_run28.rst`) reached its global route (no overflow, 1,136.8 mm): -39.0 ps of setup and
+-6.2 ps of hold on the global routes, and -128.9 ps and -49.7 ps after its
+one round of repair and the reroute of the moved cells' nets, paths not yet
+read. No detailed route of it exists. Its figures below (run 27 and the partial
 sign-off 11, `runs/ceq_run27.rst`; run 26 and sign-off 10,
 `runs/ceq_run26.rst`) are of the RTL before the change, with three update
 records and four write buffer entries, and stand until the top's rebuild
@@ -98,8 +100,9 @@ Open, in the order they block sign-off:
   views, eight update records and six write buffer entries at the top),
   then routed, repaired and signed off. Its synthesis grew from 22,395 to
   25,278 cells. This session's rebuild (`runs/ceq_run28.rst`) reached
-  its global route; its detailed route, repair, finishing and sign-off
-  are still to run.
+  its global route with -128.9 ps of setup and -49.7 ps of hold after its
+  repair round; its detailed route, repair, finishing and sign-off are
+  still to run.
 - The port fed only by fresh updates (`test=single_queue`, phase
   `fresh_port`) sends 127.936 bits a cycle in 4 of 6 seeds: a write of an
   ingress row can wait without bound while reads hold its banks, and since
