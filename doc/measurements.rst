@@ -74,8 +74,16 @@ bits of the memories, are left out of that count.
 
 The top's constraints are read as signoff reads them, with ``MODE`` set to
 ``func`` or ``shift`` and the clock tree marked as built, so clocks are
-propagated. The port budgets then count from the mean arrival over every
-register of the flat design, partition registers included. After the
+propagated. Signoff reads each partition as a macro, so the register that
+its port budgets count from is the one nearest the mean clock arrival over the
+top's own registers. Read flat, the constraints' ``at_mean_arrival`` would
+also count the partitions' registers, and at SS on sign-off 10's data it took
+a partition register 43.6 ps earlier. While the flat session reads the
+constraints, each ``at_mean_arrival`` that a sourced file defines is therefore
+replaced by one over the top's own registers alone (those outside every
+``ceq_port`` instance), and each session prints the register chosen and both
+means. Constraints that take no reference from it fail the session
+(``error``). After the
 constraints, the 5% early and late derate on cells and nets is set again, and
 the 10% derate of a typical-only view is set on the partitions' memories as
 well as on the top's, because the top's constraints name only its own.
@@ -222,6 +230,11 @@ which ``flow/fault.tcl`` applies to a copy of the database under
      - flat timing
      - the partition's parasitics point to a file that does not exist
      - ``input``
+   * - ``no_reference.sdc`` (generated)
+     - flat timing
+     - the top's constraints with each ``[at_mean_arrival CLOCK]`` made
+       ``[list -clock CLOCK]``, so that no port budget has a reference register
+     - ``error``
    * - ``measure_clock_latency.sdc``
      - flat timing
      - the clock buffer behind the clock pin of ``u_port0`` is 300 ps slower

@@ -118,7 +118,35 @@ proc read_mode_constraints {mode} {
   set ::env(MODE) $mode
   set ::MODE $mode
   set ::clock_tree_built 1
-  read_sdc $::env(SDC)
+  # The constraints take their port budgets from at_mean_arrival, the
+  # register nearest the mean clock arrival. Sign-off reads each partition
+  # as a macro, so its mean counts the top's own registers alone; read flat,
+  # the partitions' registers would count too, and on sign-off 10's data the
+  # reference at SS then came 43.6 ps earlier (runs/ceq_run27.rst). While the
+  # flat session reads the constraints, each file that they source and that
+  # defines at_mean_arrival has it replaced by top_mean_arrival.
+  set ::top_reference_calls 0
+  rename ::source ::measure_source
+  proc ::source {args} {
+    set result [uplevel 1 [list ::measure_source {*}$args]]
+    if {[llength [info procs ::at_mean_arrival]]} {
+      rename ::at_mean_arrival {}
+      proc ::at_mean_arrival {clock} {
+        incr ::top_reference_calls
+        top_mean_arrival $clock
+      }
+    }
+    return $result
+  }
+  set failed [catch {read_sdc $::env(SDC)} message]
+  rename ::source {}
+  rename ::measure_source ::source
+  if {$failed} {
+    error $message
+  }
+  if {$::top_reference_calls == 0} {
+    error "the constraints took no reference from at_mean_arrival"
+  }
 
   # The derates are set again after the constraints so that every session
   # has them. The partitions' memories get the 10% of a typical-only view
@@ -148,4 +176,63 @@ proc read_mode_constraints {mode} {
     set_case_analysis 1 $scan_enables
     set_false_path -from [get_ports scan_en]
   }
+}
+
+# The words '-clock CLOCK -reference_pin PIN' for the top's own register
+# nearest the mean arrival of the top's own registers at every corner, as
+# sign-off chooses it with the partitions read as macros. The partitions'
+# registers are those under an instance of PARTITION.
+proc top_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    error "top_mean_arrival: $clock has no propagated arrival"
+  }
+  set prefixes [lmap partition [get_cells -quiet -filter "ref_name == $::env(PARTITION)"] {
+    string cat [get_full_name $partition] /
+  }]
+  set own [dict create]
+  dict for {pin corners} $pins {
+    set label [get_full_name $pin]
+    set inside 0
+    foreach prefix $prefixes {
+      if {[string first $prefix $label] == 0} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      dict set own $pin $corners
+    }
+  }
+  if {![dict size $own]} {
+    error "top_mean_arrival: $clock reaches no register of the top"
+  }
+  set sums [dict create]
+  dict for {pin corners} $own {
+    dict for {corner time} $corners {
+      dict lappend sums $corner $time
+    }
+  }
+  set top_means [dict map {corner values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set ranked {}
+  dict for {pin corners} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $top_means $corner]))}]
+    }
+    lappend ranked [list $off [get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    error "top_mean_arrival: $clock reaches every register of the top inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  dict for {corner time} $top_means {
+    puts [format "reference %s %s: %s; mean over the top's %d registers %.1f ps, over all %d registers %.1f ps" \
+      $name $corner $label [dict size $own] [sta::time_sta_ui $time] [dict size $pins] \
+      [sta::time_sta_ui [dict get $means $corner]]]
+  }
+  list -clock $name -reference_pin $pin
 }

@@ -139,6 +139,9 @@ measure-faults: $(ports_dir)/record.txt
 	  REPORT=$(measure_fault_dir)/ports_unbuffered.rpt $(measure_openroad) measure/partition_ports.tcl)
 	$(call measure_expect_failure,measure_missing_spef,$(measure_fault_dir)/missing_spef.log,input,\
 	  $(call flat_env,func,SS,$(FLAT_SDC)) PORT_SPEF=$(measure_fault_dir)/missing.spef OUT=$(measure_fault_dir) $(measure_sta) measure/flat_timing.tcl)
+	sed -e 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' $(FLAT_SDC) > $(measure_fault_dir)/no_reference.sdc
+	$(call measure_expect_failure,measure_no_reference,$(measure_fault_dir)/no_reference.log,error,\
+	  $(call flat_env,func,SS,$(measure_fault_dir)/no_reference.sdc) OUT=$(measure_fault_dir) $(measure_sta) measure/flat_timing.tcl)
 	$(call measure_expect_failure,measure_clock_latency,$(measure_fault_dir)/clock_latency_timing.log,hold,\
 	  $(call flat_env,func,SS,tests/cases/measure_clock_latency.sdc) OUT=$(measure_fault_dir) $(measure_sta) measure/flat_timing.tcl)
 	$(call measure_expect_failure,measure_clock_latency,$(measure_fault_dir)/clock_latency_tree.log,clk/skew,\

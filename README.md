@@ -145,10 +145,13 @@ Open, in the order they block sign-off:
   the same path. Analysed in run 27's record: the two differ only in the
   reference register of the ingress input delays. The flat script runs in
   `sta`, where the mean clock arrival also takes the partitions' registers,
-  so its reference is a partition register 43.6 ps earlier at SS. Sign-off's
-  figure is the one that holds the specification's port budgets; the flat
-  script is still to take its reference from the top's own registers.
-  Shift mode misses hold by 6.9 and 4.4 ps.
+  so its reference was a partition register 43.6 ps earlier at SS. Sign-off's
+  figure is the one that holds the specification's port budgets. The flat
+  script now takes its reference over the top's own registers alone
+  (*Measurements*, *Flat timing*); on run 28's routed top before repair it
+  chose a register at the top's mean of 370.9 ps at FF, where the mean over
+  every register is 395.9 ps. It has not yet run on a finished top.
+  Shift mode missed hold by 6.9 and 4.4 ps on sign-off 10's data.
 - Port buffers: 672 top ports meet partition pins with no buffer at the
   top. Sign-off's electrical check reads each partition as a macro and
   cannot see the partition's own port buffers, so this item is a tool
