@@ -151,3 +151,77 @@ starting only with timing nearly met does not allow. It was started because
 run 27's repair stage met setup on its own parasitics from -102.0 ps on its
 routed database, and because no cause in the global-route paths called for
 a change before the detailed route.
+
+Repair stage
+------------
+
+``make LEVEL=ceq THREADS=8 eco`` ran on ``route.odb`` from 14:37 to 18:50
+(4 h 13 min), at commit b090da9 in flow terms (the later commits change no
+stage input; every earlier stamp was checked unchanged before the start). A
+CI run at low priority shared the machine for its first 50 minutes.
+
+- The bank clocks were read first on the routed top, to test the cause that
+  run 27 had named: at SS the eight banks are clocked at 549.8 to 611.0 ps
+  against a register mean of 577.6 ps, so at most 28 ps early. Delaying
+  them would not mend the write-data paths, and no such step was added.
+- Before the repair: -133.2 ps of setup at SS, +2.5 ps of hold at SS and
+  -27.6 ps at FF.
+- 15 clock drivers over 55 ps at TT were moved to the centre of their
+  loads (20.6 to 82.8 um), among them the five ingress header-gate leaf
+  buffers and four of the write buffer's gated-clock buffers. Seven
+  registers more than 45 ps before the mean (the core reset synchronizer
+  and five write buffer data registers) got eight clock delay buffers.
+- 3,993 data drivers were resized over five rounds on the extracted
+  parasitics; ``repair_design`` then put 556 buffers on 620 nets; the
+  setup repair met setup on its own parasitics (+0.13 ps, 120 endpoints at
+  the start, 94 resizings) and the hold repair added 181 buffers.
+- 1,886 new, resized or moved cells, 71 threshold swaps in place, 2,477
+  nets rerouted. The detailed route (8 threads) went 30,413 / 1,398 / 855
+  / 36 / 1 / 1 / 0 markers in 7 passes: pass 0 took 75 minutes, pass 1
+  about 60 and pass 2 about 35. No DRT-1231, no V1 conflict.
+
+The stage's report on its own extraction::
+
+    before: SS wns -133.2 ps, worst hold 2.5 ps; FF wns 308.7 ps, worst hold -27.6 ps
+    after: SS wns -31.3 ps, worst hold -12.5 ps; FF wns 305.0 ps, worst hold -19.9 ps
+    clock drivers over 55 ps at TT after: 1
+
+Run 27's repair stage ended at -78.1 ps of setup; this one at -31.3 ps.
+
+Paths on the repaired database
+------------------------------
+
+Read again from ``eco.odb`` and ``eco.spef`` with SS and FF loaded (the
+register mean is 579.6 ps at SS and 372.3 ps at FF):
+
+- Setup, -31.3 ps: the write data of banks 7 and 0 (``wd_in``) and
+  ``bank_busy[0..4]``. The worst path starts at
+  ``u_write_buffer.copy_bank[9]``, clocked at 659.7 ps, 80 ps after the
+  mean: its entry's clock gate passes the edge at 479.1 ps, and the gated
+  tree behind it (a BUFx16f, a BUFx12 at 58.9 fF and a BUFx8 leaf) adds
+  181 ps. The data then cross to bank 7 through a BUFx3 whose output wire
+  takes 223 ps and a string of six BUFx6f placement buffers (about 400 ps).
+  So the causes are the write buffer's late gated trees, which the tree
+  stage balances to the mean but not against the banks, and the long
+  buffered wires from the write buffer to the outer banks.
+- Hold: -19.9 ps at FF and -12.5 ps at SS, on the scan and data inputs of
+  ``u_write_buffer.entry_data`` registers, among them three of the five
+  that got clock delay buffers in this stage ([1094], [838], [898]); their
+  clocks came later than the hold repair saw before the route. Ten
+  endpoints at FF are below -8 ps, two of them partition inputs
+  (``u_port2/upd_key``).
+- Slew: 293 pins over 320 ps at SS by this reading (510 lines over all
+  scenes in the stage's own report). The worst are the scan enable of the
+  ingress header gate (632 ps), inputs of ``repair_design``'s wire buffers
+  (``wire30858``, 599 ps) and data inputs of logic at 490 to 560 ps. In
+  the stage's own report at every corner, ``test_mode`` at ``u_port3`` and
+  ``u_port2`` (930 and 816 ps), ``u_port2/rd_req_ready`` (664 ps) and
+  ``rd_rsp_data`` partition pins (625 ps) also miss. Driver resizing does
+  not shorten a wire, and ``repair_design`` buffers without extracted
+  parasitics.
+
+Not run in this session: the balance, trim and finishing stages and the
+top's sign-off. The repair stage's detailed route took 1 h 40 min of its
+4 h 13 min, and the balance stage routes the whole level again, so it could
+not end before the session had to land. ``eco.odb`` and ``eco.spef`` are
+kept in the build cache.

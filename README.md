@@ -33,12 +33,14 @@ port registers within 30.7 ps of the mean clock arrival at SS (limit 60),
 clock slew 54.3 ps at TT (limit 60), IR drop 0.47%, 39,145 cells at 54.2%
 utilization, and the bench, coverage, mutants and gate-level runs.
 
-The top has been routed on the changed RTL but not repaired or signed off.
-Its rebuild on the partition's final views (`runs/ceq_run28.rst`) reached
-its global route with no overflow and -63.3 ps of setup on the routes saved
-after its repair round, and its detailed route converged to no marker: on
-extracted parasitics -133.2 ps of setup at SS and -27.6 ps of hold at FF,
-before the repair stage. Its figures below (run 27 and the partial sign-off 11,
+The top has been routed and repaired on the changed RTL but not balanced,
+finished or signed off. Its rebuild on the partition's final views
+(`runs/ceq_run28.rst`) reached its global route with no overflow, and its
+detailed route converged to no marker at -133.2 ps of setup at SS and
+-27.6 ps of hold at FF. Its repair stage ended, on its own extraction, at
+-31.3 ps of setup at SS, -12.5 ps of hold at SS and -19.9 ps at FF, with
+293 pins over the slew limit at SS; these are flow figures, not sign-off
+figures. Its figures below (run 27 and the partial sign-off 11,
 `runs/ceq_run27.rst`; run 26 and sign-off 10, `runs/ceq_run26.rst`) are of
 the RTL before the change, with three update records and four write buffer
 entries, and stand until the top's rebuild reaches them again.
@@ -89,13 +91,22 @@ with the bench).
 
 Open, in the order they block sign-off:
 
-- The top is to be built again on the changed RTL (the partition's final
-  views, eight update records and six write buffer entries at the top),
-  then routed, repaired and signed off. Its synthesis grew from 22,395 to
-  25,278 cells. Its rebuild (`runs/ceq_run28.rst`) is routed with no
-  marker, at -133.2 ps of setup (SS) and -27.6 ps of hold (FF) before
-  repair; its repair, balance, trim and finishing stages and its sign-off
-  are still to run.
+- The top is built again on the changed RTL (the partition's final views,
+  eight update records and six write buffer entries at the top). Its
+  synthesis grew from 22,395 to 25,278 cells. Its rebuild
+  (`runs/ceq_run28.rst`) is routed with no marker and repaired: -31.3 ps of
+  setup at SS, -19.9 ps of hold at FF and 293 slew misses at SS on the
+  repair stage's own extraction. The balance, trim and finishing stages and
+  the top's sign-off are still to run. Causes read on the repaired top: the
+  write buffer's gated clock trees put its registers up to 80 ps after the
+  mean (181 ps behind the gate), so write data into the outer banks lose
+  that much; the data then cross to banks 7 and 0 through long strings of
+  placement buffers; hold misses sit on write buffer registers whose clock
+  the repair stage delayed; and the slew misses are long wires (driver
+  resizing cannot shorten them, and `repair_design` buffers them without
+  extracted parasitics) and the scan and test enables into partitions and
+  the ingress header gate. Unlike run 27, the banks are not early on the
+  routed tree (549.8 to 611.0 ps against a mean of 577.6 ps at SS).
 - A port fed only by fresh updates lags by a few messages: each write of
   an ingress row that waits longer than every earlier one while reads hold
   its banks delays all later offers by two cycles, and a port with no
@@ -116,8 +127,9 @@ Open, in the order they block sign-off:
   hold +0.1 ps at FF, and 518 pins missed the slew limit (289 partition
   input pins on `rd_rsp_data`, 114 inputs of `repair_design`'s own wire
   buffers, which it places without extracted parasitics). The worst paths
-  end at the buffer banks, which the routed tree clocks about 95 ps before
-  the registers' mean where the tree stage meant a 20 ps lead.
+  end at the buffer banks, which run 27's routed tree clocks about 95 ps
+  before the registers' mean where the tree stage meant a 20 ps lead (run
+  28's routed tree clocks them at most 28 ps early).
 - Sign-off 10 (`runs/ceq_signoff10.txt`) on the top finished without
   repair failed slack, slew, clock slew at TT and port skew. Sign-off 11's
   partial run on run 27 (`runs/ceq_run27.rst`) still fails setup at SS
