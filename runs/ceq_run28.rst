@@ -220,8 +220,36 @@ register mean is 579.6 ps at SS and 372.3 ps at FF):
   not shorten a wire, and ``repair_design`` buffers without extracted
   parasitics.
 
-Not run in this session: the balance, trim and finishing stages and the
-top's sign-off. The repair stage's detailed route took 1 h 40 min of its
-4 h 13 min, and the balance stage routes the whole level again, so it could
-not end before the session had to land. ``eco.odb`` and ``eco.spef`` are
-kept in the build cache.
+Balance stage: stopped by RSZ-0074
+-----------------------------------
+
+``make LEVEL=ceq THREADS=14 balance`` started from ``eco.odb`` at 18:59 and
+ended with an error after 8 minutes, before any edit was saved::
+
+    before: SS wns -31.3 ps, worst hold -12.5 ps; FF wns 305.6 ps, worst hold -19.9 ps
+    balance: 1816 port registers of 5765 registers
+    balance: clock pin u_reset.u_reg_sync.stage1$_DFF_P_/CLK at 114.3 ps at TT,
+      driver clkbuf_3_0_0_reg_clk from BUFx12_ASAP7_75t_L to BUFx16f_ASAP7_75t_L
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin
+      'g_read\[1\].u_queue.head_bank\[2\]$_DFF_P_/QN' and net '_01738_'
+      at grid (307515, 100605): found route to 1 pins, expected 3
+
+- No clock gate of a port register came more than 40 ps (the stage's aim)
+  after the mean, so no gate was fed anew; one reg_clk leaf driver was
+  resized for clock slew at TT.
+- The setup repair (100 endpoints, -31.3 ps, -1,122 ps endpoint TNS) then
+  stopped in its first iteration: it builds its parasitics from the
+  incremental global routes, and for net ``_01738_`` those do not reach all
+  its pins. In ``eco.odb`` that net has four pins (the register's QN, the
+  repair stage's ``rebuffer27192``, a placement buffer and an inverter,
+  within 1.5 um) and seven guide boxes over two gcells, which the global
+  router could not join into one tree. Every net with pins has guides. The
+  partition's balance stage, the same script, did not meet this error.
+
+The balance stage's repair has to take its parasitics from another source,
+or the nets whose saved routes do not reach their pins have to be routed
+globally again, before the top can go on. That changes the balance stage's
+script, which the partition's signed-off build shares, so the partition's
+balance stage is to be run again with it. Not run in this session: the
+balance, trim and finishing stages of the top and its sign-off. ``eco.odb``
+and ``eco.spef`` are kept in the build cache.

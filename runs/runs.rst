@@ -726,7 +726,7 @@ change).
      - ceq_port_signoff14 (excerpt), rtl_rates
    * - top run 28 (changed RTL)
      - ``ceq``
-     - 28a on route 10's views stopped in the repair on the global routes (held at -31.7 ps); 28b on the balanced partition's views: placed, tree, global route with no overflow, one bounded repair round, detailed route in 8 passes (3 h 58 min on a shared machine), repair stage (4 h 13 min, its detailed route in 7 passes)
+     - 28a on route 10's views stopped in the repair on the global routes (held at -31.7 ps); 28b on the balanced partition's views: placed, tree, global route with no overflow, one bounded repair round, detailed route in 8 passes (3 h 58 min on a shared machine), repair stage (4 h 13 min, its detailed route in 7 passes); balance stage stopped in its setup repair (RSZ-0074)
      - -39.0 (global routes), -63.3 (saved routes after the repair round), -133.2 (routed, extracted), -31.3 (repaired, own extraction)
      - -3,190.7 (routed)
      - -6.2 (global routes), -49.7 (FF, saved routes), -27.6 (FF, routed), -19.9 (FF, repaired)

@@ -34,7 +34,7 @@ clock slew 54.3 ps at TT (limit 60), IR drop 0.47%, 39,145 cells at 54.2%
 utilization, and the bench, coverage, mutants and gate-level runs.
 
 The top has been routed and repaired on the changed RTL but not balanced,
-finished or signed off. Its rebuild on the partition's final views
+finished or signed off (its balance stage stopped with RSZ-0074). Its rebuild on the partition's final views
 (`runs/ceq_run28.rst`) reached its global route with no overflow, and its
 detailed route converged to no marker at -133.2 ps of setup at SS and
 -27.6 ps of hold at FF. Its repair stage ended, on its own extraction, at
@@ -96,7 +96,9 @@ Open, in the order they block sign-off:
   synthesis grew from 22,395 to 25,278 cells. Its rebuild
   (`runs/ceq_run28.rst`) is routed with no marker and repaired: -31.3 ps of
   setup at SS, -19.9 ps of hold at FF and 293 slew misses at SS on the
-  repair stage's own extraction. The balance, trim and finishing stages and
+  repair stage's own extraction. The balance stage then stopped in its
+  setup repair with RSZ-0074 (the incremental global routes of one net do
+  not reach all its pins), so the balance, trim and finishing stages and
   the top's sign-off are still to run. Causes read on the repaired top: the
   write buffer's gated clock trees put its registers up to 80 ps after the
   mean (181 ps behind the gate), so write data into the outer banks lose
