@@ -246,9 +246,21 @@ ended with an error after 8 minutes, before any edit was saved::
   router could not join into one tree. Every net with pins has guides. The
   partition's balance stage, the same script, did not meet this error.
 
-The balance stage's repair has to take its parasitics from another source,
-or the nets whose saved routes do not reach their pins have to be routed
-globally again, before the top can go on. That changes the balance stage's
+Two probes on ``eco.odb`` (scripts outside the tree, the stage's script up
+to its setup repair, 14 threads) tried another source of parasitics:
+
+- with ``estimate_parasitics -placement`` ahead of the setup repair, the
+  incremental global routes still open: the repair read -71.3 ps on 21
+  endpoints (worst ``bank_busy[3]``) and stopped with RSZ-0074 on another
+  net (``net19177``, driven by a placement buffer);
+- the same without opening the incremental global routes: the repair
+  started from the same figures and ``openroad`` ended with a segmentation
+  fault in its first iteration.
+
+So neither placement parasitics with the global routes open nor without them
+serve. The next try is to route globally again the nets whose saved routes
+do not form a tree (found by catching RSZ-0074, as the repair stage already
+catches DRT-1231), before the balance stage can go on. That changes the balance stage's
 script, which the partition's signed-off build shares, so the partition's
 balance stage is to be run again with it. Not run in this session: the
 balance, trim and finishing stages of the top and its sign-off. ``eco.odb``
