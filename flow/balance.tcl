@@ -314,11 +314,93 @@ foreach pin $register_pins {
   lappend resized_clock $name
 }
 
+# The repairs build the parasitics of each net they buffer from the global
+# routes, which this stage loads from the guides kept in the database. On
+# the top's repaired layout of run 28 the routes of some nets did not form a
+# tree that reaches all their pins, and the setup repair stopped with
+# RSZ-0074, which names the net and its driver pin (runs/ceq_run28.rst). A
+# new incremental global route of the net did not help (the repair stopped
+# on the same net once more), nor did keeping the net alone, or the net and
+# its driver, from the repair (dont_touch). Each net that RSZ-0074 names is
+# therefore kept from the repairs together with its driver, and they run
+# again from where they stopped (the moves made before the error stand). A
+# net that RSZ-0074 names again makes the setup repair go on without
+# buffering, then also without gate cloning, then also without buffer
+# removal. Should it still name that net, or should the hold repair name a
+# net twice, that repair stops there, its moves so far stand, and the
+# stage's report says so; the stage goes on. At most max_held nets are kept
+# in the stage; the marks are taken off after the repairs. A level whose
+# repairs meet no RSZ-0074 (the partition's) keeps every move, cell and net
+# open to them.
+set max_held 100
+set held_nets {}
+set held_drivers {}
+set skipped {}
+set stopped {}
+proc repair_holding {args} {
+  global held_nets held_drivers max_held skipped stopped
+  set block [ord::get_db_block]
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {repair_timing {*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {RSZ-0074[^\n]* for pin '([^']+)' and net '([^']+)'} $output -> pin name]} {
+      error $message
+    }
+    set net "NULL"
+    foreach candidate [list $name [string map [list "\\" ""] $name]] {
+      set net [$block findNet $candidate]
+      if {$net ne "NULL"} {
+        break
+      }
+    }
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL"} {
+      error "balance: RSZ-0074 names net $name, which is not found or has no driving cell (pin $pin)"
+    }
+    if {$name in $held_nets} {
+      set fallback [lindex {-skip_buffering -skip_gate_cloning -skip_buffer_removal} [llength $skipped]]
+      if {"-setup" ni $args || $fallback eq ""} {
+        set message "RSZ-0074 on net $name again while it and its driver are kept from the repair\
+          ([join $args { }]); the repair stops here and its moves so far stand"
+        puts "balance: $message"
+        lappend stopped $message
+        return
+      }
+      lappend skipped $fallback
+      lappend args $fallback
+      puts "balance: RSZ-0074 on net $name again, the setup repair goes on with $fallback"
+      continue
+    }
+    lappend held_nets $name
+    if {[llength $held_nets] > $max_held} {
+      error "balance: RSZ-0074 on more than $max_held nets"
+    }
+    $net setDoNotTouch 1
+    set inst [$driver getInst]
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held_drivers [$inst getName]
+    }
+    puts "balance: RSZ-0074 on net $name, kept from the repair with its driver [$inst getName]\
+      ([llength $held_nets] so far)"
+  }
+}
+
 # setup, then hold with scan_en released, as in the repair stage
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_holding -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -to [get_pins -hierarchical */SE]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_holding -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+foreach name $held_nets {
+  [$block findNet $name] setDoNotTouch 0
+}
+foreach name $held_drivers {
+  [$block findInst $name] setDoNotTouch 0
+}
 unset_path_exceptions -hold -to [get_pins -hierarchical */SE]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -443,4 +525,9 @@ puts $out "after: [slack_figures]"
 puts $out [format "port registers at SS, extracted: %+.1f to %+.1f ps from the mean of %.1f ps" $early $late $mean]
 puts $out "[llength $retapped] gates fed anew ([join $retapped {, }]), [llength $resized_clock] clock drivers resized,\
   [llength $changed] new or resized cells, $rerouted nets routed again, $rounds marker rounds"
+puts $out "nets kept from the repairs with their drivers after RSZ-0074: [llength $held_nets][expr {[llength $held_nets] ? " ([join $held_nets {, }])" : ""}];\
+  setup repair moves left out after a repeated RSZ-0074: [expr {[llength $skipped] ? [join $skipped {, }] : "none"}]"
+foreach message $stopped {
+  puts $out "repair stopped: $message"
+}
 close $out
