@@ -265,3 +265,73 @@ script, which the partition's signed-off build shares, so the partition's
 balance stage is to be run again with it. Not run in this session: the
 balance, trim and finishing stages of the top and its sign-off. ``eco.odb``
 and ``eco.spef`` are kept in the build cache.
+
+Balance stage with RSZ-0074 handled
+-----------------------------------
+
+The balance stage now catches RSZ-0074 in its repairs (commit 44dbce0).
+Six runs of ``make LEVEL=ceq THREADS=8 balance`` on ``eco.odb`` (21:13 to
+22:39, stopped or failed in their repair, each about 10 minutes from its
+start to its first repair) decided its form:
+
+- The named net routed globally anew (one of its pins taken off and put
+  back, which marks it for the incremental global router): the repair ran
+  again and stopped on another net (``_01733_``). It began that second
+  attempt at -5.42 ps on 17 endpoints, not at -31.26 ps on 100, because
+  the moves that the first attempt made before the error stand. With the
+  extracted parasitics read again after the new global route it read the
+  same -5.42 ps, so the change is in the netlist, not in the parasitics.
+- A run that routed globally anew every signal net of the cells on the
+  failing setup paths before the repair (1,018 nets) was stopped before
+  its repair: the same step also ran in the partition's stage (77 nets),
+  whose repair meets no RSZ-0074.
+- The named net and every signal net of the cells on the failing setup
+  paths (330 nets) routed globally anew at the first RSZ-0074: the repair
+  stopped on ``_01738_`` again. A new global route does not mend these
+  nets.
+- The named net kept from the repair (dont_touch): the repair went on past
+  ``_01738_`` and ``_01733_`` (-5.42, then -4.95 ps) and stopped on
+  ``net22023`` (driven by the placement buffer ``place22024``) twice at
+  -4.17 ps on 12 endpoints. With the net's driver kept too, and then also
+  without buffering and without gate cloning, it stopped there in the same
+  way.
+- With buffer removal left out as well, the setup repair ran through:
+  14 resizings (12 threshold swaps), +0.66 ps on its own parasitics, no
+  failing endpoint. So the move that rebuilt ``net22023``'s tree was the
+  removal of a buffer.
+
+The committed stage therefore keeps each net that RSZ-0074 names, with its
+driver, from the repairs; a net named again makes the setup repair go on
+without buffering, then without gate cloning, then without buffer removal;
+past that, the repair would stop where it stands, keep its moves and say so
+in the stage's report. The first two fallbacks did not help on this top
+and are kept as the stage's order. The partition's stage under this script
+(a copy of its build, 6 threads, stopped in its detailed route to free
+memory for the top) made the same repairs as its signed-off run: no
+RSZ-0074, two threshold swaps, seven hold buffers, +3.47 ps and +3.84 ps at
+the ends of its setup and hold repairs.
+
+On the top the hold repair then added 161 buffers (worst +3.03 ps on its
+parasitics, ``u_port2/upd_key[19]``), and the stage legalized 234 new or
+resized cells, with 473 nets to route. That run (8 threads) was ended by
+the kernel's out-of-memory killer 6 minutes into its detailed route, at
+26.7 GB, beside the partition's copy (about 20 GB) and a CI run on a
+machine of 47 GB; it was run again alone with 14 threads from 00:06.
+
+That run (``make LEVEL=ceq THREADS=14 balance``, 00:06 to 02:12) made the
+same repairs, up to the same three kept nets. Its detailed route started at
+about 00:25 and converged in 7 passes (1,771 / 414 / 385 / 13 / 1 / 1 / 0
+markers; pass 0 about 40 minutes, passes 1 and 2 about 30 minutes each),
+with no DRT-1231 and no marker round. The stage's report on its own
+extraction::
+
+    before: SS wns -31.3 ps, worst hold -12.5 ps; FF wns 305.6 ps, worst hold -19.9 ps
+    after: SS wns -4.6 ps, worst hold 10.6 ps; FF wns 305.5 ps, worst hold 2.0 ps
+    port registers at SS, extracted: -28.9 to +33.4 ps from the mean of 579.5 ps
+    0 gates fed anew (), 1 clock drivers resized, 234 new or resized cells, 473 nets routed again, 0 marker rounds
+    nets kept from the repairs with their drivers after RSZ-0074: 3 (_01738_, _01733_, net22023);
+      setup repair moves left out after a repeated RSZ-0074: -skip_buffering, -skip_gate_cloning, -skip_buffer_removal
+
+So the new routes cost 5.3 ps of the setup that the repair met on its own
+parasitics, and hold is met at both corners. These are flow figures on the
+stage's own extraction, not sign-off figures.

@@ -33,14 +33,18 @@ port registers within 30.7 ps of the mean clock arrival at SS (limit 60),
 clock slew 54.3 ps at TT (limit 60), IR drop 0.47%, 39,145 cells at 54.2%
 utilization, and the bench, coverage, mutants and gate-level runs.
 
-The top has been routed and repaired on the changed RTL but not balanced,
-finished or signed off (its balance stage stopped with RSZ-0074). Its rebuild on the partition's final views
+The top has been routed and repaired on the changed RTL but not finished
+or signed off. Its rebuild on the partition's final views
 (`runs/ceq_run28.rst`) reached its global route with no overflow, and its
 detailed route converged to no marker at -133.2 ps of setup at SS and
 -27.6 ps of hold at FF. Its repair stage ended, on its own extraction, at
 -31.3 ps of setup at SS, -12.5 ps of hold at SS and -19.9 ps at FF, with
 293 pins over the slew limit at SS; these are flow figures, not sign-off
-figures. Its figures below (run 27 and the partial sign-off 11,
+figures. Its balance stage, which now keeps from its repairs the nets whose
+global routes RSZ-0074 rejects, ends with no router marker at -4.6 ps of
+setup at SS, +10.6 ps of hold at SS and +2.0 ps at FF on its own
+extraction, with the port registers within -28.9 to +33.4 ps of the mean
+clock arrival at SS (flow figures). Its figures below (run 27 and the partial sign-off 11,
 `runs/ceq_run27.rst`; run 26 and sign-off 10, `runs/ceq_run26.rst`) are of
 the RTL before the change, with three update records and four write buffer
 entries, and stand until the top's rebuild reaches them again.
@@ -96,10 +100,17 @@ Open, in the order they block sign-off:
   synthesis grew from 22,395 to 25,278 cells. Its rebuild
   (`runs/ceq_run28.rst`) is routed with no marker and repaired: -31.3 ps of
   setup at SS, -19.9 ps of hold at FF and 293 slew misses at SS on the
-  repair stage's own extraction. The balance stage then stopped in its
-  setup repair with RSZ-0074 (the incremental global routes of one net do
-  not reach all its pins), so the balance, trim and finishing stages and
-  the top's sign-off are still to run. Causes read on the repaired top: the
+  repair stage's own extraction. The balance stage's setup repair stopped
+  with RSZ-0074 (the global routes of a net it changes do not form a tree
+  to all its pins). The stage now keeps each net that RSZ-0074 names, with
+  its driver, from its repairs, and leaves out buffering, gate cloning and
+  buffer removal in turn when a kept net is named again (commit 44dbce0);
+  a new global route of the named nets did not mend them. On run 28 the
+  setup repair then went from -31.3 ps to +0.66 ps on its own parasitics,
+  with three nets kept and all three moves left out, and the hold repair
+  added 161 buffers. Its detailed route ended with no marker after 7
+  passes, and on the stage's own extraction the top reads -4.6 ps of setup
+  at SS, +10.6 ps of hold at SS and +2.0 ps at FF. Causes read on the repaired top: the
   write buffer's gated clock trees put its registers up to 80 ps after the
   mean (181 ps behind the gate), so write data into the outer banks lose
   that much; the data then cross to banks 7 and 0 through long strings of
