@@ -335,3 +335,19 @@ extraction::
 So the new routes cost 5.3 ps of the setup that the repair met on its own
 parasitics, and hold is met at both corners. These are flow figures on the
 stage's own extraction, not sign-off figures.
+
+Trim and finishing stages
+-------------------------
+
+``make LEVEL=ceq THREADS=14 finish`` from 02:12 (about 13 minutes for
+both stages). The trim stage found no hold miss and swapped nothing; the
+finished top's report (own extraction)::
+
+    SS wns -4.6 ps, SS tns -4.6 ps, SS worst hold 10.8 ps, SS mean clock arrival 579.5 ps
+    FF wns 305.8 ps, FF tns 0.0 ps, FF worst hold 2.2 ps, FF mean clock arrival 372.2 ps
+    39,248 cells, utilization 58.8 %
+
+.. image:: ceq_run28.png
+
+Run 28's finished top as the finishing stage draws it (``final/ceq.png``,
+scaled down by ``convert -resize 400x400 -colors 64``).
