@@ -351,3 +351,19 @@ finished top's report (own extraction)::
 
 Run 28's finished top as the finishing stage draws it (``final/ceq.png``,
 scaled down by ``convert -resize 400x400 -colors 64``).
+
+Sign-off 15 (whole run, stopped)
+--------------------------------
+
+``signoff run signoff/ceq.toml -j 14 --record`` ran on the finished top in
+the main checkout (commit 697fc84 in flow terms), with this build and the
+partition's sign-off 14 output linked in, from 02:27. It was stopped at
+04:00, before its end, to leave the session time to land, while its power
+check ran; so it gave no verdict and wrote no record. Checks finished by
+then, all passing: lock, size, design, equiv, structure, bench (16 of 16),
+coverage, crossings, rtl, gatesim (24 of 24), mutants, grid, placement,
+lvs, drc (410 windows) and macros (15 of 15); frozen, rebuilt and antenna
+were not applicable. Not finished or not started: routing, power, ir,
+corners, parasitics, slack, clocks, electrical, sdc, constrained,
+exceptions and the rest. Sign-off 10 took 73 minutes; this run took 93
+minutes to reach the power check, the DRC alone 70 minutes.

@@ -726,7 +726,7 @@ change).
      - ceq_port_signoff14 (excerpt), rtl_rates
    * - top run 28 (changed RTL)
      - ``ceq``
-     - 28a on route 10's views stopped in the repair on the global routes (held at -31.7 ps); 28b on the balanced partition's views: placed, tree, global route with no overflow, one bounded repair round, detailed route in 8 passes (3 h 58 min on a shared machine), repair stage (4 h 13 min, its detailed route in 7 passes); balance stage stopped in its setup repair (RSZ-0074), then, with the named nets kept from its repairs (commit 44dbce0), met setup (+0.66 ps) and hold (+3.03 ps) on its own parasitics; its detailed route converged in 7 passes (1,771 to 0 markers) to -4.6 ps of setup at SS and +2.0 ps of hold at FF on its own extraction
+     - 28a on route 10's views stopped in the repair on the global routes (held at -31.7 ps); 28b on the balanced partition's views: placed, tree, global route with no overflow, one bounded repair round, detailed route in 8 passes (3 h 58 min on a shared machine), repair stage (4 h 13 min, its detailed route in 7 passes); balance stage stopped in its setup repair (RSZ-0074), then, with the named nets kept from its repairs (commit 44dbce0), met setup (+0.66 ps) and hold (+3.03 ps) on its own parasitics; its detailed route converged in 7 passes (1,771 to 0 markers) to -4.6 ps of setup at SS and +2.0 ps of hold at FF on its own extraction; trimmed (no swap) and finished; sign-off 15 (whole run) stopped before its end, 16 finished checks passing
      - -39.0 (global routes), -63.3 (saved routes after the repair round), -133.2 (routed, extracted), -31.3 (repaired, own extraction)
      - -3,190.7 (routed)
      - -6.2 (global routes), -49.7 (FF, saved routes), -27.6 (FF, routed), -19.9 (FF, repaired)

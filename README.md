@@ -110,7 +110,14 @@ Open, in the order they block sign-off:
   with three nets kept and all three moves left out, and the hold repair
   added 161 buffers. Its detailed route ended with no marker after 7
   passes, and on the stage's own extraction the top reads -4.6 ps of setup
-  at SS, +10.6 ps of hold at SS and +2.0 ps at FF. Causes read on the repaired top: the
+  at SS, +10.6 ps of hold at SS and +2.0 ps at FF. The trim stage found no
+  hold miss, and the top is finished (`runs/ceq_run28.png`). Its whole
+  sign-off run (sign-off 15) was stopped before its end, after 93 minutes,
+  so it gave no verdict: the 16 checks that finished passed (among them
+  bench, gatesim, mutants, lvs, drc and macros), and routing, power, ir,
+  slack, clocks, electrical and the constraint checks did not finish.
+  The top's sign-off, `make flat-timing` and `make clock-tree-report` on
+  the finished top are still to run. Causes read on the repaired top: the
   write buffer's gated clock trees put its registers up to 80 ps after the
   mean (181 ps behind the gate), so write data into the outer banks lose
   that much; the data then cross to banks 7 and 0 through long strings of
